@@ -83,7 +83,7 @@ depends combinationally on an input.
    * - ``dev_rsp_status``
      - out
      - 2
-     - OKAY (0), HOST_ERROR (1), OP_ERROR (2)
+     - OKAY (0), HOST_ERROR (1), OP_ERROR (2), RETRANSLATE (3)
    * - ``dev_rsp_data``
      - out
      - 512
@@ -251,6 +251,10 @@ Every accepted request gets exactly one response.
      - OP_ERROR
      - zero
      - edges 4 to 5 after issue
+   * - load or store held by a shootdown of its page (see Shootdowns)
+     - RETRANSLATE
+     - zero
+     - edges 4 to 5 after its issue behind the acknowledge
 
 "Edges 4 to 5 after issue" means the response register is loaded at edge 4
 counted from the issue edge, ``dev_rsp_valid`` is high for the one cycle that
@@ -258,7 +262,9 @@ follows, and the fabric samples it at edge 5. A request that meets no
 contention issues at its acceptance edge, so a load hit is loaded at edge 4
 and sampled at edge 5. That is the 5-cycle load-hit limit, with nothing to
 spare. An OP_ERROR request goes through the pipeline like a load hit and
-changes no line, translation entry or counter.
+changes no line, translation entry or counter. A RETRANSLATE answer does the
+same. The request was not performed, and the fabric must translate its page
+again before it presents the request anew.
 
 Responses leave in acceptance order, except that a load that misses is
 answered when its fill passes the pipeline. Younger requests can be answered before it.
@@ -452,9 +458,21 @@ ends it. While the shootdown is in progress:
   device requests before the walk, in range or not. A write-back that a snoop
   turned into a SNOOP_WRITE counts as done when the SNOOP_WRITE transfers.
 
-The matching translation entries are then freed, and requests in the range
-take new entries when they issue. The time to the acknowledge is not bounded by
-this interface.
+The matching translation entries are then freed. The time to the
+acknowledge is not bounded by this interface.
+
+A request held by the shootdown carries a physical address from the
+translation that the shootdown removes, so it is never performed. Every
+request inside the range that is accepted from the acceptance edge of the
+shootdown up to and including the edge at which ``sd_ack_valid`` is sampled
+is answered RETRANSLATE after the acknowledge, with no access to the cache
+and no host message. One inside the range that was accepted before the
+acceptance edge is either served before the walk or answered RETRANSLATE in
+the same way. A request accepted after the acknowledge edge is served
+normally, and takes a new translation entry if it needs one. For example, a
+store to page V of PASID 5 that waits in the queue when a shootdown of
+{5, V} is accepted gets RETRANSLATE five edges or more after the acknowledge,
+and the line it would have written is left as the walk left it.
 
 Flush
 ~~~~~
@@ -482,7 +500,15 @@ Translation entries
 
 Every line carries a pointer to the translation entry ({PASID, page}) of the
 request that allocated it, and a store hit through another translation moves
-the pointer to the store's entry. A load hit never changes the pointer. The
+the pointer to the store's entry when the line is clean. A load hit never
+changes the pointer. A dirty line holds bytes written through the
+translation it points to, and a shootdown of that translation must find
+them. A store through another translation therefore never moves the pointer
+of a dirty line. The line is written back and invalidated first (one
+WRITE_LINE), and the store then waits for the WRITE_ACK and misses like any
+store, with a READ_LINE unless it is a full-line store. A store through
+another translation to a pending line waits until the fill is written, and
+is then served by the same rule. The
 table holds ``XLAT_ENTRIES`` entries (30 by default, 16 to 32). An entry is
 live while at least one line points to it.
 
@@ -598,9 +624,10 @@ order is free, within the rules below.
      - served one after the other, in either order, each on the line as it
        then stands
    * - shootdown and a device request inside its range
-     - a request accepted before the shootdown's acceptance edge may be served
-       before the walk or after the acknowledge (order free). One accepted at
-       that edge or later issues only after ``sd_ack_valid``
+     - a request accepted before the shootdown's acceptance edge is either
+       served before the walk or answered RETRANSLATE after the acknowledge
+       (which one is free). One accepted from that edge up to and including
+       the acknowledge edge is answered RETRANSLATE after ``sd_ack_valid``
    * - shootdown and an outstanding miss inside its range
      - the walk starts after the fill is written, and then removes the line
    * - shootdown and write-backs
@@ -630,6 +657,11 @@ order is free, within the rules below.
        reallocation's walk has started waits until that walk ends
    * - snoop or fill during a walk
      - taken ahead of the walk's next set read, with the usual outcome
+   * - store through another translation to a dirty line
+     - the line's WRITE_LINE is sent first, and the store's READ_LINE (if
+       any) only after its WRITE_ACK. A shootdown of the first translation
+       accepted after the store's response finds no dirty byte of the line
+       in the block
    * - two misses to one set
      - each takes its own way. A fifth miss while four ways are pending waits
    * - stale host response after a core reset
@@ -781,8 +813,9 @@ once, however often it is cancelled and issued again.
      - a fill with ``host_rsp_error`` finds merged store bytes in its line
 
 HIT_COUNT plus MISS_COUNT is therefore the number of loads and stores
-answered, apart from load misses still waiting for their fill. OP_ERROR
-requests count in neither.
+answered, apart from load misses still waiting for their fill. OP_ERROR and
+RETRANSLATE answers count in neither. A store that hands a dirty line over
+(see Translation entries) counts once, by its decision when it issues again.
 
 TAG_ERROR_LOG records the first tag error or lost store after it was last
 cleared, with the set and way of the line. A fill error with lost store bytes

@@ -319,6 +319,20 @@ The counter (10 bits, 0 to 512) counts the lines whose pointer names the
 entry. It goes up on allocation and on a pointer move to the entry, and down
 on invalidation, eviction and a pointer move away.
 
+A pointer moves only on a clean line. A dirty line holds bytes written
+through the entry it names, and the walk of a shootdown finds a line only
+through its pointer, so moving the pointer of a dirty line would hide those
+bytes from the shootdown of the first translation. A store hit through
+another translation to a dirty line is therefore decided as a hand-over. At
+its P2 decision the op clears the valid bit, counts the line down, and takes
+a tracker entry and a write-back buffer, and at P3 it reads the line into the
+buffer as an eviction does. The store itself is cancelled and stays in the
+queue, which then waits for a release. When it issues again, the write-back
+of its line holds it until the WRITE_ACK, and it then misses and allocates
+under its own entry. A hand-over that finds no free tracker entry or buffer
+waits in the queue, and so does a store through another translation to a
+pending line, until the fill is written.
+
 The depth is the parameter ``XLAT_ENTRIES``, from 16 to 32. It moves the
 area more than anything else (each entry has 66 bits of key, a counter and a
 65-bit range compare), so the first synthesis chose the depth that brings the
@@ -347,6 +361,16 @@ held the same way, since no reallocation can start before the shootdown's
 drain has ended. The entries inside the range are reserved from acceptance
 until the acknowledge, so no request can take one as a free entry and write
 a new key into it.
+
+A request held this way carries a physical address from the translation that
+the shootdown removes, so it must never reach the cache. Each queue entry
+therefore has a stale bit. It is set when the request is written into the
+queue inside an active range, and in every cycle in which the range is
+active and the stored request lies inside it. The range counts as active
+from the cycle after acceptance through the acknowledge cycle. A request that
+reaches P2 with its stale bit set is answered RETRANSLATE like an OP_ERROR
+request, with no tag, data, table or tracker change. It reaches P2 only after
+the range hold has ended, because every stale request lies inside the range.
 
 The walk starts when no outstanding miss points into the range and the
 device ops already in the pipeline have left it. Until then, requests outside
@@ -382,6 +406,16 @@ with more than one dirty matching line, or with a tag error, steps the
 counter back so that the reads issued behind it are repeated. The walk has
 the pipeline ahead of device requests, and corrections, fills and snoops take
 slots ahead of it.
+
+The decision reads the valid and dirty vectors in its own cycle, one stage
+after the other ops, so an op in P2 in that cycle could decide on the same
+line from the same vector bits. A snoop in P2 in that cycle, or any other op
+in P2 whose set is the decision's set, therefore makes the decision give way.
+It changes nothing and steps the counter back, and the set is read again
+after that op's own change. Without this, a snoop and the walk could both
+send one dirty line, and the walk's WRITE_LINE would overwrite the host's new
+data. No device op is in the pipeline during a walk, so the rule serves
+snoops, fills and corrections.
 
 The SRAM is outside this loop, so the loop closes register to register.
 With the tag read inside it the loop could not close (Guadiana-IOC design
