@@ -41,6 +41,12 @@ module dev_port
   input  logic [1:0]                   reissue_index,
   input  logic                         release_entry,
 
+  // shootdown range
+  input  logic                         range_active,
+  input  logic [PASID_W-1:0]           range_pasid,
+  input  logic [VPN_W-1:0]             range_vpn,
+  input  logic [VPN_W-1:0]             range_page_mask,
+
   // entry reads by stage
   input  logic [1:0]                   p1_index,
   output logic [PASID_W-1:0]           p1_pasid,
@@ -50,6 +56,7 @@ module dev_port
   output logic [VPN_W-1:0]             p2_vpn,
   output logic [DEV_ID_W-1:0]          p2_id,
   output logic [LINE_BYTES-1:0]        p2_mask,
+  output logic                         p2_stale,
   input  logic [1:0]                   p3_index,
   output logic [LINE_BITS-1:0]         p3_store_data,
   output logic [LINE_BYTES-1:0]        p3_store_mask,
@@ -113,9 +120,12 @@ module dev_port
   logic [QUEUE_ENTRIES-1:0][LINE_BITS-1:0]   entry_data;
   logic [QUEUE_ENTRIES-1:0][LINE_BYTES-1:0]  entry_mask;
   logic [QUEUE_ENTRIES-1:0]                  entry_partial;
+  logic [QUEUE_ENTRIES-1:0]                  entry_stale;
   logic                                      request_partial;
+  logic                                      request_in_range;
 
   assign request_partial = (dev_req_op == DEV_OP_STORE) & !(&dev_req_mask);
+  assign request_in_range = (dev_req_pasid == range_pasid) & (((dev_req_vpn ^ range_vpn) & range_page_mask) == '0);
 
   for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_entry
     logic                   entry_write;
@@ -157,6 +167,25 @@ module dev_port
     assign entry_data[entry] = data_q;
     assign entry_mask[entry] = mask_q;
     assign entry_partial[entry] = partial_q;
+
+    // A request that meets an active shootdown range carries a revoked
+    // physical address, so it is marked and later answered RETRANSLATE.
+    logic stored_in_range;
+    logic stale_q;
+
+    assign stored_in_range = (pasid_q == range_pasid) & (((vpn_q ^ range_vpn) & range_page_mask) == '0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stale_q <= 1'b0;
+      end else if (entry_write) begin
+        stale_q <= range_active & request_in_range;
+      end else if (range_active & stored_in_range) begin
+        stale_q <= 1'b1;
+      end
+    end
+
+    assign entry_stale[entry] = stale_q;
   end
 
   // issue candidate: a request cancelled in this cycle, else the oldest
@@ -179,6 +208,7 @@ module dev_port
   assign p2_vpn = entry_vpn[p2_index];
   assign p2_id = entry_id[p2_index];
   assign p2_mask = entry_mask[p2_index];
+  assign p2_stale = entry_stale[p2_index];
   assign p3_store_data = entry_data[p3_index];
   assign p3_store_mask = entry_mask[p3_index];
 

@@ -118,6 +118,7 @@ module guadiana_ioc
   logic [VPN_W-1:0]             p1_vpn;
   logic [PASID_W-1:0]           p2_pasid;
   logic [VPN_W-1:0]             p2_vpn;
+  logic                         p2_dev_stale;
   logic [DEV_ID_W-1:0]          p2_dev_id;
   logic [LINE_BYTES-1:0]        p2_dev_mask;
   logic [LINE_BITS-1:0]         p3_store_data;
@@ -340,6 +341,10 @@ module guadiana_ioc
     .reissue               (dev_reissue),
     .reissue_index         (dev_reissue_index),
     .release_entry         (dev_release),
+    .range_active          (range_active),
+    .range_pasid           (range_pasid),
+    .range_vpn             (range_vpn),
+    .range_page_mask       (range_page_mask),
     .p1_index              (p1_dev_index),
     .p1_pasid              (p1_pasid),
     .p1_vpn                (p1_vpn),
@@ -348,6 +353,7 @@ module guadiana_ioc
     .p2_vpn                (p2_vpn),
     .p2_id                 (p2_dev_id),
     .p2_mask               (p2_dev_mask),
+    .p2_stale              (p2_dev_stale),
     .p3_index              (p3_dev_index),
     .p3_store_data         (p3_store_data),
     .p3_store_mask         (p3_store_mask),
@@ -379,6 +385,7 @@ module guadiana_ioc
     .p3_dev_index           (p3_dev_index),
     .p2_dev_id              (p2_dev_id),
     .p2_dev_mask            (p2_dev_mask),
+    .p2_dev_stale           (p2_dev_stale),
     .response_valid         (response_valid),
     .response_id            (response_id),
     .response_status        (response_status),

@@ -806,7 +806,16 @@ module host_tracker
     end
   end
 
-  assign release_event = (|entry_freed) | (|buffer_freed);
+  // Releases are registered, so the host ready inputs end at this flop
+  // rather than in the entry states. A hold decided one cycle before a
+  // release is still cleared, one cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_event <= 1'b0;
+    end else begin
+      release_event <= (|entry_freed) | (|buffer_freed);
+    end
+  end
 
 
 endmodule

@@ -78,6 +78,7 @@ package ioc_pkg;
   localparam logic [1:0] DEV_STATUS_OKAY = 2'd0;
   localparam logic [1:0] DEV_STATUS_HOST_ERROR = 2'd1;
   localparam logic [1:0] DEV_STATUS_OP_ERROR = 2'd2;
+  localparam logic [1:0] DEV_STATUS_RETRANSLATE = 2'd3;
 
   // host request opcodes
   localparam logic [1:0] HOST_OP_READ_LINE = 2'd0;

@@ -29,6 +29,7 @@ module pipe_ctrl
   output logic [1:0]                           p3_dev_index,
   input  logic [DEV_ID_W-1:0]                  p2_dev_id,
   input  logic [LINE_BYTES-1:0]                p2_dev_mask,
+  input  logic                                 p2_dev_stale,
 
   // response
   output logic                                 response_valid,
@@ -372,6 +373,7 @@ module pipe_ctrl
   logic dev_store;
   logic dev_full_store;
   logic dev_bad_op;
+  logic dev_skip;
   logic dev_load_hit;
   logic dev_store_hit;
   logic dev_miss;
@@ -387,12 +389,16 @@ module pipe_ctrl
   logic dev_proceed;
   logic dev_allocate;
   logic pointer_move;
+  logic handover_wait;
+  logic handover;
 
+  // OP_ERROR and RETRANSLATE requests are answered without a cache access.
   assign dev_op = p2_valid & (p2_kind == OP_DEVICE);
   assign dev_bad_op = p2_op[1];
-  assign dev_store = p2_op == DEV_OP_STORE;
+  assign dev_skip = dev_bad_op | p2_dev_stale;
+  assign dev_store = (p2_op == DEV_OP_STORE) & !p2_dev_stale;
   assign dev_full_store = dev_store & !p2_partial;
-  assign dev_load_hit = !dev_store & line_hit & !line_pending;
+  assign dev_load_hit = !dev_skip & !dev_store & line_hit & !line_pending;
   assign dev_store_hit = dev_store & line_hit;
   assign dev_miss = !line_hit;
 
@@ -408,11 +414,18 @@ module pipe_ctrl
 
   // A request that must wait holds the queue until the tracker or a drain moves on.
   // An OP_ERROR request waits only for a shootdown of its range, like any other.
-  assign pointer_wait = !dev_bad_op & need_pointer & !pointer_ready;
+  assign pointer_wait = !dev_skip & need_pointer & !pointer_ready;
+
+  // A store through another translation hands a dirty line over by writing
+  // it back first, so the old translation's shootdown still finds its bytes.
+  // On a pending line it waits for the fill.
+  assign handover_wait = pointer_change & (line_pending | (hit_dirty & !(buffer_available & entry_available)));
+
   assign dev_wait = p2_in_range
-                  | (!dev_bad_op & !dev_store & line_hit & line_pending)
+                  | (!dev_skip & !dev_store & line_hit & line_pending)
                   | pointer_wait
-                  | (!dev_bad_op & dev_miss & (p2_line_held | p2_line_snooped | !miss_resources));
+                  | handover_wait
+                  | (!dev_skip & dev_miss & (p2_line_held | p2_line_snooped | !miss_resources));
 
   // A request that finds no free entry while a shootdown is in progress asks
   // for no reallocation and waits for the acknowledge, like one in the range.
@@ -421,8 +434,9 @@ module pipe_ctrl
   logic dev_cancel;
 
   assign dev_cancel = dev_op & (set_conflict | tag_error | dev_wait);
-  assign dev_proceed = dev_op & !dev_cancel;
-  assign dev_allocate = dev_proceed & !dev_bad_op & dev_miss;
+  assign handover = dev_op & !dev_cancel & pointer_change & hit_dirty;
+  assign dev_proceed = dev_op & !dev_cancel & !handover;
+  assign dev_allocate = dev_proceed & !dev_skip & dev_miss;
   assign pointer_move = dev_proceed & pointer_change;
   assign realloc_request = dev_op & !set_conflict & !tag_error & !range_wait & pointer_wait;
 
@@ -482,7 +496,7 @@ module pipe_ctrl
   assign p2_advance = p2_valid & !p2_cancel & !(p2_walk & step_back);
 
   assign p1_killed = (p1_ordered & p3_tag_writing) | kill_p1
-                   | ((p1_kind == OP_DEVICE) & dev_cancel)
+                   | ((p1_kind == OP_DEVICE) & (dev_cancel | handover))
                    | ((p1_kind == OP_WALK) & (walk_cancel | step_back));
 
   // rewinds of the queue and the walk
@@ -491,8 +505,8 @@ module pipe_ctrl
 
   assign p1_dev_killed = p1_valid & p1_killed & (p1_kind == OP_DEVICE);
   assign p1_walk_killed = p1_valid & p1_killed & (p1_kind == OP_WALK);
-  assign dev_rewind = dev_cancel | p1_dev_killed;
-  assign dev_rewind_index = dev_cancel ? p2_index[1:0] : p1_index[1:0];
+  assign dev_rewind = dev_cancel | handover | p1_dev_killed;
+  assign dev_rewind_index = (dev_cancel | handover) ? p2_index[1:0] : p1_index[1:0];
 
   // A cancel caused by a tag write is known from registers, so the cancelled
   // request issues again at once, in the slot that a later cancel loses.
@@ -514,9 +528,10 @@ module pipe_ctrl
   end
 
   // device holds
-  // A release in the cycle of the decision wins, because the decision saw
-  // the state before it. A request that waits for a shootdown is held
-  // apart, for as long as the range stays active.
+  // The tracker reports a release one cycle after the state changed, and it
+  // then wins over a hold decided in the same cycle, because that decision
+  // may have seen the state before the change. A request that waits for a
+  // shootdown is held apart, for as long as the range stays active.
   logic device_hold;
   logic range_hold;
 
@@ -527,7 +542,7 @@ module pipe_ctrl
     end else begin
       if (release_event | drain_done) begin
         device_hold <= 1'b0;
-      end else if (dev_op & !set_conflict & !tag_error & !range_wait & dev_wait) begin
+      end else if ((dev_op & !set_conflict & !tag_error & !range_wait & dev_wait) | handover) begin
         device_hold <= 1'b1;
       end
       range_hold <= (range_hold | (dev_op & !set_conflict & !tag_error & range_wait)) & range_active;
@@ -546,18 +561,18 @@ module pipe_ctrl
   assign fill_onehot = WAYS'(1) << p2_way;
 
   assign valid_set = dev_allocate ? victim_onehot : '0;
-  assign valid_clear = (snoop_invalidate ? hit_onehot : '0) | (fill_error ? fill_onehot : '0)
+  assign valid_clear = ((snoop_invalidate | handover) ? hit_onehot : '0) | (fill_error ? fill_onehot : '0)
                      | (error_invalidate ? error_onehot : '0);
   assign dirty_set = ((dev_allocate & dev_full_store) ? victim_onehot : '0)
                    | ((dev_proceed & dev_store_hit & !line_pending) ? hit_onehot : '0);
   assign dirty_clear = (dev_allocate & !dev_full_store) ? victim_onehot : '0;
-  assign lru_touch = dev_proceed & !dev_bad_op & (dev_allocate | line_hit);
+  assign lru_touch = dev_proceed & !dev_skip & (dev_allocate | line_hit);
   assign lru_touch_way = dev_allocate ? victim_way : hit_way;
 
-  assign xlat_take = dev_proceed & !dev_bad_op & need_pointer & !xlat_hit & (dev_miss | pointer_change);
-  assign count_up = dev_proceed & !dev_bad_op & (dev_miss | pointer_change);
+  assign xlat_take = dev_proceed & !dev_skip & need_pointer & !xlat_hit & (dev_miss | pointer_change);
+  assign count_up = dev_proceed & !dev_skip & (dev_miss | pointer_change);
   assign count_up_pointer = new_pointer;
-  assign count_down = (dev_allocate & victim_valid) | pointer_move | snoop_invalidate | fill_error;
+  assign count_down = (dev_allocate & victim_valid) | pointer_move | snoop_invalidate | fill_error | handover;
 
   always_comb begin
     if (fill_op) begin
@@ -581,15 +596,24 @@ module pipe_ctrl
   logic dev_writeback;
 
   assign dev_writeback = dev_allocate & victim_dirty;
-  assign alloc_writeback = dev_writeback | walk_writeback;
-  assign alloc_writeback_addr = dev_writeback ? {way_payload[victim_way][TAG_W-1:0], p2_set} : walk_writeback_addr;
+  assign alloc_writeback = dev_writeback | handover | walk_writeback;
+
+  always_comb begin
+    if (dev_writeback) begin
+      alloc_writeback_addr = {way_payload[victim_way][TAG_W-1:0], p2_set};
+    end else if (handover) begin
+      alloc_writeback_addr = p2_line;
+    end else begin
+      alloc_writeback_addr = walk_writeback_addr;
+    end
+  end
 
   assign merge_store = dev_proceed & dev_store_hit & line_pending;
   assign merge_entry = way_miss_entry[hit_way];
   assign merge_pointer = new_pointer;
 
   // events and log
-  assign event_hit = dev_proceed & !dev_bad_op & line_hit;
+  assign event_hit = dev_proceed & !dev_skip & line_hit;
   assign event_miss = dev_allocate;
   assign event_uncorrectable = error_invalidate;
   assign event_lost_store = fill_error & p2_fill_stored;
@@ -770,7 +794,13 @@ module pipe_ctrl
     p3_index <= p2_index;
     p3_id <= p2_dev_id;
     p3_writeback_entry <= snoop_op ? p2_index : writeback_entry;
-    p3_status <= dev_bad_op ? DEV_STATUS_OP_ERROR : DEV_STATUS_OKAY;
+    if (dev_bad_op) begin
+      p3_status <= DEV_STATUS_OP_ERROR;
+    end else if (p2_dev_stale) begin
+      p3_status <= DEV_STATUS_RETRANSLATE;
+    end else begin
+      p3_status <= DEV_STATUS_OKAY;
+    end
 
     // tag write
     // Only a device op that proceeds moves a pointer. Other ops carry the
@@ -779,17 +809,19 @@ module pipe_ctrl
     p3_codeword <= {write_check, write_payload};
 
     // data
-    p3_read <= ((p2_kind == OP_DEVICE) & !dev_bad_op & (dev_load_hit | (dev_store_hit & p2_partial) | (dev_miss & victim_dirty)))
-             | snoop_writeback | ((p2_kind == OP_FILL) & p2_fill_stored);
-    p3_write_store <= (p2_kind == OP_DEVICE) & dev_store & ((dev_store_hit & !p2_partial) | (dev_miss & !victim_dirty));
+    p3_read <= ((p2_kind == OP_DEVICE) & !dev_skip & (dev_load_hit | (dev_store_hit & p2_partial) | (dev_miss & victim_dirty)))
+             | handover | snoop_writeback | ((p2_kind == OP_FILL) & p2_fill_stored);
+    p3_write_store <= (p2_kind == OP_DEVICE) & dev_store & !handover
+                    & ((dev_store_hit & !p2_partial) | (dev_miss & !victim_dirty));
     p3_write_fill <= (p2_kind == OP_FILL) & !p2_fill_error & !p2_fill_stored;
-    p3_overlay_store <= (p2_kind == OP_DEVICE) & dev_store & ((dev_store_hit & p2_partial) | (dev_miss & victim_dirty));
+    p3_overlay_store <= (p2_kind == OP_DEVICE) & dev_store & !handover
+                      & ((dev_store_hit & p2_partial) | (dev_miss & victim_dirty));
     p3_overlay_fill <= (p2_kind == OP_FILL) & !p2_fill_error;
-    p3_merge <= ((p2_kind == OP_DEVICE) & dev_store & (dev_store_hit ? p2_partial : victim_dirty))
+    p3_merge <= ((p2_kind == OP_DEVICE) & dev_store & !handover & (dev_store_hit ? p2_partial : victim_dirty))
               | ((p2_kind == OP_FILL) & !p2_fill_error & p2_fill_stored);
-    p3_capture <= dev_writeback | snoop_writeback;
-    p3_respond <= (p2_kind == OP_DEVICE) & (dev_bad_op | dev_store | dev_load_hit);
-    p3_respond_data <= (p2_kind == OP_DEVICE) & !dev_bad_op & !dev_store;
+    p3_capture <= dev_writeback | handover | snoop_writeback;
+    p3_respond <= (p2_kind == OP_DEVICE) & !handover & (dev_skip | dev_store | dev_load_hit);
+    p3_respond_data <= (p2_kind == OP_DEVICE) & !dev_skip & !dev_store;
   end
 
   // P3
