@@ -23,7 +23,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/fl
   NUM_CORES=$(PNR_THREADS) OPENROAD_EXE=$(PNR_EXE)
 
 .PHONY: pnr-synth pnr-floorplan pnr-global-place pnr-place pnr-gate pnr-ci pnr-cts pnr-grt pnr-route pnr-final
-.PHONY: pnr-eco pnr-margins pnr-picture pnr-image pnr-ir pnr-check
+.PHONY: pnr-eco pnr-views pnr-margins pnr-picture pnr-image pnr-ir pnr-check
 
 # Netlist and constraints into the first database
 pnr-synth: $(PNR_NETLIST) $(TECH_DIR)/tech.mk
@@ -96,6 +96,14 @@ pnr-eco: pnr-final
 	  $(PNR_SCRIPTS)/stage_report.tcl $(PNR_SCRIPTS)/clock_report.tcl \
 	  $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef) -- \
 	  $(PNR_MAKE) guadiana-eco guadiana-eco-gds ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+
+# LEF abstract and a Liberty model per corner of the ECO result, into
+# PNR_DIR/final beside its DEF and SPEF
+pnr-views: pnr-eco
+	$(PNR_STAGE) $(PNR_DIR)/final/views.sum \
+	  $(PNR_RESULTS)/7_eco.odb $(PNR_DIR)/final/guadiana_ioc.slow.spef $(PNR_DIR)/final/guadiana_ioc.fast.spef \
+	  constraints/func.sdc flow/config.mk flow/orfs.mk $(PNR_SCRIPTS)/views.tcl -- \
+	  $(PNR_MAKE) guadiana-views VIEWS_SDC=$(abspath constraints/func.sdc)
 
 # Setup margin at each checkpoint, against the specification's Timing budget,
 # and sign-off's slack where MARGIN_SIGNOFF names the report of a run

@@ -2,6 +2,7 @@
 # its variables
 
 .PHONY: guadiana-synth guadiana-image guadiana-check guadiana-gate guadiana-eco guadiana-eco-gds guadiana-picture
+.PHONY: guadiana-views
 
 guadiana-synth:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
@@ -41,3 +42,19 @@ guadiana-eco-gds:
 
 guadiana-picture:
 	QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit $(PROJECT_DIR)/flow/scripts/layout_picture.tcl
+
+# Hand-off views of the ECO result, each in a session of its own: the LEF
+# abstract, then the Liberty model of each corner. The models read the
+# functional constraints without the inputs' driving cell, which is the
+# chip's to give.
+VIEWS = lef slow fast typ
+
+guadiana-views: export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+guadiana-views:
+	mkdir -p $(LOG_DIR) $(FINAL_DIR)
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_SDC) > $(RESULTS_DIR)/7_views.sdc
+	! grep -n 'set_driving_cell' $(RESULTS_DIR)/7_views.sdc
+	for view in $(VIEWS); do \
+	  VIEW=$$view $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/scripts/views.tcl \
+	    > $(LOG_DIR)/7_views_$$view.log 2>&1 || { tail -20 $(LOG_DIR)/7_views_$$view.log; exit 1; }; \
+	done
