@@ -7,7 +7,7 @@ CHECK_JOBS ?= 2
 CHECK_MODELS = tb/ioc_bench_pkg.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_128x64.v \
   tb/models/fakeram_256x128.v
 
-.PHONY: scan-check scan-check-damaged slvt-check
+.PHONY: scan-check scan-check-damaged slvt-check views-check
 
 # Scan shift through every chain
 # SCAN_NETLIST is a Verilog netlist or a stage DEF, which the check turns into
@@ -51,3 +51,16 @@ SLVT_LIMIT  ?= 35
 
 slvt-check:
 	python3 scripts/slvt_check.py $(SLVT_LAYOUT) --limit $(SLVT_LIMIT)
+
+# Hand-off views against the RTL ports, the final DEF and each other
+VIEWS_DIR ?= $(PNR_DIR)/final
+config_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+views-check:
+	python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
+	  --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
+	  --slow $(VIEWS_DIR)/guadiana_ioc_slow.lib --fast $(VIEWS_DIR)/guadiana_ioc_fast.lib \
+	  --typ $(VIEWS_DIR)/guadiana_ioc_typ.lib --reserved-layer M7 \
+	  --reserve $(call config_setting,M7_RESERVED_TRACKS) $(call config_setting,M7_RESERVED_PERIOD) \
+	  --edge-layers $(call config_setting,IO_PLACER_H) $(call config_setting,IO_PLACER_V) --supply-layer M9 \
+	  --clock core_clk --clock-ports 'dev_* host_* sd_*'
