@@ -138,6 +138,7 @@ module dev_port
     logic [LINE_BITS-1:0]   data_q;
     logic [LINE_BYTES-1:0]  mask_q;
     logic                   partial_q;
+    logic                   arrived_stale_q;
 
     assign entry_write = accept & (tail == 2'(entry));
 
@@ -157,6 +158,7 @@ module dev_port
       data_q <= dev_req_data;
       mask_q <= dev_req_mask;
       partial_q <= request_partial;
+      arrived_stale_q <= range_active & request_in_range;
     end
 
     assign entry_id[entry] = id_q;
@@ -169,23 +171,25 @@ module dev_port
     assign entry_partial[entry] = partial_q;
 
     // A request that meets an active shootdown range carries a revoked
-    // physical address, so it is marked and later answered RETRANSLATE.
+    // physical address, so it is marked and later answered RETRANSLATE. The
+    // mark of a request accepted inside the range is kept on the entry's
+    // gated clock, off the path from the request pins.
     logic stored_in_range;
-    logic stale_q;
+    logic held_stale_q;
 
     assign stored_in_range = (pasid_q == range_pasid) & (((vpn_q ^ range_vpn) & range_page_mask) == '0);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        stale_q <= 1'b0;
+        held_stale_q <= 1'b0;
       end else if (entry_write) begin
-        stale_q <= range_active & request_in_range;
+        held_stale_q <= 1'b0;
       end else if (range_active & stored_in_range) begin
-        stale_q <= 1'b1;
+        held_stale_q <= 1'b1;
       end
     end
 
-    assign entry_stale[entry] = stale_q;
+    assign entry_stale[entry] = arrived_stale_q | held_stale_q;
   end
 
   // issue candidate: a request cancelled in this cycle, else the oldest

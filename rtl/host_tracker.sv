@@ -341,10 +341,26 @@ module host_tracker
   // snoop response register
   logic                   answer_load;
   logic                   answer_transfer;
+  logic                   request_sent;
+  logic                   answer_sent;
   logic [2:0]             answer_entry;
   logic                   answer_found;
 
   assign answer_transfer = host_snp_rsp_valid & host_snp_rsp_ready;
+
+  // An entry leaves its sending state one cycle after the transfer, so the
+  // host ready inputs end at these flops rather than in the entry states. In
+  // that cycle the entry already counts as waiting for its response, since
+  // the host may answer at once.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_sent <= 1'b0;
+      answer_sent <= 1'b0;
+    end else begin
+      request_sent <= request_transfer;
+      answer_sent <= answer_transfer;
+    end
+  end
 
   always_comb begin
     answer_found = 1'b0;
@@ -415,8 +431,10 @@ module host_tracker
   logic [TRACKER_ENTRIES-1:0]  entry_ack_wait;
 
   for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_wait
-    assign entry_fill_wait[entry] = entry_state[entry] == ENTRY_FILL_WAIT;
-    assign entry_ack_wait[entry] = entry_state[entry] == ENTRY_WB_ACK;
+    assign entry_fill_wait[entry] = (entry_state[entry] == ENTRY_FILL_WAIT)
+                                  | ((entry_state[entry] == ENTRY_READ_SENDING) & request_sent);
+    assign entry_ack_wait[entry] = (entry_state[entry] == ENTRY_WB_ACK)
+                                 | ((entry_state[entry] == ENTRY_WB_SENDING) & request_sent & !entry_snoop_write[entry]);
   end
 
   assign response_accept = host_rsp_valid & host_rsp_ready;
@@ -602,7 +620,7 @@ module host_tracker
             end
           end
           ENTRY_READ_SENDING: begin
-            if (request_transfer) begin
+            if (request_sent) begin
               entry_state[entry] <= ENTRY_FILL_WAIT;
             end
           end
@@ -634,7 +652,7 @@ module host_tracker
             end
           end
           ENTRY_WB_SENDING: begin
-            if (request_transfer) begin
+            if (request_sent) begin
               entry_state[entry] <= entry_snoop_write[entry] ? ENTRY_FREE : ENTRY_WB_ACK;
             end
           end
@@ -672,7 +690,7 @@ module host_tracker
             end
           end
           default: begin
-            if (answer_transfer) begin
+            if (answer_sent) begin
               entry_state[entry] <= ENTRY_FREE;
             end
           end
@@ -682,10 +700,10 @@ module host_tracker
 
     assign entry_freed[entry] = !entry_free[entry] & (
         (fill_done & (fill_done_entry == index))
-      | ((entry_state[entry] == ENTRY_WB_SENDING) & request_transfer & entry_snoop_write[entry])
+      | ((entry_state[entry] == ENTRY_WB_SENDING) & request_sent & entry_snoop_write[entry])
       | (response_ack & (response_entry == index))
       | (is_snoop_done & (snoop_outcome == SNOOP_CONVERT))
-      | ((entry_state[entry] == ENTRY_SNOOP_SENDING) & answer_transfer));
+      | ((entry_state[entry] == ENTRY_SNOOP_SENDING) & answer_sent));
 
     // entry fields
     logic is_snoop_move;

@@ -405,7 +405,20 @@ module pipe_ctrl
   assign need_pointer = dev_store | dev_miss;
   assign pointer_ready = xlat_hit | xlat_free_valid;
   assign new_pointer = xlat_hit ? xlat_pointer : xlat_free_pointer;
-  assign pointer_change = dev_store_hit & (new_pointer != line_pointer);
+
+  // The pointer is compared in every way beside the tag compare, because
+  // the hand-over below sits on the queue's rewind path.
+  logic [WAYS-1:0] way_other_pointer;
+  logic [WAYS-1:0] other_ways;
+  logic            handover_line;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_pointer
+    assign way_other_pointer[way] = way_payload[way][TAG_PAYLOAD_W-1:TAG_POINTER_LSB] != new_pointer;
+  end
+
+  assign other_ways = hit_ways & way_other_pointer;
+  assign pointer_change = dev_store & (|other_ways);
+  assign handover_line = dev_store & (|(other_ways & way_dirty));
 
   assign miss_needs_read = !dev_full_store;
   assign miss_resources = victim_found
@@ -419,7 +432,7 @@ module pipe_ctrl
   // A store through another translation hands a dirty line over by writing
   // it back first, so the old translation's shootdown still finds its bytes.
   // On a pending line it waits for the fill.
-  assign handover_wait = pointer_change & (line_pending | (hit_dirty & !(buffer_available & entry_available)));
+  assign handover_wait = dev_store & (|(other_ways & (way_pending | (way_dirty & {WAYS{!(buffer_available & entry_available)}}))));
 
   assign dev_wait = p2_in_range
                   | (!dev_skip & !dev_store & line_hit & line_pending)
@@ -434,8 +447,8 @@ module pipe_ctrl
   logic dev_cancel;
 
   assign dev_cancel = dev_op & (set_conflict | tag_error | dev_wait);
-  assign handover = dev_op & !dev_cancel & pointer_change & hit_dirty;
-  assign dev_proceed = dev_op & !dev_cancel & !handover;
+  assign handover = dev_op & !dev_cancel & handover_line;
+  assign dev_proceed = dev_op & !dev_cancel & !handover_line;
   assign dev_allocate = dev_proceed & !dev_skip & dev_miss;
   assign pointer_move = dev_proceed & pointer_change;
   assign realloc_request = dev_op & !set_conflict & !tag_error & !range_wait & pointer_wait;
@@ -496,7 +509,7 @@ module pipe_ctrl
   assign p2_advance = p2_valid & !p2_cancel & !(p2_walk & step_back);
 
   assign p1_killed = (p1_ordered & p3_tag_writing) | kill_p1
-                   | ((p1_kind == OP_DEVICE) & (dev_cancel | handover))
+                   | ((p1_kind == OP_DEVICE) & (dev_cancel | (dev_op & handover_line)))
                    | ((p1_kind == OP_WALK) & (walk_cancel | step_back));
 
   // rewinds of the queue and the walk
@@ -505,8 +518,8 @@ module pipe_ctrl
 
   assign p1_dev_killed = p1_valid & p1_killed & (p1_kind == OP_DEVICE);
   assign p1_walk_killed = p1_valid & p1_killed & (p1_kind == OP_WALK);
-  assign dev_rewind = dev_cancel | handover | p1_dev_killed;
-  assign dev_rewind_index = (dev_cancel | handover) ? p2_index[1:0] : p1_index[1:0];
+  assign dev_rewind = dev_cancel | (dev_op & handover_line) | p1_dev_killed;
+  assign dev_rewind_index = (dev_cancel | (dev_op & handover_line)) ? p2_index[1:0] : p1_index[1:0];
 
   // A cancel caused by a tag write is known from registers, so the cancelled
   // request issues again at once, in the slot that a later cancel loses.
@@ -561,7 +574,7 @@ module pipe_ctrl
   assign fill_onehot = WAYS'(1) << p2_way;
 
   assign valid_set = dev_allocate ? victim_onehot : '0;
-  assign valid_clear = ((snoop_invalidate | handover) ? hit_onehot : '0) | (fill_error ? fill_onehot : '0)
+  assign valid_clear = (snoop_invalidate ? hit_onehot : '0) | (handover ? hit_ways : '0) | (fill_error ? fill_onehot : '0)
                      | (error_invalidate ? error_onehot : '0);
   assign dirty_set = ((dev_allocate & dev_full_store) ? victim_onehot : '0)
                    | ((dev_proceed & dev_store_hit & !line_pending) ? hit_onehot : '0);
@@ -598,13 +611,14 @@ module pipe_ctrl
   assign dev_writeback = dev_allocate & victim_dirty;
   assign alloc_writeback = dev_writeback | handover | walk_writeback;
 
+  // The address is chosen by the kind of op, not by its late decision.
   always_comb begin
-    if (dev_writeback) begin
-      alloc_writeback_addr = {way_payload[victim_way][TAG_W-1:0], p2_set};
-    end else if (handover) begin
-      alloc_writeback_addr = p2_line;
-    end else begin
+    if (!dev_op) begin
       alloc_writeback_addr = walk_writeback_addr;
+    end else if (dev_miss) begin
+      alloc_writeback_addr = {way_payload[victim_way][TAG_W-1:0], p2_set};
+    end else begin
+      alloc_writeback_addr = p2_line;
     end
   end
 
