@@ -275,6 +275,13 @@ line still leave in the order in which they were decided. Snoops arrive
 through a one-entry input register and take a freed tracker entry ahead of any
 device miss, so a steady stream of misses cannot starve them.
 
+The host's ready inputs arrive 570 ps into the cycle, so they end at flops.
+An entry leaves its sending state in the cycle after its message transfers,
+and in that cycle it already counts as waiting for the host's response. The
+release that wakes a held device request or snoop is also registered, and it
+clears a hold decided in its own cycle as well, since that decision may have
+seen the state before the change. Each only delays a waiting op by a cycle.
+
 Two fill buffers take FILL data as it arrives. Only a correction issues ahead
 of a fill. A fill does not issue while a device op to its set is in P1, P2 or
 P3 as the stages stand before the issuing edge, so a store that is already
