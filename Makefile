@@ -19,7 +19,9 @@ help:
 	@echo "                 global placement; equivalence; early sign-off; the floorplan check"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make pnr-views   the LEF abstract and Liberty models of the routed block in build/pnr/final"
+	@echo "make signoff     every level from a clean checkout to GDS and the hand-off views, then the whole"
+	@echo "                 sign-off and the own checks"
 
 # Protocol models
 model:
@@ -51,18 +53,19 @@ ci-early: pnr-place
 ci: tech-check ci-signoff pnr-ci ci-eq ci-early
 
 # Whole sign-off
-# Every level is rebuilt from the committed files, then sign-off and the project's own checks run on the
-# final layout. All of them run even when one fails, and the target fails if any did.
+# Every level is rebuilt from the committed files, up to the hand-off views in FINAL_DIR, then sign-off and
+# the project's own checks run on the final layout. All of them run even when one fails, and the target fails
+# if any did.
 FINAL_DIR := $(PNR_DIR)/final
-OWN_CHECKS = reset-x-check scan-check slvt-check pnr-check pnr-margins rc-correlate
+OWN_CHECKS = reset-x-check scan-check slvt-check pnr-check pnr-margins rc-correlate views-check
 SIGNOFF_ARGS ?=
 
-signoff: tech-check synth pnr-eco
+signoff: tech-check synth pnr-eco pnr-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/guadiana_ioc.v \
 	    SCAN_REPORT=$(PNR_REPORTS)/4_cts_scan_chains.rpt SLVT_LAYOUT=$(FINAL_DIR)/guadiana_ioc.def \
-	    CHECK_DEF=$(FINAL_DIR)/guadiana_ioc.def || { echo "signoff: $$check failed"; status=1; }; \
+	    CHECK_DEF=$(FINAL_DIR)/guadiana_ioc.def VIEWS_DIR=$(FINAL_DIR) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
