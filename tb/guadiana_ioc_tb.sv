@@ -1224,6 +1224,30 @@ module guadiana_ioc_tb;
       return model.cache.tags[set][way];
     endfunction
 
+    // A cached line of the set, or of a later one, that a store through
+    // the page hits without a hand-over: clean, or pointing to the page.
+    // The model does not yet know the requests still queued in the bench,
+    // so a line chosen before is not chosen again.
+    bit lines_chosen [line_addr_t];
+
+    function line_addr_t movable_line(int first_set, xlat_t page);
+      for (int i = 0; i < 128; i++) begin
+        int set = (first_set + i) % 128;
+        int way = rand_range(0, 3);
+        for (int k = 0; k < 4; k++) begin
+          int w = (way + k) % 4;
+          if (model.cache.valid[set][w] && !model.cache.pending[set][w] &&
+              !lines_chosen.exists(model.cache.tags[set][w]) &&
+              (!model.cache.dirty[set][w] || model.cache.pointer[set][w] == page)) begin
+            lines_chosen[model.cache.tags[set][w]] = 1;
+            return model.cache.tags[set][w];
+          end
+        end
+      end
+      bench_fail("bench fault: no line that a store can hit without a hand-over");
+      return '0;
+    endfunction
+
     // ---------------------------------------------------------------
     // test=hits
     // ---------------------------------------------------------------
@@ -1302,16 +1326,27 @@ module guadiana_ioc_tb;
       end
       wait_quiet();
 
-      // pointer moves: a store hit through another page writes the tag and
-      // cancels the ops behind it
+      // Pointer moves: a store hit through another page to a clean line
+      // writes the tag and cancels the ops behind it. A dirty line would be
+      // handed over through the host, so the sets are flushed and loaded
+      // again first.
+      model.timing_stop();
+      flush_cache();
+      for (int set = 0; set < 20; set++)
+        for (int k = 0; k < 4; k++)
+          void'(load(line_at(set, 'h50 + k), page_a));
+      wait_quiet();
+      model.timing_start();
+      lines_chosen.delete();
       for (int i = 0; i < 16; i++) begin
         int set = rand_range(0, 15);
-        a = line_at(set, 'h50 + rand_range(0, 3));
+        xlat_t page = (i % 4 == 3) ? ((i % 8 == 3) ? page_b : page_c) : ((i % 2) ? page_b : page_a);
+        a = movable_line(set, page);
         b = line_at((i % 2) ? set : rand_range(0, 15), 'h50 + rand_range(0, 3));
         if (i % 4 == 3)
-          void'(store(a, (i % 8 == 3) ? page_b : page_c, rand_line(), rand_mask()));
+          void'(store(a, page, rand_line(), rand_mask()));
         else
-          void'(store_full(a, (i % 2) ? page_b : page_a));
+          void'(store_full(a, page));
         void'(load(b, page_a));
         void'(load(line_at(rand_range(0, 15), 'h50), page_a));
         void'(load(a, page_b));
@@ -1323,6 +1358,25 @@ module guadiana_ioc_tb;
         void'(load(line_at(rand_range(0, 15), 'h50 + rand_range(0, 3)), xl(9, 'h700 + i)));
       wait_quiet();
       model.timing_stop();
+
+      // Stores through other pages to dirty lines: the line is written back
+      // and invalidated, and the store misses after the WRITE_ACK, with a
+      // READ_LINE unless it is a full-line store. A store that finds the
+      // line pending waits for the fill first.
+      for (int i = 0; i < 16; i++) begin
+        int set = rand_range(0, 15);
+        a = line_at(set, 'h50 + rand_range(0, 3));
+        b = line_at((i % 2) ? set : rand_range(0, 15), 'h50 + rand_range(0, 3));
+        void'(store(a, page_a, rand_line(), rand_mask()));
+        if (i % 2)
+          void'(store(a, (i % 4 == 3) ? page_b : page_c, rand_line(), rand_mask()));
+        else
+          void'(store_full(a, (i % 4 == 2) ? page_b : page_c));
+        void'(load(b, page_a));
+        void'(load(line_at(rand_range(0, 15), 'h50), page_a));
+        void'(load(a, page_b));
+      end
+      wait_quiet();
 
       // a store hit makes its line most recent and dirty before the next
       // miss in its set picks a victim (R2)

@@ -17,6 +17,7 @@ package ioc_ref_model;
   localparam bit [1:0] STATUS_OKAY = 2'd0;
   localparam bit [1:0] STATUS_HOST_ERROR = 2'd1;
   localparam bit [1:0] STATUS_OP_ERROR = 2'd2;
+  localparam bit [1:0] STATUS_RETRANSLATE = 2'd3;
 
   localparam bit [1:0] HOST_READ_LINE = 2'd0;
   localparam bit [1:0] HOST_WRITE_LINE = 2'd1;
@@ -86,6 +87,7 @@ package ioc_ref_model;
     bit victim_dirty;
     bit reads_host;
     bit pointer_change;
+    bit handover;
   } access_t;
 
   class device_op;
@@ -101,6 +103,17 @@ package ioc_ref_model;
     int store_seq;
     bit held_shootdown;
     int shootdown_index;
+
+    // A request of a shootdown's range is answered RETRANSLATE when it was
+    // accepted from the acceptance edge to the acknowledge edge, and may be
+    // when it was open at the acceptance. Only an op that is counted has a
+    // place in its line's versions.
+    bit retranslate;
+    bit maybe_retranslate;
+    int maybe_index;
+    bit counted;
+    int load_seq;
+    bit handed_over;
     bit held_flush;
     int flush_index;
     int expect_latency = -1;
@@ -130,6 +143,7 @@ package ioc_ref_model;
     bit store_xlat_valid;
     xlat_t store_xlat;
     longint last_ack_cycle;
+    longint last_write_done_cycle;
     longint store_order [int];
     device_op allocating_load;
 
@@ -379,6 +393,8 @@ package ioc_ref_model;
     int checked_holds;
     int checked_acks;
     int checked_lines;
+    int handovers;
+    int retranslated;
 
     function new(string name);
       run_name = name;
@@ -461,12 +477,21 @@ package ioc_ref_model;
       if (by_id.exists(id))
         fail($sformatf("bench reused open request ID %0d", id));
 
-      // holds
+      // holds, from the acceptance edge of a shootdown to its acknowledge
+      // edge, which sd_ack() has already closed when it is this edge
       if (active_shootdown != null &&
           in_range(xlat, active_shootdown.pasid, active_shootdown.vpn, active_shootdown.size)) begin
         d.held_shootdown = 1;
         d.shootdown_index = shootdowns.size() - 1;
       end
+      foreach (shootdowns[j])
+        if (shootdowns[j].acked && shootdowns[j].ack_cycle == cycle &&
+            in_range(xlat, shootdowns[j].pasid, shootdowns[j].vpn, shootdowns[j].size)) begin
+          d.held_shootdown = 1;
+          d.shootdown_index = j;
+        end
+      d.retranslate = d.held_shootdown && (op == OP_LOAD || op == OP_STORE);
+      d.counted = (op == OP_LOAD || op == OP_STORE) && !d.retranslate;
       if (active_flush != null) begin
         d.held_flush = 1;
         d.flush_index = flushes.size() - 1;
@@ -479,21 +504,24 @@ package ioc_ref_model;
         end
       end
 
-      if (op == OP_STORE && mask == '0)
+      if (d.counted && op == OP_STORE && mask == '0)
         r.empty_store_seen = 1;
-      if (op == OP_LOAD) begin
+      if (!d.counted) begin
+        d.expected = '0;
+      end else if (op == OP_LOAD) begin
         d.expected = r.view();
-      end else if (op == OP_STORE && mask == '0) begin
+        d.load_seq = r.accepted_seq;
+      end else if (mask == '0) begin
         r.outstanding_stores++;
         d.store_seq = r.accepted_seq;
-      end else if (op == OP_STORE) begin
+      end else begin
         r.versions.push_back(merge_bytes(r.view(), data, mask));
         r.accepted_seq++;
         r.outstanding_stores++;
         d.store_seq = r.accepted_seq;
         r.store_order[d.store_seq] = d.order;
       end
-      if (op == OP_LOAD || op == OP_STORE) begin
+      if (d.counted) begin
         r.outstanding++;
         r.maybe_present = 1;
       end
@@ -528,7 +556,8 @@ package ioc_ref_model;
       bit moved_by_cancel = 0;
       bit uncertain_before;
       int set = set_of(d.addr);
-      if ((d.op == OP_LOAD && !d.access.hit) || d.access.on_pending || d.access.reads_host)
+      if ((d.op == OP_LOAD && !d.access.hit) || d.access.on_pending || d.access.reads_host ||
+          d.access.handover || d.retranslate || (d.counted && !d.predicted))
         fail($sformatf("bench fault: ID %0d waits for the host in an exact timing phase", d.id));
       if (device_ops.size() == 0)
         timing_uncertain = 0;
@@ -641,12 +670,24 @@ package ioc_ref_model;
           fail($sformatf("response to ID %0d overtook the older %s ID %0d",
                          id, device_ops[i].op == OP_STORE ? "store" : "request", device_ops[i].id));
 
-      // A held request issues at the acknowledge edge at the earliest.
+      // A held request issues at the acknowledge edge at the earliest, and
+      // one of the range that was open at the acceptance and is served is
+      // served before the walk.
       if (d.held_shootdown) begin
         shootdown_record sd = shootdowns[d.shootdown_index];
         checked_holds++;
         if (!sd.acked || cycle < sd.ack_cycle + 5)
           fail($sformatf("ID %0d answered while held by the shootdown accepted in cycle %0d",
+                         id, sd.accept_cycle));
+      end
+      if (d.maybe_retranslate) begin
+        shootdown_record sd = shootdowns[d.maybe_index];
+        checked_holds++;
+        if (status == STATUS_RETRANSLATE && (!sd.acked || cycle < sd.ack_cycle + 5))
+          fail($sformatf("ID %0d answered RETRANSLATE before the acknowledge of the shootdown accepted in cycle %0d",
+                         id, sd.accept_cycle));
+        else if (status != STATUS_RETRANSLATE && sd.acked)
+          fail($sformatf("ID %0d of the range of the shootdown accepted in cycle %0d served after its acknowledge",
                          id, sd.accept_cycle));
       end
       if (d.held_flush) begin
@@ -668,11 +709,29 @@ package ioc_ref_model;
                          id, cycle - d.accept_cycle, d.expect_latency));
       end
 
+      // A store that handed its line over misses only once the write-back
+      // is done.
+      if (d.handed_over && (r.unacked_writes != 0 || r.last_write_done_cycle < d.accept_cycle ||
+                            r.last_write_done_cycle >= cycle))
+        fail($sformatf("store ID %0d answered before the write-back of line %h that it handed over was done",
+                       id, d.addr));
+
       // status and data
       if (d.op != OP_LOAD && d.op != OP_STORE) begin
         if (status != STATUS_OP_ERROR)
           fail($sformatf("ID %0d with opcode %0d answered with status %0d, expected OP_ERROR",
                          id, d.op, status));
+      end else if (d.retranslate) begin
+        if (status != STATUS_RETRANSLATE)
+          fail($sformatf("%s ID %0d line %h, accepted in cycle %0d inside the range of the shootdown accepted in cycle %0d, answered with status %0d, expected RETRANSLATE",
+                         d.op == OP_LOAD ? "load" : "store", id, d.addr, d.accept_cycle,
+                         shootdowns[d.shootdown_index].accept_cycle, status));
+      end else if (status == STATUS_RETRANSLATE) begin
+        if (!d.maybe_retranslate)
+          fail($sformatf("%s ID %0d line %h answered RETRANSLATE outside the range of any shootdown open at its acceptance",
+                         d.op == OP_LOAD ? "load" : "store", id, d.addr));
+        else if (exact && d.predicted)
+          fail($sformatf("bench fault: ID %0d answered RETRANSLATE after the exact model had predicted it", id));
       end else if (status == STATUS_HOST_ERROR) begin
         if (d.expect_status != STATUS_HOST_ERROR)
           fail($sformatf("%s ID %0d line %h answered HOST_ERROR with no fill error due",
@@ -692,13 +751,17 @@ package ioc_ref_model;
       end
 
       // retire
-      if (d.op == OP_LOAD || d.op == OP_STORE) begin
+      if (status == STATUS_RETRANSLATE)
+        retranslated++;
+      if (d.counted && status == STATUS_RETRANSLATE)
+        retract(d);
+      if (d.counted) begin
         r.outstanding--;
         answered_accesses++;
       end
-      if (d.op == OP_STORE && d.mask == '0)
+      if (d.counted && d.op == OP_STORE && d.mask == '0)
         r.empty_store_dirty = 1;
-      if (d.op == OP_STORE) begin
+      if (d.counted && d.op == OP_STORE) begin
         r.outstanding_stores--;
         if (d.store_seq > r.responded_seq)
           r.responded_seq = d.store_seq;
@@ -707,6 +770,61 @@ package ioc_ref_model;
       end
       by_id.delete(id);
       device_ops.delete(index);
+    endfunction
+
+    // Takes back an op that was counted at its acceptance and is never
+    // performed. A store's version goes, and the versions of the stores
+    // after it, and the data of the loads after it, are made again
+    // without its bytes.
+    function void retract(device_op d);
+      line_record r = line(d.addr);
+      int k = d.store_seq;
+      if (!d.counted)
+        return;
+      d.counted = 0;
+      r.outstanding--;
+      if (d.op == OP_LOAD)
+        return;
+      r.outstanding_stores--;
+      if (d.mask == '0)
+        return;
+      foreach (device_ops[i])
+        if (device_ops[i] != d && device_ops[i].counted && device_ops[i].addr == d.addr &&
+            device_ops[i].op == OP_STORE && device_ops[i].mask == '0 && device_ops[i].store_seq >= k)
+          device_ops[i].store_seq--;
+      if (k <= r.base_seq) begin
+        fail($sformatf("bench fault: store ID %0d of line %h taken back after the line restarted", d.id, d.addr));
+        return;
+      end
+      if (r.written_seq >= k)
+        fail($sformatf("line %h was written to the host with the bytes of store ID %0d, which is never performed",
+                       d.addr, d.id));
+      if (r.responded_seq >= k)
+        fail($sformatf("bench fault: a store of line %h after ID %0d was answered before it", d.addr, d.id));
+      r.versions.delete(k - r.base_seq);
+      r.store_order.delete(k);
+      for (int j = k + 1; j <= r.accepted_seq; j++) begin
+        r.store_order[j - 1] = r.store_order[j];
+        r.store_order.delete(j);
+      end
+      r.accepted_seq--;
+      if (r.written_seq > r.accepted_seq)
+        r.written_seq = r.accepted_seq;
+      foreach (device_ops[i]) begin
+        device_op o = device_ops[i];
+        if (o == d || !o.counted || o.addr != d.addr)
+          continue;
+        if (o.op == OP_STORE && o.mask != '0 && o.store_seq > k) begin
+          o.store_seq--;
+          r.versions[o.store_seq - r.base_seq] = merge_bytes(r.version(o.store_seq - 1), o.data, o.mask);
+        end else if (o.op == OP_LOAD && o.load_seq >= k) begin
+          o.load_seq--;
+          o.expected = r.version(o.load_seq);
+        end
+      end
+      foreach (snoops[i])
+        if (snoops[i].addr == d.addr && snoops[i].stores_ahead >= k)
+          snoops[i].stores_ahead--;
     endfunction
 
     function string byte_list(line_t a, line_t b);
@@ -869,6 +987,7 @@ package ioc_ref_model;
               note_flush_write(r, k, t);
             end
             r.host = data;
+            r.last_write_done_cycle = cycle;
             finish_snoop(tag);
           end
         end
@@ -985,6 +1104,7 @@ package ioc_ref_model;
         r.unacked_writes--;
         r.host = t.data;
         r.last_ack_cycle = cycle;
+        r.last_write_done_cycle = cycle;
         t.acked = 1;
         t.ack_cycle = cycle;
       end
@@ -1000,6 +1120,8 @@ package ioc_ref_model;
     // takes the READ_LINE from it too.
     function device_op allocating_load(line_record r);
       foreach (device_ops[i]) begin
+        if (!device_ops[i].counted)
+          continue;
         if (device_ops[i].addr == r.addr && device_ops[i].op == OP_STORE && device_ops[i].mask == '0)
           return null;
         if (device_ops[i].addr == r.addr && device_ops[i].op == OP_LOAD) begin
@@ -1020,7 +1142,7 @@ package ioc_ref_model;
       r.restart_from_host();
       r.maybe_present = r.outstanding != 0;
       foreach (device_ops[i])
-        if (device_ops[i].addr == r.addr && device_ops[i].op == OP_LOAD) begin
+        if (device_ops[i].counted && device_ops[i].addr == r.addr && device_ops[i].op == OP_LOAD) begin
           if (device_ops[i] == r.allocating_load)
             device_ops[i].expect_status = STATUS_HOST_ERROR;
           else
@@ -1043,6 +1165,26 @@ package ioc_ref_model;
           s.waits.push_back(write_backs[i]);
       shootdowns.push_back(s);
       active_shootdown = s;
+
+      // Loads and stores of the range that are open now may be served
+      // before the walk or answered RETRANSLATE. The exact model holds an
+      // op back only while it waits in the queue, where its stale bit is
+      // set, so one it has not predicted yet is answered RETRANSLATE. An op
+      // still open from an earlier shootdown keeps that one's rule.
+      foreach (device_ops[i]) begin
+        device_op d = device_ops[i];
+        if (!d.counted || d.maybe_retranslate || !in_range(d.xlat, pasid, vpn, size))
+          continue;
+        if (exact && !d.predicted) begin
+          retract(d);
+          d.retranslate = 1;
+          d.held_shootdown = 1;
+          d.shootdown_index = shootdowns.size() - 1;
+        end else begin
+          d.maybe_retranslate = 1;
+          d.maybe_index = shootdowns.size() - 1;
+        end
+      end
     endfunction
 
     function void sd_ack();
@@ -1216,7 +1358,9 @@ package ioc_ref_model;
           found = 1;
       while (found && prediction_queue.size() != 0) begin
         device_op d = prediction_queue.pop_front();
-        d.access = predict(d.op, d.addr, d.xlat, d.mask);
+        d.access = predict(d);
+        if (d.access.handover)
+          d.access = predict(d);
         d.predicted = 1;
         if (d == last)
           found = 0;
@@ -1227,15 +1371,21 @@ package ioc_ref_model;
       while (prediction_queue.size() != 0) begin
         device_op d = prediction_queue[0];
         int s = set_of(d.addr);
-        if (d.op == OP_LOAD && cache.is_pending(d.addr))
+        int w = cache.lookup(d.addr);
+        bit access = (d.op == OP_LOAD || d.op == OP_STORE) && !d.retranslate;
+        if (access && d.op == OP_LOAD && cache.is_pending(d.addr))
           break;
-        if ((d.op == OP_LOAD || d.op == OP_STORE) && !cache.present(d.addr) && write_held(d.addr))
+        if (access && d.op == OP_STORE && w >= 0 && cache.pending[s][w] && cache.pointer[s][w] != d.xlat)
           break;
-        if ((d.op == OP_LOAD || d.op == OP_STORE) && line(d.addr).snoop_open)
+        if (access && w < 0 && write_held(d.addr))
           break;
-        if ((d.op == OP_LOAD || d.op == OP_STORE) && cache.lookup(d.addr) < 0 && cache.victim(s) < 0)
+        if (access && line(d.addr).snoop_open)
           break;
-        d.access = predict(d.op, d.addr, d.xlat, d.mask);
+        if (access && w < 0 && cache.victim(s) < 0)
+          break;
+        d.access = predict(d);
+        if (d.access.handover)
+          continue;
         d.predicted = 1;
         void'(prediction_queue.pop_front());
       end
@@ -1253,13 +1403,30 @@ package ioc_ref_model;
 
     // Exact prediction of one device access, made in device order by the
     // directed runs. The host messages it implies are queued for checking.
-    function access_t predict(bit [1:0] op, line_addr_t addr, xlat_t xlat, byte_mask_t mask);
+    function access_t predict(device_op d);
       access_t a;
+      bit [1:0] op = d.op;
+      line_addr_t addr = d.addr;
+      xlat_t xlat = d.xlat;
+      byte_mask_t mask = d.mask;
       int s = set_of(addr);
       int w = cache.lookup(addr);
       a.way = w;
-      if (op != OP_LOAD && op != OP_STORE)
+      if ((op != OP_LOAD && op != OP_STORE) || d.retranslate)
         return a;
+
+      // A store through another translation hands a dirty line over: the
+      // line is written back and invalidated, and the store misses after
+      // the WRITE_ACK. That decision counts nothing.
+      if (w >= 0 && op == OP_STORE && cache.pointer[s][w] != xlat && cache.dirty[s][w] &&
+          !cache.pending[s][w]) begin
+        a.handover = 1;
+        d.handed_over = 1;
+        handovers++;
+        expect_host(HOST_WRITE_LINE, addr);
+        cache.valid[s][w] = 0;
+        return a;
+      end
       if (w >= 0) begin
         a.hit = 1;
         a.on_pending = cache.pending[s][w];
@@ -1394,6 +1561,7 @@ package ioc_ref_model;
       $display("checked %0d host messages (%0d write data), %0d snoop answers, %0d acknowledges",
                checked_host_messages, checked_write_data, checked_snoop_answers, checked_acks);
       $display("checked %0d lines of host memory against the device view", checked_lines);
+      $display("saw %0d RETRANSLATE answers, predicted %0d hand-overs", retranslated, handovers);
       $display("saw %0d READ_LINE, %0d WRITE_LINE, %0d SNOOP_WRITE, %0d fills (%0d with error)",
                read_lines, write_lines, snoop_writes, fills, fill_errors);
     endfunction
