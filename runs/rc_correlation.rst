@@ -7,14 +7,13 @@ times the 1,000 worst setup endpoints twice, on global-route estimates with
 the fitted table and on the extracted SPEF, as the requirements' Flow
 bring-up section asks.
 
-The committed table comes from the routed block of the 30-entry RTL under
-the placement constraints of ``1246303`` (the last run in the record
-"Committed RTL with 30 translation entries", ``6_final.def`` sha256
-``989b996b3a86``). The scripts are those of ``flow/rc`` at commit
-``85e2671``. The top Makefile does not read ``flow/rc/rc.mk`` yet, so the
-targets were run as ``make -f Makefile -f flow/rc/rc.mk rc-fit
-rc-correlate``, with ``RC_DEF``, ``RC_CTS_ODB``,
-``RC_CTS_SDC`` and ``RC_FLOW_GUIDE`` pointing at a copy of that run's files.
+The committed table comes from the routed block of the last whole sign-off
+run, of commit ``9c80e7f`` (``6_final.def`` sha256 ``c6653141b401``). The
+scripts are those of ``flow/rc`` at commit ``a78bf13``. The targets were run
+from the top Makefile as ``make rc-fit rc-correlate RC_DIR=build/rcfit2``,
+with ``RC_DEF``, ``RC_CTS_ODB``, ``RC_CTS_SDC`` and ``RC_FLOW_GUIDE``
+pointing at a copy of that run's files. The global route run again wrote a
+guide file equal to the flow's byte for byte.
 
 How the figures are made
 ------------------------
@@ -24,8 +23,9 @@ OpenRCX rules. The rules hold no via resistance, so OpenRCX takes it from
 the values that ``set_layer_rc`` has put in the technology database. We
 load the platform's values first, as the flow's final extraction does. On
 the clean-checkout block, leaving them out took the SPEF's total resistance
-from 34.8 down to 21.1 MΩ. The extracted WNS of this block is +57.1 ps,
-against +57.4 ps in sign-off.
+from 34.8 down to 21.1 MΩ. On the block of ``1246303`` the extracted WNS
+was +57.1 ps, against +57.4 ps in sign-off. That comparison was not made
+again here.
 
 ``rc-global-route`` runs the flow's global-route stage again from its
 clock-tree database, with one line added after the stage's own hook that
@@ -33,15 +33,17 @@ saves the routes. The flow itself keeps only a guide file, and an estimate
 cannot be made from guides (GRT-0008, then over a thousand EST-0026 warnings
 of pins without a route). The rerun must write a guide file equal to the
 flow's byte for byte, and here it did. A fresh global route without the
-stage's repairs was tried first and does not stand in for the stage: on this
-block it read a WNS 27 ps below the stage's own report.
+stage's repairs was tried first and does not stand in for the stage. On the
+block of ``1246303`` it read a WNS 27 ps below the stage's own report.
 
 ``rc-estimate`` reads the saved routes. The estimate is linear in the layer
 values, so a unit value on one layer at a time gives each net's length on
 that layer as the estimate counts it. ``fit_rc.py`` fits resistance and
-capacitance per micron of M2 to M7 by least squares over 75,030 routed
-nets, 2,326 of them clock nets, against those lengths. Clock nets are in
-because the estimate prices them with the same values. The vias keep the
+capacitance per micron of M2 to M7 by least squares over every routed net
+against those lengths. Capacitance is fitted on each net's relative error
+and resistance on its absolute error, for the reason given under "Cause of
+the WNS gap". Clock nets are in because the estimate prices them with the
+same values. The vias keep the
 platform's values, which are what the extraction itself used. The placement
 values (``set_wire_rc``) are fitted against the placer's Steiner length. M1
 carries no routed wire and keeps the platform's line.
@@ -52,14 +54,115 @@ path from the startpoint's output to the endpoint, and the 5% test is taken
 on it. The clock tree's share is left to the WNS test, which takes the worst
 slack over all path groups.
 
+Cause of the WNS gap
+--------------------
+
+With the table of ``1246303`` the check on this block gave 98.6% within 5%
+and a global-route WNS of +45.8 ps against +62.6 ps extracted. The estimate
+is slow almost everywhere. Its data path delay is 2.9% over extraction at
+the median endpoint (1.4% to 4.3% for 90% of them), and no endpoint of the
+1,000 reads fast. On a path of 700 ps that alone is 20 ps.
+
+The worst endpoint on extraction shows it. It runs from ``rd_out[9]`` of tag
+way 0 through 28 cells to ``u_host_tracker.entry_state[9]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - extracted
+     - estimated
+     - difference
+   * - launch clock to the SRAM pin
+     - 368.4 ps
+     - 381.9 ps
+     - +13.5 ps
+   * - data path
+     - 709.9 ps
+     - 729.7 ps
+     - +19.8 ps
+   * - capture clock to the register
+     - 293.7 ps
+     - 308.4 ps
+     - +14.7 ps
+   * - slack
+     - +62.6 ps
+     - +45.9 ps
+     - −16.7 ps
+
+The clock tree's excess nearly cancels between launch and capture, and the
+setup time is 1.6 ps shorter on the estimate's faster clock edge. The data
+path difference is spread over the path, up to 3.2 ps on one
+stage and below 1 ps on most, and no single net or layer carries it. The
+path's signal nets carry 15% more wire capacitance on the estimate than in
+the SPEF, against 3% for nets of the same size over the whole block. The
+global routes of these nets are 17% longer than their detailed routes
+(9% over the whole block), and many of them were put in by the repairs at
+global route and routed incrementally. The worst endpoint on the estimate is
+a different one, the enable of ``u_xlat_table.g_entry[2].u_key_gate`` from
+the same SRAM pin. Its data path is 19.1 ps slow, and its clock gate sits
+higher in the tree than the registers, so the slow clock tree costs it
+another 6.2 ps.
+
+The fit itself is the main cause. It minimised the absolute error of each
+net's total capacitance, so the 3,000 nets of more than 10 fF set the
+values. On the SPEF the estimate's wire capacitance then ran by net size as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal nets by extracted wire capacitance
+     - nets
+     - estimated over extracted, table of ``1246303``
+   * - below 1 fF
+     - 47,229
+     - 1.129
+   * - 1 to 2 fF
+     - 7,155
+     - 1.082
+   * - 2 to 5 fF
+     - 9,969
+     - 1.041
+   * - 5 to 10 fF
+     - 6,176
+     - 1.001
+   * - 10 to 20 fF
+     - 2,735
+     - 0.970
+   * - 20 fF and more
+     - 245
+     - 0.883
+   * - clock nets
+     - 2,396
+     - 1.188
+
+Resistance shows no such trend. Its median net is within 3% of extraction in
+every class but the largest (+6%).
+Timing paths are made of short nets, so the short nets' excess is what the
+paths see. Each stage of a path counts once whatever the size of its net,
+so the capacitance fit now divides each net's row by its extracted
+capacitance and fits relative errors.
+
+Refitting the old method on this block does not mend it (−16.0 ps), so the
+table having come from another layout is not the cause. The clock nets are
+priced 19% high, the 83 trunk nets with the double-spacing rule 11%, and
+that costs the ICG endpoints about 6 ps and helps the register endpoints by
+about 3 ps. The estimate cannot price them apart. ``set_layer_rc`` has no
+clock values, and ``set_wire_rc -clock`` left the clock nets' global-route
+capacitance unchanged (10,823 fF before and after a value of 0.05 fF/µm),
+as the tool's EST-0326 message says. No line for ``flow/config.mk`` or the
+hooks is proposed, since none was found that acts on the global-route
+estimate. The scripts were read and hold no fault that moves the figures.
+
 Fit
 ---
 
 .. code-block:: text
 
-   nets fitted 75030 (2326 clock), left out 278 with no extracted R or C or no estimated wire
-   resistance fit R2 0.9167, per-net error median 9.5% 95th percentile 35.7% (nets of 10 um and more)
-   capacitance fit R2 0.9755, per-net error median 9.3% 95th percentile 32.7% (nets of 10 um and more)
+   nets fitted 75638 (2395 clock), left out 267 with no extracted R or C or no estimated wire
+   resistance fit R2 0.9258, per-net error median 9.3% 95th percentile 34.0% (nets of 10 um and more)
+   capacitance fit R2 0.9600, per-net error median 11.5% 95th percentile 28.5% (nets of 10 um and more)
 
 .. list-table::
    :header-rows: 1
@@ -68,129 +171,134 @@ Fit
      - estimate (µm)
      - detailed routes (µm)
      - fitted (Ω/µm)
-     - platform (Ω/µm)
+     - table of ``1246303`` (Ω/µm)
      - fitted (fF/µm)
-     - on detailed routes (fF/µm)
+     - table of ``1246303`` (fF/µm)
      - platform (fF/µm)
    * - M2
-     - 96,765
-     - 90,367
+     - 93,697
+     - 89,150
+     - 37.58
      - 36.54
-     - 46.23
+     - 0.1216
      - 0.1615
-     - 0.1879
      - 0.1845
    * - M3
-     - 264,085
-     - 209,160
+     - 262,590
+     - 211,858
+     - 27.63
      - 28.80
-     - 36.33
+     - 0.1208
      - 0.1566
-     - 0.1682
      - 0.1540
    * - M4
-     - 156,688
-     - 153,686
+     - 146,798
+     - 145,846
+     - 22.73
      - 22.57
-     - 20.31
+     - 0.1567
      - 0.1638
-     - 0.1830
      - 0.1894
    * - M5
-     - 232,305
-     - 233,425
+     - 241,283
+     - 237,315
+     - 18.73
      - 18.88
-     - 19.30
+     - 0.1379
      - 0.1513
-     - 0.1589
      - 0.1716
    * - M6
-     - 123,283
-     - 103,797
+     - 122,820
+     - 105,137
+     - 13.12
      - 12.99
-     - 11.86
+     - 0.1607
      - 0.1506
-     - 0.1658
      - 0.1761
    * - M7
-     - 111,429
-     - 101,293
+     - 104,642
+     - 98,309
+     - 18.01
      - 17.15
-     - 12.53
+     - 0.1548
      - 0.1588
-     - 0.1833
      - 0.1470
 
-The "on detailed routes" column is the same capacitance fit made against
-the detailed routes' own lengths (signal nets, R² 0.947). It is what the
-wires really carry, and it was our first table. The estimate counts 26% more
-M3 and 19% more M6 than the detailed routes hold, so a table that is right
-for the wires overprices the estimate. The committed table is fitted to the
-lengths that the estimate counts, and its capacitances sit below the
-wires' own. Its M6 and M7 resistances come out above the wires' own (12.2
-and 12.6 Ω/µm on the detailed routes).
-
-The placement values come out at 29.8 Ω/µm and 0.174 fF/µm for signal nets
-(platform 32.3 and 0.173) and 23.8 Ω/µm and 0.153 fF/µm for clock nets
-(platform 51.4 and 0.145).
+The M2 and M3 capacitances are well below what the wires carry, because
+most short nets lie on them and the estimate counts 11% more wire than the
+routes hold on those nets, more on the worst paths. The fit report gives
+the fitted capacitance against extraction by net size. The median net is
+priced about 10% below its extracted value in every signal class (0.90 below
+1 fF, 0.78 above 20 fF) and the clock nets 4% above it. The table is
+therefore right for timing paths and low for long wires, which the path
+delay group shows below. The placement values, fitted as before against
+Steiner length, are 29.5 Ω/µm and 0.171 fF/µm for signal nets and
+24.0 Ω/µm and 0.148 fF/µm for clock nets.
 
 Correlation
 -----------
+
+All rows are on the block of ``9c80e7f``.
 
 .. list-table::
    :header-rows: 1
 
    * - table
      - within 5%
+     - median error
      - WNS extracted
      - WNS estimated
      - difference
      - result
-   * - platform ``setRC.tcl``
-     - 70.2%
-     - +57.1 ps
-     - +33.7 ps
-     - −23.4 ps
+   * - table of ``1246303`` (before)
+     - 98.6%
+     - +2.9%
+     - +62.6 ps
+     - +45.8 ps
+     - −16.8 ps
      - FAIL
-   * - fitted to the detailed routes' lengths
-     - 63.7%
-     - +57.1 ps
-     - +31.7 ps
-     - −25.4 ps
+   * - old fit refitted on this block
+     - 99.0%
+     - +2.7%
+     - +62.6 ps
+     - +46.6 ps
+     - −16.0 ps
      - FAIL
-   * - fitted to the estimate's lengths (committed)
-     - 99.3%
-     - +57.1 ps
-     - +49.3 ps
-     - −7.8 ps
+   * - capacitance on relative error (committed)
+     - 99.7%
+     - +0.9%
+     - +62.6 ps
+     - +56.6 ps
+     - −6.0 ps
      - PASS
    * - committed table with every value 20% high
-     - 2.7%
-     - +57.1 ps
-     - −8.2 ps
-     - −65.3 ps
+     - 25.5%
+     - +5.8%
+     - +62.6 ps
+     - +13.1 ps
+     - −49.5 ps
      - FAIL
+
+Two more weightings were tried on the way. Weighting the rows by the
+inverse square root of their values gave 99.7% and −12.7 ps, and relative
+errors for resistance as well gave −5.3 ps but an M2 resistance of
+16.5 Ω/µm. Neither was kept.
 
 The committed table's run:
 
 .. code-block:: text
 
-   within 5% 993 (99.3%, at least 95% needed)
-   wns extracted 57.1 ps, estimated 49.3 ps, difference -7.8 ps (at most 15 ps)
-   group core_clk worst slack extracted 57.1 ps, estimated 49.3 ps, difference -7.8 ps
-   group path delay worst slack extracted 198.3 ps, estimated 211.7 ps, difference +13.4 ps
-   group reg_clk worst slack extracted 5440.5 ps, estimated 5431.1 ps, difference -9.4 ps
+   within 5% 997 (99.7%, at least 95% needed)
+   wns extracted 62.6 ps, estimated 56.6 ps, difference -6.0 ps (at most 15 ps)
+   group core_clk worst slack extracted 62.6 ps, estimated 56.6 ps, difference -6.0 ps
+   group path delay worst slack extracted 213.6 ps, estimated 234.5 ps, difference +21.0 ps
+   group reg_clk worst slack extracted 5483.9 ps, estimated 5481.0 ps, difference -2.9 ps
    result PASS
 
-The estimate still runs slow. Path delay is 3.0% over extraction at the
-median endpoint, and between 1.1% and 4.7% over for all but the first and
-last ten. The clock tree carries a larger error: on the worst disagreeing
-path the launch insertion delay is 366.4 ps on the estimate against 347.2 ps
-extracted, 5.5% over. ``set_layer_rc`` has no separate values for clock
-nets, and the clock nets extract at 0.147 fF/µm of detailed route against
-0.171 for the signal nets (the 86 nets at the top of the trees are routed
-at double spacing). Launch and capture mostly share that error, so WNS
-moves by less.
+The estimate is now optimistic at 189 of the 1,000 endpoints (none before),
+by 15.2 ps of slack at most, and the path delay group, whose port-to-port
+paths run on long wires, reads 21.0 ps optimistic. Path delay is between
+0.6% under and 1.7% over extraction for 90% of the endpoints.
 
 Worst disagreeing paths
 -----------------------
@@ -204,34 +312,29 @@ Worst disagreeing paths
      - estimated
      - error
    * - ``host_rsp_valid``
+     - ``u_host_tracker.g_fill_buffer[0].u_fill_gate.u_icg/ENA``
+     - 143.4 ps
+     - 153.9 ps
+     - +7.3%
+   * - ``host_rsp_valid``
      - ``u_host_tracker.g_fill_buffer[1].u_fill_gate.u_icg/ENA``
-     - 142.5 ps
-     - 164.8 ps
-     - +15.6%
-   * - ``scan_en``
-     - ``u_host_tracker.u_request_gate.u_icg/SE``
-     - 230.7 ps
-     - 248.3 ps
-     - +7.6%
-   * - ``scan_en``
-     - ``u_host_tracker.g_entry[0].u_field_gate.u_icg/SE``
-     - 264.8 ps
-     - 284.3 ps
-     - +7.4%
-   * - ``scan_en``
-     - ``g_slice[2].u_data_slice.g_writeback[1].u_capture_gate.u_icg/SE``
-     - 293.2 ps
-     - 310.3 ps
-     - +5.8%
+     - 152.7 ps
+     - 161.9 ps
+     - +6.0%
+   * - ``dev_req_mask[57]``
+     - ``u_pipe_ctrl.skip_slot$_SDFF_PP0_/D``
+     - 475.3 ps
+     - 503.8 ps
+     - +6.0%
+   * - ``rd_out[9]`` of tag way 0
+     - ``u_host_tracker.g_entry[2].mask_q[52]$_DFF_P_/D``
+     - 646.4 ps
+     - 667.5 ps
+     - +3.3%
 
-All seven misses run from an input port to the enable or test enable of a
-clock gate, and all
-are short (142 to 293 ps, against 854 ps at the median of the 1,000), so a
-few picoseconds make the 5%. On the worst one the last net, 19 to 21 fF
-from ``_062259_`` to the gate, takes 22.9 ps of wire delay on the estimate
-against 16.4 ps extracted, and its driver 60.3 against 49.3 ps. The
-estimate's worst edge there is the falling one and extraction's the rising
-one.
+The three misses all start at input ports, as on the earlier block. The two
+clock-gate enables are short paths behind a long port net, so a few
+picoseconds on that net make the 5%.
 
 Failing inputs
 --------------
@@ -243,33 +346,26 @@ without writing a table:
 
 .. code-block:: text
 
-   fit_rc: capacitance fit R2 -0.228 is below 0.9
+   fit_rc: capacitance fit R2 -0.320 is below 0.9
 
-Placed timing
--------------
+Effect on the flow
+------------------
 
-On the placement of the same run (``3_place.def`` sha256 ``e0e6415a3c1b``)
-the placement estimate gives +68.4 ps with the platform's values and
-+69.2 ps with the fitted table, with no negative slack in either. Only the
-``set_wire_rc`` lines act at placement, and the 80 ps placement margin is
-still missed. The clock tree step's ``set_wire_rc -clock -layer M5`` will
-take the fitted M5 (18.9 Ω/µm, 0.151 fF/µm) in place of the platform's
-(19.3 Ω/µm, 0.172 fF/µm).
-
-The clean-checkout block
-------------------------
-
-The same scripts on the clean-checkout block (``13bc613``, ``6_final.def``
-sha256 ``46cd771a594b``) give 99.4% within 5% with the committed table,
-but miss WNS by 27.1 ps (35.5 ps with a table fitted there). Under the
-placement constraints of that time the worst paths are the ``scan_en``
-paths into ``reg_clk`` registers under a 1 ns ``set_max_delay``. Their
-input delay is referred to a ``core_clk`` register, so their arrival carries
-the whole ``core_clk`` insertion delay, with no clock on the required side
-to cancel it. The ``core_clk`` group agrees within 2.4 ps there.
+On the placement of the same run (``3_place.def`` sha256 ``85bb5a35538a``)
+OpenROAD's placement estimate gives +68.4 ps with the platform's values,
++68.8 ps with the table of ``1246303`` and +69.7 ps with the committed
+table, with no negative slack in any. Only the ``set_wire_rc`` lines act
+there. On the flow's own global routes the committed table reads the WNS
+10.8 ps higher than the old one (+56.6 against +45.8 ps), so the repairs at
+global route will see about 11 ps more slack and insert less. The clock
+tree step's ``set_wire_rc -clock -layer M5`` takes the fitted M5
+(18.7 Ω/µm, 0.138 fF/µm) in place of 18.9 Ω/µm and 0.151 fF/µm. The flow
+was not run again with the new table.
 
 Findings for the flow
 ---------------------
+
+These three were made on the block of ``1246303`` and were not repeated here.
 
 * On the same DEF and rules, the flow's final SPEF carries 7.9% more wire
   capacitance than OpenRCX in OpenROAD (164.0 against 152.1 pF) and 1.5%
@@ -286,6 +382,7 @@ Not run
 -------
 
 Hold and the fast corner were not correlated, and neither was shift mode.
-The fit and the correlation rest on one routed block each time. They must
-be made again on the final run, and the figures above hold for this block
-only.
+The fit and the correlation rest on one routed block. Why the global routes
+of the repaired nets run longer than their detailed routes was not traced.
+The new table was not tried on any other block, and the layout was not
+rebuilt with it, so its effect on the routed result is not known.
