@@ -151,7 +151,7 @@ that costs the ICG endpoints about 6 ps and helps the register endpoints by
 about 3 ps. The estimate cannot price them apart. ``set_layer_rc`` has no
 clock values, and ``set_wire_rc -clock`` left the clock nets' global-route
 capacitance unchanged (10,823 fF before and after a value of 0.05 fF/µm),
-as the tool's EST-0326 message says. No line for ``flow/config.mk`` or the
+because the router prices clock trunks by the layers they are routed on. No line for ``flow/config.mk`` or the
 hooks is proposed, since none was found that acts on the global-route
 estimate. The scripts were read and hold no fault that moves the figures.
 
