@@ -9,6 +9,10 @@ const
   QUEUE: 4;
   REQUESTS: 2;
   SNOOPS: 1;
+  SHOOTDOWNS: 1;
+  -- 1: a store through another translation hands a dirty line over by a
+  -- write-back; 0: it moves the line's pointer (the rule before the hand-over)
+  HAND_OVER: 1;
 
 type
   addr_t: scalarset(ADDRS);
@@ -37,12 +41,14 @@ type
     full: boolean;
     touches_bit: boolean;
     corrections: 0..2;
+    stale: boolean;
   end;
 
-  op_kind_t: enum { NO_OP, DEVICE, FILL, SNOOP, CORRECT };
+  op_kind_t: enum { NO_OP, DEVICE, FILL, SNOOP, CORRECT, WALK, HAND_OVER_READ };
 
   -- decided at P2
-  action_t: enum { UNDECIDED, LOAD_HIT, STORE_HIT, LOAD_MISS, STORE_MISS, FILL_WRITE, SNOOP_DIRTY, SNOOP_DONE, CORRECT_WRITE };
+  action_t: enum { UNDECIDED, LOAD_HIT, STORE_HIT, LOAD_MISS, STORE_MISS, FILL_WRITE, SNOOP_DIRTY, SNOOP_DONE, CORRECT_WRITE,
+                   RETRANSLATE, WALK_DONE, LINE_READ };
 
   op_t: record
     kind: op_kind_t;
@@ -76,7 +82,11 @@ type
     host_value: bit_t;
     in_pipe: boolean;
     corrections: 0..2;
+    sd_wait: boolean;
+    holds_page: array [page_t] of boolean;
   end;
+
+  sd_state_t: enum { SD_IDLE, SD_QUIESCE, SD_WALK, SD_ACKS, SD_DONE };
 
   xlat_entry_t: record
     valid: boolean;
@@ -120,6 +130,14 @@ var
   snoop_out: boolean;
   requests_left: 0..REQUESTS;
   snoops_left: 0..SNOOPS;
+
+  -- shootdown of one page, and which pages' stores a line holds unwritten
+  sd_state: sd_state_t;
+  sd_page: page_t;
+  sd_entry: xlat_or_none_t;
+  walk_request: boolean;
+  shootdowns_left: 0..SHOOTDOWNS;
+  line_holds_page: array [way_t] of array [page_t] of boolean;
 
 -- functions
 
@@ -214,6 +232,68 @@ begin
   tracker[e].kind := FREE;
 end;
 
+-- the range holds from acceptance through the acknowledge
+function range_active(): boolean;
+begin
+  return sd_state = SD_QUIESCE | sd_state = SD_WALK | sd_state = SD_ACKS;
+end;
+
+function range_entry(): xlat_or_none_t;
+begin
+  if range_active() then
+    for x: xlat_t do
+      if xlat[x].valid & xlat[x].page = sd_page then
+        return x;
+      end;
+    end;
+  end;
+  return XLAT;
+end;
+
+-- the walk waits while a pending line points into the range
+function target_miss(): boolean;
+var x: xlat_or_none_t;
+begin
+  x := range_entry();
+  if x = XLAT then
+    return false;
+  end;
+  for w: way_t do
+    if valid[w] then
+      if p3.kind != NO_OP & p3.tag_write & p3.way = w then
+        if p3.new_tag.pending & p3.new_tag.pointer = x then
+          return true;
+        end;
+      elsif tag[w].pending & tag[w].pointer = x then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure clear_line_pages(w: way_t);
+begin
+  for p: page_t do
+    line_holds_page[w][p] := false;
+  end;
+end;
+
+-- A write-back takes the line's stored bytes with it. The acknowledge waits
+-- for every write-back taken from acceptance until the walk ends.
+procedure new_writeback(e: entry_t; a: addr_t; w: way_t);
+begin
+  tracker[e].kind := WRITEBACK;
+  tracker[e].addr := a;
+  tracker[e].buffered := true;
+  tracker[e].sd_wait := sd_state = SD_QUIESCE | sd_state = SD_WALK;
+  for p: page_t do
+    tracker[e].holds_page[p] := line_holds_page[w][p];
+  end;
+  clear_line_pages(w);
+  wb_buffer_busy := true;
+end;
+
 procedure uncount(w: way_t);
 begin
   assert xlat[seen_pointer(w)].count > 0 "live-line counter underflow";
@@ -266,6 +346,9 @@ begin
   if o.kind = CORRECT then
     correction_request := o.way;
   end;
+  if o.kind = WALK then
+    walk_request := true;
+  end;
   clear_op(o);
 end;
 
@@ -285,6 +368,7 @@ ruleset a: addr_t; p: page_t; is_store: boolean; v: bit_t; full: boolean; touche
     offer.addr := a;
     offer.page := p;
     offer.corrections := 0;
+    offer.stale := false;
     if is_store then
       offer.value := v;
       offer.full := full;
@@ -302,13 +386,17 @@ ruleset e: entry_t do
     tracker[e].fill_data := memory[tracker[e].addr];
   end;
 
+  -- the line is sent once its data has been read into the buffer
   rule "host takes WRITE_LINE"
-    tracker[e].kind = WRITEBACK & tracker[e].buffered
+    tracker[e].kind = WRITEBACK & tracker[e].buffered & !isundefined(tracker[e].data)
   ==>
   begin
     memory[tracker[e].addr] := tracker[e].data;
     tracker[e].buffered := false;
     undefine tracker[e].data;
+    for p: page_t do
+      tracker[e].holds_page[p] := false;
+    end;
     wb_buffer_busy := false;
   end;
 
@@ -410,6 +498,8 @@ begin
     if !p3.group_p4 then
       free_entry(p3.entry);
     end;
+  case LINE_READ:
+    tracker[p3.entry].data := data[p3.way];
   case CORRECT_WRITE:
     corrected_valid := true;
     corrected_way := p3.way;
@@ -431,7 +521,7 @@ begin
   end;
   if x = XLAT then
     for y: xlat_t do
-      if x = XLAT & (!xlat[y].valid | xlat[y].count = 0) then
+      if x = XLAT & (!xlat[y].valid | xlat[y].count = 0) & y != range_entry() then
         x := y;
       end;
     end;
@@ -448,9 +538,34 @@ begin
   end;
 end;
 
+-- the entry the op would use without taking a new one
+function known_entry(o: op_t): xlat_or_none_t;
+var x: xlat_or_none_t;
+begin
+  x := o.lookup;
+  if x = XLAT then
+    if p3.kind = DEVICE & p3.taken < XLAT then
+      if xlat[p3.taken].page = o.request.page then
+        x := p3.taken;
+      end;
+    end;
+  end;
+  return x;
+end;
+
 procedure decide_device(var o: op_t; var cancel_self: boolean; var cancel_p1: boolean);
 var w: 0..WAYS; v: way_t; needs_fill: boolean; victim_dirty: boolean; miss_entry: 0..ENTRIES; wb_entry: 0..ENTRIES; x: xlat_or_none_t;
 begin
+  -- range hold, then the RETRANSLATE answer after the acknowledge
+  if range_active() & o.request.page = sd_page then
+    cancel_self := true;
+    return;
+  end;
+  if o.request.stale then
+    o.action := RETRANSLATE;
+    return;
+  end;
+
   w := find_way(o.request.addr);
 
   -- hits and merges
@@ -467,7 +582,36 @@ begin
       o.expect := latest[o.request.addr];
       return;
     end;
-    -- a store through another translation moves the line's pointer
+    -- A store through another translation waits for a pending line's fill,
+    -- and hands a dirty line over: write-back, invalidate, and the store
+    -- goes back to the queue to miss later.
+    if HAND_OVER = 1 & known_entry(o) != seen_pointer(w) then
+      if seen_pending(w) then
+        cancel_self := true;
+        return;
+      end;
+      if line_dirty(w) then
+        wb_entry := first_free_entry(ENTRIES);
+        if wb_entry = ENTRIES | wb_buffer_busy then
+          cancel_self := true;
+          return;
+        end;
+        new_writeback(wb_entry, o.request.addr, w);
+        uncount(w);
+        valid[w] := false;
+        dirty[w] := false;
+        o.kind := HAND_OVER_READ;
+        o.action := LINE_READ;
+        o.way := w;
+        o.entry := wb_entry;
+        o.group_p3 := true;
+        issued := issued - 1;
+        cancel_p1 := p1.kind = DEVICE;
+        return;
+      end;
+    end;
+
+    -- a store through another translation moves a clean line's pointer
     resolve_entry(o, x, cancel_self);
     if cancel_self then
       return;
@@ -480,6 +624,10 @@ begin
       o.new_tag := tag_seen(w);
       o.new_tag.pointer := x;
     end;
+    if o.request.full then
+      clear_line_pages(w);
+    end;
+    line_holds_page[w][o.request.page] := true;
     lru := (w + 1) % WAYS;
     o.action := STORE_HIT;
     o.group_p3 := true;
@@ -559,10 +707,7 @@ begin
   o.new_tag.pointer := x;
 
   if victim_dirty then
-    tracker[wb_entry].kind := WRITEBACK;
-    tracker[wb_entry].addr := seen_addr(v);
-    tracker[wb_entry].buffered := true;
-    wb_buffer_busy := true;
+    new_writeback(wb_entry, seen_addr(v), v);
     o.victim_read := true;
     o.entry := wb_entry;
   end;
@@ -580,7 +725,9 @@ begin
     end;
   end;
 
+  clear_line_pages(v);
   if o.request.is_store then
+    line_holds_page[v][o.request.page] := true;
     o.action := STORE_MISS;
     if o.request.touches_bit then
       latest[o.request.addr] := o.request.value;
@@ -639,6 +786,7 @@ begin
   if w < WAYS then
     uncount(w);
     valid[w] := false;
+    clear_line_pages(w);
     if line_dirty(w) then
       o.action := SNOOP_DIRTY;
       o.way := w;
@@ -652,6 +800,65 @@ begin
   memory[a] := tracker[o.entry].host_value;
   free_entry(o.entry);
   snoop_out := false;
+end;
+
+-- The walk decides at P2 like the other ops. Clean lines of the range are
+-- invalidated, one dirty line is written back, and the walk is issued again
+-- while another remains or no write-back resource is free.
+procedure decide_walk(var o: op_t; var cancel_self: boolean);
+var found: 0..WAYS; more: boolean; e: 0..ENTRIES;
+begin
+  found := WAYS;
+  more := false;
+  if sd_entry < XLAT then
+    for w: way_t do
+      if valid[w] then
+        if seen_pointer(w) = sd_entry then
+          assert !seen_pending(w) "walk finds a pending line of its range";
+          if line_dirty(w) then
+            if found = WAYS then
+              found := w;
+            else
+              more := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if found < WAYS then
+    e := first_free_entry(ENTRIES);
+    if e = ENTRIES | wb_buffer_busy then
+      cancel_self := true;
+      return;
+    end;
+  end;
+  if sd_entry < XLAT then
+    for w: way_t do
+      if valid[w] then
+        if seen_pointer(w) = sd_entry & !line_dirty(w) then
+          valid[w] := false;
+          clear_line_pages(w);
+        end;
+      end;
+    end;
+  end;
+  if found < WAYS then
+    new_writeback(e, seen_addr(found), found);
+    valid[found] := false;
+    dirty[found] := false;
+    o.action := LINE_READ;
+    o.way := found;
+    o.entry := e;
+    o.group_p3 := true;
+  else
+    o.action := WALK_DONE;
+  end;
+  if more then
+    walk_request := true;
+  else
+    sd_state := SD_ACKS;
+  end;
 end;
 
 -- a single-bit error on a valid way cancels the op and asks for a correction
@@ -670,6 +877,8 @@ begin
   if o.kind = DEVICE then
     queue[0].corrections := queue[0].corrections + 1;
     assert queue[0].corrections <= 1 "device op needs a second correction";
+  elsif o.kind = WALK then
+    -- the walk is issued again and reads the corrected word
   else
     tracker[o.entry].corrections := tracker[o.entry].corrections + 1;
     assert tracker[o.entry].corrections <= 1 "host-side op needs a second correction";
@@ -706,6 +915,8 @@ begin
       decide_fill(p2);
     case SNOOP:
       decide_snoop(p2, cancel_self);
+    case WALK:
+      decide_walk(p2, cancel_self);
     case CORRECT:
       p2.action := CORRECT_WRITE;
       p2.tag_write := true;
@@ -719,6 +930,16 @@ begin
     end;
     cancel_op(p2);
   end;
+end;
+
+-- Device requests stop for the quiesce (unless a miss of the range is still
+-- outstanding) and the walk. A request of the range holds those behind it.
+function device_blocked(): boolean;
+begin
+  if (sd_state = SD_QUIESCE & !target_miss()) | sd_state = SD_WALK then
+    return true;
+  end;
+  return range_active() & queue[issued].page = sd_page;
 end;
 
 procedure issue(var next: op_t);
@@ -754,11 +975,17 @@ begin
       tracker[e].in_pipe := true;
     end;
   end;
+  if next.kind = NO_OP & walk_request & sd_state = SD_WALK then
+    next.kind := WALK;
+    walk_request := false;
+  end;
   if next.kind = NO_OP & issued < queue_count then
-    next.kind := DEVICE;
-    next.request := queue[issued];
-    issued := issued + 1;
-    hold_slot := next.request.is_store & !next.request.full;
+    if !device_blocked() then
+      next.kind := DEVICE;
+      next.request := queue[issued];
+      issued := issued + 1;
+      hold_slot := next.request.is_store & !next.request.full;
+    end;
   end;
 
   if next.kind != NO_OP then
@@ -821,6 +1048,9 @@ begin
   -- request acceptance; a registered ready means room before this edge
   accept := offer_valid & queue_count < QUEUE;
   if accept then
+    if range_active() & offer.page = sd_page then
+      offer.stale := true;
+    end;
     queue[queue_count] := offer;
     queue_count := queue_count + 1;
     undefine offer;
@@ -832,6 +1062,57 @@ begin
   p3 := p2;
   p2 := p1;
   issue(p1);
+
+  -- walk start, with the match entry formed now
+  if sd_state = SD_QUIESCE & !target_miss()
+     & p1.kind != DEVICE & p2.kind != DEVICE & p3.kind != DEVICE & p4.kind != DEVICE then
+    sd_state := SD_WALK;
+    sd_entry := range_entry();
+    walk_request := true;
+  end;
+
+  -- acknowledge once every write-back it waits for is acknowledged
+  if sd_state = SD_ACKS & !(exists e: entry_t do tracker[e].kind = WRITEBACK & tracker[e].sd_wait end) then
+    for w: way_t do
+      assert !(valid[w] & line_holds_page[w][sd_page]) "store of a shot-down page left only in the cache";
+    end;
+    for e: entry_t do
+      if tracker[e].kind = WRITEBACK & tracker[e].buffered then
+        assert !tracker[e].holds_page[sd_page] "store of a shot-down page left only in a write-back buffer";
+      end;
+    end;
+    if sd_entry < XLAT then
+      xlat[sd_entry].valid := false;
+      undefine xlat[sd_entry].page;
+      xlat[sd_entry].count := 0;
+    end;
+    sd_state := SD_DONE;
+    undefine sd_page;
+    undefine sd_entry;
+  end;
+end;
+
+ruleset p: page_t do
+  rule "shootdown accepted"
+    sd_state = SD_IDLE & shootdowns_left > 0
+  ==>
+  begin
+    sd_state := SD_QUIESCE;
+    sd_page := p;
+    shootdowns_left := shootdowns_left - 1;
+    for e: entry_t do
+      if tracker[e].kind = WRITEBACK then
+        tracker[e].sd_wait := true;
+      end;
+    end;
+    for i: queue_index_t do
+      if i < queue_count then
+        if queue[i].page = p then
+          queue[i].stale := true;
+        end;
+      end;
+    end;
+  end;
 end;
 
 startstate
@@ -875,6 +1156,14 @@ begin
   snoop_out := false;
   requests_left := REQUESTS;
   snoops_left := SNOOPS;
+  sd_state := SD_IDLE;
+  undefine sd_page;
+  undefine sd_entry;
+  walk_request := false;
+  shootdowns_left := SHOOTDOWNS;
+  for w: way_t do
+    clear_line_pages(w);
+  end;
 end;
 
 -- properties
@@ -905,4 +1194,5 @@ invariant "one translation entry per page"
 
 liveness "every request answered"
   queue_count = 0 & !offer_valid & p1.kind = NO_OP & p2.kind = NO_OP & p3.kind = NO_OP & p4.kind = NO_OP
-  & (forall e: entry_t do tracker[e].kind = FREE end);
+  & (forall e: entry_t do tracker[e].kind = FREE end)
+  & (sd_state = SD_IDLE | sd_state = SD_DONE);
