@@ -77,7 +77,17 @@ its snoop, and one tag bit may stick. The model contains:
 * the translation table with two entries, live-line counters, the lookup at P1
   and the compare against the entry taken by the op ahead;
 * single-bit tag errors from a stuck bit, the correction op and the one-entry
-  corrected-word register.
+  corrected-word register;
+* one shootdown of one page, with its range hold, the stale mark on queued
+  requests of the page and their RETRANSLATE answer after the acknowledge,
+  the quiesce, the walk with its write-backs, and the acknowledge that waits
+  for every write-back taken from acceptance until the walk ends;
+* the hand-over of a dirty line by a store through another translation, and
+  the wait of such a store on a pending line.
+
+Each line also carries a ghost record of the pages whose stores it holds and
+the host has not yet received. A write-back takes the record with it, and the
+host's copy of a WRITE_LINE clears it.
 
 Each run offers at most two device requests and one host write. With three
 requests the safety search alone takes about three minutes, and the liveness
@@ -104,6 +114,8 @@ search does not finish in five minutes (see Results).
      - 1
    * - stuck tag bits
      - at most 1
+   * - shootdowns per run
+     - 1, of one page
 
 Checked properties
 ------------------
@@ -136,12 +148,17 @@ Checked properties
      - from every state, a state with no request, snoop, tracker entry or
        shootdown outstanding is reachable (Rumur liveness), and no state is
        stuck
-     - from every state, a state with an empty queue, pipeline and tracker is
-       reachable
+     - from every state, a state with an empty queue, pipeline and tracker and
+       no shootdown in progress is reachable
    * - resources
      -
      - the data group sees at most one access per cycle, the tag banks one
        user per cycle, and every op is cancelled by at most one tag error
+   * - shootdown
+     -
+     - at the acknowledge, no valid line and no buffered write-back holds a
+       byte stored through the shot-down page, and the walk finds no pending
+       line of its range
 
 In a one-set model every P3 tag write cancels P1 and P2, so the tag bank check
 holds by construction there. The data group check does not, and it is what
@@ -173,10 +190,23 @@ the verifiers compiled with ``cc -O2 -mcx16``. Times are wall-clock.
      - 143 s
      - no error
    * - pipeline
-     - 416,865
-     - 799,118
-     - 13 s
+     - 3,690,781
+     - 8,056,921
+     - 150 s
      - no error
+   * - pipeline, pointer move
+     - 238,403
+     - 482,450
+     - 1 s
+     - shootdown property fails, as it must
+
+The pipeline figures are from the run that added the shootdown and the
+hand-over to the model, with ``make pipeline pipeline_pointer_move``. The host
+protocol model was not changed and not run again. The variant
+``pipeline_pointer_move`` is the same model with ``HAND_OVER`` set to 0, so a
+store through another translation moves the pointer of any line it hits, as
+before the hand-over. ``make model`` passes only when that variant fails on
+the shootdown property.
 
 A pipeline run with three device requests per run explored 18.5 million states
 in 188 s without a safety error, and its liveness pass was stopped at the five
@@ -235,6 +265,15 @@ it.
      - A device miss waits in the queue while a snoop to its line is in the
        tracker, in the same way as it waits for a write-back's WRITE_ACK.
 
+The shootdown property gives one more counterexample, which has no directed
+case in ``tests/cases/`` yet. A partial store through page A misses and leaves
+its line pending with A's pointer. A partial store through page B hits the
+pending line and merges, and the old rule moves the pointer to B. A shootdown
+of A then finds no outstanding miss and no line of A, and is acknowledged
+while the line still holds A's bytes. With the hand-over the store through B
+waits for the fill, writes the dirty line back, and misses after the
+WRITE_ACK.
+
 With the plan as written, the first counterexample came from the host model
 after 24,732 states, the second from a variant with an independent snoop
 response channel after 81,867 states, and the three pipeline ones after
@@ -274,10 +313,18 @@ The host model leaves out fill errors, tag errors, the translation table (a
 shootdown names lines directly), reallocation drains, flushes, resets and the
 register port. It has one way, so victim choice among ways is not exercised.
 
-The pipeline model leaves out the shootdown, reallocation and flush walks (the
-host model covers the shootdown at the message level), double-bit tag errors,
-fill errors, more than one stuck bit in a set, partial host writes, and stores
+The pipeline model leaves out the reallocation and flush walks, double-bit
+tag errors, fill errors, more than one stuck bit in a set, partial host writes, and stores
 that do not touch the modelled byte. With two pages and two translation
 entries the table is never full. With two requests per run the queue never
 fills, so back-pressure on ``dev_req_ready`` is not exercised. It has one set
 and one data group, so the same-set condition of the P2 cancel is always true.
+Two addresses in two ways never force an eviction, so a miss always finds an
+invalid way and the dirty-victim path (its write-back and the P1 cancel) is
+never reached.
+
+The shootdown in the pipeline model takes effect at the next edge, so an op
+already in P2 is held as well, which the interface allows. The walk is one op
+that decides at P2 like the others, so the one-cycle-late decision and its
+give-way rule are not modelled. Stores always touch the modelled byte, so the
+ghost record is kept per line, and a full-line store replaces it.
