@@ -333,8 +333,57 @@ and ``tools/README.rst`` says which tool runs each step.
        ``fakeram7_128x64`` or ``fakeram_256x128``, so both are empty cells in
        the file
    * - LEF
-     - none
-     - not built. The abstract will need to show the M7 stripes free
+     - ``make pnr-views``
+     - ``guadiana_ioc.lef``, the abstract described below
    * - Liberty
+     - ``make pnr-views``
+     - ``guadiana_ioc_slow.lib``, ``guadiana_ioc_typ.lib`` and
+       ``guadiana_ioc_fast.lib``, one timing model for each corner, described
+       below
+
+``make pnr-views`` writes the abstract and the timing models from the ECO
+round's database, and ``make signoff`` builds them as well. Each file is
+written by the router in a session of its own, and each model with only its
+own corner's libraries and parasitics loaded. ``make views-check`` compares
+them with the RTL ports, the final DEF and each other, and ``make signoff``
+runs it among the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - what it holds
+   * - ``guadiana_ioc.lef``
      - none
-     - not built
+     - the 255 by 170 µm outline, every port as a pin on M4 (west and east
+       edges) or M5 (north and south edges), VDD and VSS as pins on the M9
+       straps, and obstructions over the whole die on M1 to M6, on M7 between
+       the reserved stripes and on M8 over the grid's straps
+   * - ``guadiana_ioc_slow.lib``
+     - SS, 0.63 V, 100 C
+     - setup and hold arcs of every input against its clock, clock-to-output
+       arcs, the clock tree's insertion delay, the minimum period and pulse
+       width of both clocks, and the pin capacitances
+   * - ``guadiana_ioc_typ.lib``
+     - TT, 0.70 V, 25 C
+     - the same, on the slow corner's parasitics
+   * - ``guadiana_ioc_fast.lib``
+     - FF, 0.77 V, 0 C
+     - the same
+
+Each M7 stripe is free in the abstract, together with one M7 spacing (32 nm)
+on either side. The chip can therefore use all 20 tracks of a stripe, and its
+wires on the two edge tracks keep the normal spacing to the obstruction
+beside them. M9 holds only the supply pins and carries no obstruction.
+
+The models are written from the functional constraints without the inputs'
+driving cell, so the chip times each input with its own driver. They cover
+functional mode only, with ``scan_en`` held at 0, so ``scan_en`` has no arcs
+and scan shift is not modelled. They include the block's own derates (5% on
+cells and wires, 10% on the SRAMs), so a chip-level derate on the block's
+cell counts twice. The typical model reads the slow corner's parasitics,
+because the platform has one set of extraction rules. As an example, in the
+models of the last whole sign-off run's layout, ``core_clk`` reaches the
+registers 264 to 351 ps after the pin at SS and 155 to 206 ps at FF, and its
+minimum period is 1,089.6 ps at SS against the 1,142.857 ps period.
