@@ -658,23 +658,43 @@ module pipe_ctrl
 
   // A correction goes first, so an op that met the error and issues again
   // finds the word corrected (the protocol models' fill and correction case).
-  assign correction_grant = !skip_slot & correction_request;
-  assign fill_grant = !skip_slot & !correction_request & fill_request & !fill_blocked;
-  assign snoop_grant = !skip_slot & !correction_request & !fill_request & snoop_request;
-  assign walk_grant = !skip_slot & !correction_request & !fill_request & !snoop_request & walk_request;
-  assign device_slot = !skip_slot & !correction_request & !fill_request & !snoop_request & !walk_request
-                     & device_ready;
+  // After the walk's decision gives way, the slot behind its next read is
+  // kept from corrections, fills and snoops, so the repeated decision never
+  // meets one in P2 and a steady snoop stream cannot hold the walk.
+  logic walk_yielded;
+  logic walk_guard;
+  logic host_slot;
+  logic others_idle;
+
+  assign host_slot = !skip_slot & !walk_guard;
+  assign others_idle = walk_guard | (!correction_request & !fill_request & !snoop_request);
+
+  assign correction_grant = host_slot & correction_request;
+  assign fill_grant = host_slot & !correction_request & fill_request & !fill_blocked;
+  assign snoop_grant = host_slot & !correction_request & !fill_request & snoop_request;
+  assign walk_grant = !skip_slot & others_idle & walk_request;
+  assign device_slot = !skip_slot & others_idle & !walk_request & device_ready;
   assign dev_issue_grant = device_slot & !(dev_rewind & !(dev_reissue & (dev_rewind_index == dev_reissue_index)));
 
   assign issue_valid = fill_grant | snoop_grant | correction_grant | dev_issue_grant
                      | (walk_grant & !walk_rewind & !step_back);
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_yielded <= 1'b0;
+      walk_guard <= 1'b0;
+    end else begin
+      walk_yielded <= (walk_yielded & !(walk_grant & !walk_rewind & !step_back)) | (decide_valid & decide_yield);
+      walk_guard <= walk_yielded & walk_grant & !walk_rewind & !step_back;
+    end
+  end
+
   always_comb begin
-    if (correction_request) begin
+    if (!walk_guard & correction_request) begin
       issue_kind = OP_CORRECT;
-    end else if (fill_request) begin
+    end else if (!walk_guard & fill_request) begin
       issue_kind = OP_FILL;
-    end else if (snoop_request) begin
+    end else if (!walk_guard & snoop_request) begin
       issue_kind = OP_SNOOP;
     end else if (walk_request) begin
       issue_kind = OP_WALK;
