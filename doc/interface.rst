@@ -505,8 +505,9 @@ changes the pointer. A dirty line holds bytes written through the
 translation it points to, and a shootdown of that translation must find
 them. A store through another translation therefore never moves the pointer
 of a dirty line. The line is written back and invalidated first (one
-WRITE_LINE), and the store then waits for the WRITE_ACK and misses like any
-store, with a READ_LINE unless it is a full-line store. A store through
+WRITE_LINE, or the SNOOP_WRITE that a snoop of the line turns it into), and
+the store then waits for that WRITE_ACK (or for the SNOOP_WRITE to transfer)
+and misses like any store, with a READ_LINE unless it is a full-line store. A store through
 another translation to a pending line waits until the fill is written, and
 is then served by the same rule. The
 table holds ``XLAT_ENTRIES`` entries (30 by default, 16 to 32). An entry is
@@ -656,10 +657,14 @@ order is free, within the rules below.
        reallocation again when that drain ends. One that arrives after the
        reallocation's walk has started waits until that walk ends
    * - snoop or fill during a walk
-     - taken ahead of the walk's next set read, with the usual outcome
+     - taken ahead of the walk's next set read, with the usual outcome. A
+       set whose decision had to give way to it is read again, and the
+       cycle after that read takes no snoop or fill, so a walk always ends
+       however often the host snoops
    * - store through another translation to a dirty line
-     - the line's WRITE_LINE is sent first, and the store's READ_LINE (if
-       any) only after its WRITE_ACK. A shootdown of the first translation
+     - the line's WRITE_LINE (or the SNOOP_WRITE it becomes) is sent first,
+       and the store's READ_LINE (if any) only after that WRITE_ACK (or after
+       the SNOOP_WRITE transfers). A shootdown of the first translation
        accepted after the store's response finds no dirty byte of the line
        in the block
    * - two misses to one set

@@ -422,7 +422,12 @@ It changes nothing and steps the counter back, and the set is read again
 after that op's own change. Without this, a snoop and the walk could both
 send one dirty line, and the walk's WRITE_LINE would overwrite the host's new
 data. No device op is in the pipeline during a walk, so the rule serves
-snoops, fills and corrections.
+snoops, fills and corrections. A snoop in P2 makes the decision give way
+whatever its set, because the two could otherwise both take a write-back
+buffer in one cycle. After a give-way, the slot behind the walk's next read
+is kept from corrections, fills and snoops. The repeated decision then
+never meets an op in P2, so every set gives way at most once and a steady
+stream of snoops cannot hold the walk.
 
 The SRAM is outside this loop, so the loop closes register to register.
 With the tag read inside it the loop could not close (Guadiana-IOC design
