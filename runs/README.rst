@@ -174,5 +174,5 @@ marked ideal.
 
 The records without a row judge a check rather than a layout:
 ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
-``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage`` and
-``rc_correlation``.
+``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
+``rc_correlation`` and ``handoff_views``.
