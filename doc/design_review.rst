@@ -187,6 +187,113 @@ changes has been through a review of its own.
 With every fix in place, both models run without error in ``make model``, as
 recorded in Guadiana-IOC protocol models, Results.
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each one holds for the plan as written. Four had already been closed in the
+specification by the findings above or by the RTL, and two needed new rules
+(R13 and R16). Each case is a directed case of bench run test=review_cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - A snoop clears a clean line and its CLEAN answer waits on
+       ``host_snp_rsp_ready``. A load of the line misses behind it, and its
+       READ_LINE fetches the old data, which stays valid after the host's
+       write. The same holds for a READ_LINE passing a SNOOP_WRITE.
+     - high
+     - Already closed by M5. A miss waits while a snoop of its line is in
+       the tracker, and the snoop stays there until its answer or its
+       SNOOP_WRITE has transferred.
+     - bench run test=review_cases (case 1)
+   * - R13
+     - A store held by a shootdown is released after the acknowledge with the
+       physical page of the removed translation, and writes a page that
+       software may already have given to another process.
+     - high
+     - Every request inside the range that is held by the shootdown, or
+       accepted up to the acknowledge edge, is answered RETRANSLATE after the
+       acknowledge and never touches the cache. A stale bit in each queue
+       entry marks it.
+     - bench run test=review_cases (case 2), bench run test=shootdown
+   * - R14
+     - A dirty line of the range is evicted after the acceptance by a miss
+       outside the range, and the acknowledge does not wait for its
+       WRITE_ACK. A walk's write-back that a snoop turns into a SNOOP_WRITE
+       never gets a WRITE_ACK, so an acknowledge that waits for one hangs.
+     - high
+     - Already closed by M1. The acknowledge waits for every write-back in
+       the tracker from acceptance to the end of the walk, and a converted
+       one is done when its SNOOP_WRITE transfers.
+     - bench run test=review_cases (case 3)
+   * - R15
+     - The walk decides a set one stage after the other ops. A snoop in P2
+       in that cycle reads the same vector bits, and both send the same dirty
+       line, so the walk's WRITE_LINE overwrites the host's newer data.
+     - high
+     - The drain decision gives way to a snoop in P2, or to any op in P2 on
+       its set, and the set is read again. The RTL had this rule, and the
+       specification now states it (The walk).
+     - bench run test=review_cases (case 4)
+   * - R16
+     - A store through a second translation hits a line made dirty through
+       the first and moves its pointer. A shootdown of the first translation
+       then finds nothing, and its bytes stay in the cache past the
+       acknowledge.
+     - high
+     - A pointer moves only on a clean line. A store through another
+       translation hands a dirty line over by writing it back first, and then
+       misses. On a pending line it waits for the fill.
+     - bench run test=review_cases (case 5)
+   * - R17
+     - The corrected-word register keeps tag A after its way is reallocated
+       to tag B, so P2 decides from A. Loads of A hit B's data, and stores
+       to A corrupt B.
+     - high
+     - Already closed by M4. Every tag write to the register's set and way
+       loads the register with the new word.
+     - bench run test=review_cases (case 6)
+
+The changes for R13 and R16, the registered tracker release and the walk's
+give-way rule were then reviewed in the same way by reading, and the
+pipeline model was extended with the shootdown, the stale mark and the
+hand-over (Guadiana-IOC protocol models). The review found two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - During a shootdown walk the host sends a snoop every four cycles. The
+       walk's decision gives way to each snoop in P2, reads the set again,
+       and the next snoop lands in P2 at the repeated decision. The walk
+       never ends, and with it the acknowledge and the device port wait.
+     - high
+     - After a give-way, the slot behind the walk's next read takes no
+       correction, fill or snoop, so each set gives way at most once.
+     - bench run test=review_cases (snoop stream during a walk)
+   * - R19
+     - A snoop turns a hand-over's buffered write-back into its SNOOP_WRITE.
+       No WRITE_LINE or WRITE_ACK follows, while the interface promised a
+       WRITE_LINE and a wait for its WRITE_ACK.
+     - low
+     - The interface names the SNOOP_WRITE as the other outcome and the
+       store's wait for it to transfer. The RTL already did this.
+     - pipeline model, bench run test=review_cases (case 5)
+
 Results
 -------
 

@@ -292,7 +292,7 @@ Hand-off views
 --------------
 
 The block is not signed off. The flow runs from the netlist to GDS, and
-``make pnr-final`` writes the routed block's views into
+``make pnr-eco`` writes the routed block's views into
 ``build/pnr/final``, which is never committed. Paths are under ``build/``,
 and ``tools/README.rst`` says which tool runs each step.
 
@@ -303,23 +303,23 @@ and ``tools/README.rst`` says which tool runs each step.
      - make target
      - what exists
    * - netlist
-     - ``make synth``, ``make pnr-final``
+     - ``make synth``, ``make pnr-eco``
      - ``build/synth/guadiana_ioc.v`` is the flat synthesised netlist, before
        scan flops and chains. ``guadiana_ioc.v`` in the final folder is the
        routed netlist with its chains, without filler and tap cells, and
        ``guadiana_ioc.pg.v`` is the same with supply connections
    * - DEF
-     - ``make pnr-final``
+     - ``make pnr-eco``
      - ``guadiana_ioc.def``, the routed and filled block. The DEF of each
        stage is in ``build/pnr/results/asap7/guadiana_ioc/base``, and
        ``make pnr-eco`` writes ``7_eco.def`` there
    * - SPEF
-     - ``make pnr-final``
+     - ``make pnr-eco``
      - ``guadiana_ioc.slow.spef`` and ``guadiana_ioc.fast.spef`` from OpenRCX.
        The platform has one set of extraction rules, so both files hold the
        same parasitics
    * - SDC
-     - ``make pnr-final``, or kept in the repository
+     - ``make pnr-eco``, or kept in the repository
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` are the
        sign-off modes. They source the SDC procedures of the installed
        sign-off command for the port reference above, so they do not yet
@@ -328,7 +328,7 @@ and ``tools/README.rst`` says which tool runs each step.
        times ``scan_en`` as an input in both domains, so it matches neither
        sign-off mode
    * - GDS
-     - ``make pnr-final``
+     - ``make pnr-eco``
      - ``guadiana_ioc.gds``, merged in KLayout. The platform ships no GDS for
        ``fakeram7_128x64`` or ``fakeram_256x128``, so both are empty cells in
        the file
