@@ -145,10 +145,17 @@ package ioc_ref_model;
     longint last_ack_cycle;
     longint last_write_done_cycle;
     longint store_order [int];
+
+    // Every write of the line by the block invalidates it, so the next
+    // write needs a new allocation first: a READ_LINE, or a store answered
+    // after the write, since a miss to the line waits for the write to end.
+    bit written_unallocated;
+    longint last_write_cycle;
     device_op allocating_load;
 
-    // A store hit with an empty mask marks its line dirty without changing
-    // a byte, so one more write of the unchanged line is allowed.
+    // A store hit with an empty mask, or with bytes equal to the line's,
+    // marks its line dirty without changing it, so one more write of the
+    // unchanged line is allowed.
     bit empty_store_dirty;
 
     // An empty-mask store since the last fill may have sent the open
@@ -759,8 +766,11 @@ package ioc_ref_model;
         r.outstanding--;
         answered_accesses++;
       end
-      if (d.counted && d.op == OP_STORE && d.mask == '0)
+      if (d.counted && d.op == OP_STORE &&
+          (d.mask == '0 || (d.store_seq > r.base_seq && r.version(d.store_seq) == r.version(d.store_seq - 1))))
         r.empty_store_dirty = 1;
+      if (d.counted && d.op == OP_STORE && status == STATUS_OKAY && cycle > r.last_write_cycle)
+        r.written_unallocated = 0;
       if (d.counted && d.op == OP_STORE) begin
         r.outstanding_stores--;
         if (d.store_seq > r.responded_seq)
@@ -796,9 +806,6 @@ package ioc_ref_model;
         fail($sformatf("bench fault: store ID %0d of line %h taken back after the line restarted", d.id, d.addr));
         return;
       end
-      if (r.written_seq >= k)
-        fail($sformatf("line %h was written to the host with the bytes of store ID %0d, which is never performed",
-                       d.addr, d.id));
       if (r.responded_seq >= k)
         fail($sformatf("bench fault: a store of line %h after ID %0d was answered before it", d.addr, d.id));
       r.versions.delete(k - r.base_seq);
@@ -887,6 +894,16 @@ package ioc_ref_model;
           void'(host_expect[addr].pop_front());
         if (host_expect.exists(addr) && host_expect[addr].size() == 0)
           host_expect.delete(addr);
+      end
+
+      if (op == HOST_WRITE_LINE || op == HOST_SNOOP_WRITE) begin
+        if (r.written_unallocated)
+          fail($sformatf("%s of line %h, written by the block in cycle %0d with no allocation of the line since",
+                         op_name(op), addr, r.last_write_cycle));
+        r.written_unallocated = 1;
+        r.last_write_cycle = cycle;
+      end else if (op == HOST_READ_LINE) begin
+        r.written_unallocated = 0;
       end
 
       case (op)
@@ -1041,9 +1058,12 @@ package ioc_ref_model;
       snoops_answered++;
       r.host = merge_bytes(r.host, s.write_data, s.write_mask);
       // Open stores are allowed only when the bench knows them to be ahead
-      // of the snoop, and then the answer carried them.
+      // of the snoop, and then the answer carried them, or all behind it
+      // (stores_ahead -1), and then they apply to the host's new line.
       if (r.outstanding_stores == 0 || r.accepted_seq == s.stores_ahead)
         r.restart_from_host();
+      else if (s.stores_ahead < 0)
+        replay_open_stores(r);
       else
         fail($sformatf("bench fault: snoop to line %h answered with stores of the line open", s.addr));
       r.snoop_open = 0;
@@ -1058,8 +1078,36 @@ package ioc_ref_model;
       end
     endfunction
 
+    // The line restarts from host memory under the stores still open, in
+    // acceptance order, and the loads open behind them read it so.
+    function void replay_open_stores(line_record r);
+      int first = r.accepted_seq + 1;
+      foreach (device_ops[i])
+        if (device_ops[i].counted && device_ops[i].addr == r.addr && device_ops[i].op == OP_STORE &&
+            device_ops[i].mask != '0 && device_ops[i].store_seq < first)
+          first = device_ops[i].store_seq;
+      r.empty_store_dirty = 0;
+      r.versions.delete();
+      r.base_seq = first - 1;
+      r.written_seq = first - 1;
+      r.responded_seq = first - 1;
+      r.versions.push_back(r.host);
+      for (int k = first; k <= r.accepted_seq; k++)
+        r.versions.push_back(r.host);
+      foreach (device_ops[i]) begin
+        device_op o = device_ops[i];
+        if (!o.counted || o.addr != r.addr)
+          continue;
+        if (o.op == OP_STORE && o.mask != '0)
+          r.versions[o.store_seq - r.base_seq] = merge_bytes(r.version(o.store_seq - 1), o.data, o.mask);
+        else if (o.op == OP_LOAD && o.load_seq >= r.base_seq)
+          o.expected = r.version(o.load_seq);
+      end
+    endfunction
+
     // stores_ahead names the last store of the line that the bench knows
-    // to be in the pipeline ahead of the snoop (0 for none).
+    // to be in the pipeline ahead of the snoop (0 for none, -1 for every
+    // open store behind it).
     function void snoop_accept(bit [3:0] id, line_addr_t addr, line_t write_data, byte_mask_t write_mask,
                                int stores_ahead = 0);
       snoop_record s = new();
@@ -1303,6 +1351,7 @@ package ioc_ref_model;
         lines[a].maybe_present = 0;
         lines[a].empty_store_seen = 0;
         lines[a].read_ambiguous = 0;
+        lines[a].written_unallocated = 0;
       end
       cache.clear();
       host_expect.delete();
