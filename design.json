@@ -69,7 +69,7 @@
       "+test=tag_ecc",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=model_cases"
+      "+test=model_cases,review_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,13 @@
-# Top-level testbench: build and the twelve runs in Verilator
+# Top-level testbench: build and the thirteen runs in Verilator
 
 BENCH_DIR ?= build/tb
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := tb/ioc_bench_pkg.sv tb/models/fakeram7_128x64.v tb/models/fakeram_256x128.v \
   tb/models/ICGx1_ASAP7_75t_R.v tb/ioc_ref_model.sv tb/guadiana_ioc_tb.sv
+# Sign-off takes at most twelve runs, so design.json runs the last two as one
+# simulation (+test=model_cases,review_cases).
 BENCH_RUNS := workload hits misses fill_error snoops shootdown flush realloc tag_ecc resets \
-  random model_cases
+  random model_cases review_cases
 BENCH_PERIOD := 1.142857
 BENCH_BINARY := $(BENCH_DIR)/obj/guadiana_ioc_tb
 

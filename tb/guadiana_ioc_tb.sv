@@ -101,6 +101,7 @@ module guadiana_ioc_tb;
   reference_model model;
   bench_sequences seq;
   string test_name = "workload";
+  int runs_after = 0;
   longint cycle = 0;
   event edge_done;
   event reg_edge_done;
@@ -193,6 +194,7 @@ module guadiana_ioc_tb;
   longint accept_edge [256] = '{default: 0};
   longint response_edge [256] = '{default: 0};
   bit [1:0] response_status [256] = '{default: 0};
+  line_t response_data [256];
 
   // host link
   host_response_t host_work[$];
@@ -213,6 +215,8 @@ module guadiana_ioc_tb;
   longint last_read_line_edge [line_addr_t];
   longint last_write_line_edge [line_addr_t];
   longint last_fill_edge [line_addr_t];
+  line_t last_write_line_data [line_addr_t];
+  int line_writes [line_addr_t];
   longint first_read_line_shown [line_addr_t];
   longint last_snoop_answer_edge = '0;
   longint last_snoop_write_edge = '0;
@@ -510,6 +514,7 @@ module guadiana_ioc_tb;
     if (model.id_busy(id)) begin
       response_edge[id] = cycle;
       response_status[id] = dev_rsp_status;
+      response_data[id] = dev_rsp_data;
       id_used[id] = 0;
     end
     model.dev_response(dev_rsp_id, dev_rsp_status, dev_rsp_data);
@@ -525,6 +530,7 @@ module guadiana_ioc_tb;
     if (host_req_op == HOST_SNOOP_WRITE) begin
       snoop_id_used[host_req_tag] = 0;
       last_snoop_write_edge = cycle;
+      line_writes[addr] = line_writes.exists(addr) ? line_writes[addr] + 1 : 1;
       return;
     end
     if (host_req_op == HOST_READ_LINE) begin
@@ -533,6 +539,8 @@ module guadiana_ioc_tb;
     end else if (host_req_op == HOST_WRITE_LINE) begin
       host_sent_write_lines++;
       last_write_line_edge[addr] = cycle;
+      last_write_line_data[addr] = host_req_data;
+      line_writes[addr] = line_writes.exists(addr) ? line_writes[addr] + 1 : 1;
     end else begin
       return;
     end
@@ -1023,6 +1031,10 @@ module guadiana_ioc_tb;
     task verdict();
       model.report();
       $display("made %0d register accesses", csr_accesses);
+      if (model.errors == 0 && runs_after > 0) begin
+        $display("run %s passed, %0d more in this simulation", test_name, runs_after);
+        return;
+      end
       if (model.errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -3055,18 +3067,25 @@ module guadiana_ioc_tb;
     // Called at every core edge before the drivers. A snoop goes only to a
     // line with no device request open or queued, and device requests keep
     // away from lines with a snoop open, so each host write lands at one
-    // point of the device order.
+    // point of the device order. One request in eight goes through PASID
+    // 23, which maps the same lines and is never shot down, so lines are
+    // handed over between translations and a held request can find its line
+    // cached under the other one.
     function void random_step();
       line_addr_t a;
+      xlat_t page;
       if (dev_queue.size() < 2 && random_requests > 0 && chance(70)) begin
         a = pool[rand_range(0, pool.size() - 1)];
+        page = pool_page[a];
+        if (chance(12))
+          page.pasid = 20'd23;
         if (!model.line(a).snoop_open && !snoop_queued(a) && !quarantined(a)) begin
           random_requests--;
           case (rand_range(0, 19))
-            0, 1, 2, 3, 4, 5, 6, 7: void'(load(a, pool_page[a]));
-            8, 9, 10, 11, 12: void'(store(a, pool_page[a], rand_line(), rand_mask()));
-            13, 14, 15, 16, 17: void'(store_full(a, pool_page[a]));
-            default: void'(send(2'd2 + 2'(rand_range(0, 1)), a, pool_page[a], rand_line(), rand_mask()));
+            0, 1, 2, 3, 4, 5, 6, 7: void'(load(a, page));
+            8, 9, 10, 11, 12: void'(store(a, page, rand_line(), rand_mask()));
+            13, 14, 15, 16, 17: void'(store_full(a, page));
+            default: void'(send(2'd2 + 2'(rand_range(0, 1)), a, page, rand_line(), rand_mask()));
           endcase
         end
       end
@@ -3305,11 +3324,649 @@ module guadiana_ioc_tb;
       finish_run(1);
     endtask
 
+    // ---------------------------------------------------------------
+    // test=review_cases
+    // ---------------------------------------------------------------
+
+    // last edge of a snoop accepted (0), answered (1) or answered by a
+    // SNOOP_WRITE (2)
+    function longint snoop_edge(int which);
+      case (which)
+        0: return last_snoop_accept_edge;
+        1: return last_snoop_answer_edge;
+        default: return last_snoop_write_edge;
+      endcase
+    endfunction
+
+    task wait_snoop(int which, longint mark, int limit = 2000);
+      int waited = 0;
+      while (snoop_edge(which) <= mark && waited < limit) begin
+        @(edge_done);
+        waited++;
+      end
+      if (snoop_edge(which) <= mark)
+        abort_run($sformatf("no snoop event %0d after cycle %0d", which, mark));
+    endtask
+
+    // Case 1: a miss to a line that a snoop has just taken from the cache
+    // presents its READ_LINE only after the snoop's answer has transferred,
+    // for a CLEAN answer held by the host and for a SNOOP_WRITE held on the
+    // request channel. Loads at several distances behind the snoop, so that
+    // some decide after it.
+    task review_snoop_answer_order();
+      xlat_t page = xl(31, 'h100);
+      line_addr_t a;
+      bit [7:0] id;
+      longint mark;
+      longint answer;
+      string answer_name[2] = '{"answer", "SNOOP_WRITE"};
+      int behind[$];
+      int behind_clean = 0;
+      int behind_dirty = 0;
+
+      for (int trial = 0; trial < 12; trial++) begin
+        int dirty = trial / 6;
+        int delay = 2 + trial % 6;
+        a = line_at(40 + 8 * dirty + delay, 'hE00);
+        if (dirty)
+          void'(store_full(a, page));
+        else
+          void'(load(a, page));
+        wait_quiet();
+        if (dirty)
+          hold_host_req = 1;
+        else
+          hold_snoop_rsp = 1;
+        mark = cycle;
+        snoop(a, 0, rand_mask());
+        wait_snoop(0, mark);
+        wait_edges(delay - 2);
+        id = load(a, page);
+        wait_edges(30);
+        if (first_read_line_shown.exists(a) && first_read_line_shown[a] > mark)
+          bench_fail($sformatf("review case 1: READ_LINE of line %h presented in cycle %0d while its snoop's %s waits",
+                               a, first_read_line_shown[a], answer_name[dirty]));
+        hold_host_req = 0;
+        hold_snoop_rsp = 0;
+        if (dirty)
+          wait_snoop(2, mark);
+        else
+          wait_snoop(1, mark);
+        if (response_edge[id] < 0) begin
+          model.rebase_open_loads(a);
+          behind.push_back(dirty);
+        end
+        wait_quiet();
+        if (dirty && (last_snoop_write_edge <= mark || last_snoop_answer_edge > mark))
+          bench_fail($sformatf("review case 1: dirty line %h not answered by one SNOOP_WRITE", a));
+        if (!dirty && (last_snoop_answer_edge <= mark || response_status[id] != STATUS_OKAY))
+          bench_fail($sformatf("review case 1: clean line %h not answered by a snoop response", a));
+        answer = dirty ? last_snoop_write_edge : last_snoop_answer_edge;
+        if (response_edge[id] > answer) begin
+          if (!first_read_line_shown.exists(a) || first_read_line_shown[a] <= answer)
+            bench_fail($sformatf("review case 1: load of line %h behind its snoop presented no READ_LINE after the answer in cycle %0d",
+                                 a, answer));
+        end
+      end
+      // Counted from a queue after the loop: Verilator 5.046 gave plain
+      // counters, raised in the loop across its waits, their value from
+      // before the loop.
+      foreach (behind[i])
+        if (behind[i])
+          behind_dirty++;
+        else
+          behind_clean++;
+      if (behind_clean == 0 || behind_dirty == 0)
+        bench_fail("review case 1: no load was ordered behind its snoop");
+
+      // The SNOOP_WRITE waits in a higher tracker entry than the one the
+      // load's miss would take, behind a READ_LINE that holds the channel,
+      // so a READ_LINE of the load that did not wait would leave first.
+      a = line_at(56, 'hE00);
+      void'(store_full(a, page));
+      wait_quiet();
+      mark = cycle;
+      hold_fill[line_at(57, 'hE00)] = 1;
+      void'(load(line_at(57, 'hE00), page));
+      wait_read_line(line_at(57, 'hE00), mark);
+      hold_host_req = 1;
+      void'(load(line_at(58, 'hE00), page));
+      while (!first_read_line_shown.exists(line_at(58, 'hE00)) || first_read_line_shown[line_at(58, 'hE00)] <= mark)
+        @(edge_done);
+      snoop(a, 0, rand_mask());
+      wait_snoop(0, mark);
+      wait_edges(8);
+      hold_fill.delete(line_at(57, 'hE00));
+      while (!last_fill_edge.exists(line_at(57, 'hE00)) || last_fill_edge[line_at(57, 'hE00)] <= mark)
+        @(edge_done);
+      wait_edges(8);
+      id = load(a, page);
+      wait_edges(30);
+      hold_host_req = 0;
+      wait_snoop(2, mark);
+      if (response_edge[id] < 0)
+        model.rebase_open_loads(a);
+      wait_quiet();
+      if (last_read_line_edge.exists(a) && last_read_line_edge[a] > mark &&
+          last_read_line_edge[a] <= last_snoop_write_edge)
+        bench_fail($sformatf("review case 1: READ_LINE of line %h in cycle %0d, before its snoop's SNOOP_WRITE in cycle %0d",
+                             a, last_read_line_edge[a], last_snoop_write_edge));
+      $display("review case 1: ran, READ_LINE after the snoop's answer for %0d of 6 loads behind a CLEAN answer and %0d of 6 behind a SNOOP_WRITE",
+               behind_clean, behind_dirty);
+    endtask
+
+    // Case 2: requests of a shootdown's range that wait in the queue at its
+    // acceptance, and those accepted up to the acknowledge edge, are
+    // answered RETRANSLATE with no cache access and no host message. One
+    // accepted at the edge after the acknowledge is served.
+    task review_held_requests();
+      xlat_t page_v = xl(5, 'h2A0);
+      xlat_t page_w = xl(5, 'h2B0);
+      xlat_t other = xl(32, 'h300);
+      line_addr_t x = line_at(60, 'hE40);
+      line_addr_t x2 = line_at(61, 'hE40);
+      line_addr_t y = line_at(62, 'hE41);
+      line_addr_t cached = line_at(65, 'hE43);
+      line_addr_t a;
+      line_addr_t b;
+      line_t store_data;
+      bit [7:0] store_id;
+      bit [7:0] load_id;
+      bit [7:0] cached_id;
+      bit [7:0] ids[$];
+      longint mark;
+      longint release_edge;
+      int ack_delay = 0;
+      int prior;
+      bit at_ack_seen = 0;
+      bit after_ack_seen = 0;
+
+      // X dirty through {5, V}, a line cached through another page, and a
+      // load to a pending line outside the range holding the queue with two
+      // stores and a load of the range behind it
+      void'(store(x, page_v, rand_line(), rand_mask() | 64'd1));
+      void'(load(cached, other));
+      wait_quiet();
+      hold_fill[y] = 1;
+      mark = cycle;
+      void'(load(y, other));
+      wait_read_line(y, mark);
+      void'(load(y, other));
+      store_data = rand_line();
+      store_id = store(x, page_v, store_data, '1);
+      cached_id = store(cached, page_v, store_data, '1);
+      load_id = load(x2, page_v);
+      wait_accepted(load_id);
+      wait_edges(4);
+      prior = model.shootdowns_acked;
+      mark = cycle;
+      model.predict_walk(0, 5, 'h2A0, 0);
+      shootdown(5, 'h2A0, 0);
+      wait_shootdowns(prior + 1);
+      wait_edges(20);
+      if (response_edge[store_id] >= 0 || response_edge[load_id] >= 0)
+        bench_fail("review case 2: a request behind the waiting load answered before it");
+      hold_fill.delete(y);
+      wait_quiet();
+      if (response_status[store_id] != STATUS_RETRANSLATE || response_status[cached_id] != STATUS_RETRANSLATE ||
+          response_status[load_id] != STATUS_RETRANSLATE)
+        bench_fail($sformatf("review case 2: queued stores and load answered with status %0d, %0d and %0d, expected RETRANSLATE",
+                             response_status[store_id], response_status[cached_id], response_status[load_id]));
+      if (response_edge[store_id] < sd_ack_edge + 5 || response_edge[cached_id] < sd_ack_edge + 5 ||
+          response_edge[load_id] < sd_ack_edge + 5)
+        bench_fail("review case 2: RETRANSLATE answered less than five edges after the acknowledge");
+      if ((last_read_line_edge.exists(x) && last_read_line_edge[x] > mark) ||
+          (last_read_line_edge.exists(x2) && last_read_line_edge[x2] > mark))
+        bench_fail("review case 2: READ_LINE sent for a request answered RETRANSLATE");
+      if (last_write_line_edge.exists(x) && last_write_line_edge[x] > mark && last_write_line_data[x] == store_data)
+        bench_fail("review case 2: the walk wrote back the bytes of the store answered RETRANSLATE");
+      load_id = load(x, page_v);
+      cached_id = load(cached, other);
+      wait_quiet();
+      if (response_data[load_id] == store_data || response_data[cached_id] == store_data)
+        bench_fail("review case 2: load after the acknowledge returned the bytes of a store answered RETRANSLATE");
+
+      // The acknowledge edge is timed from the release of the WRITE_ACK
+      // that it waits for. The first pass measures the distance, the second
+      // offers requests to be accepted one edge before, at and after it.
+      for (int pass = 0; pass < 2; pass++) begin
+        a = line_at(63, 'hE42);
+        b = line_at(64, 'hE42);
+        void'(store_full(a, page_w));
+        wait_quiet();
+        hold_ack[a] = 1;
+        prior = model.shootdowns_acked;
+        mark = cycle;
+        model.predict_walk(0, 5, 'h2B0, 0);
+        shootdown(5, 'h2B0, 0);
+        wait_write_line(a, mark);
+        wait_edges(30);
+        release_edge = cycle;
+        hold_ack.delete(a);
+        if (pass == 1) begin
+          wait_edges(ack_delay - 3);
+          store_data = rand_line();
+          ids.delete();
+          ids.push_back(store(b, page_w, rand_line(), '1));
+          ids.push_back(store(a, page_w, store_data, '1));
+          ids.push_back(load(a, page_w));
+        end
+        wait_shootdowns(prior + 1);
+        if (pass == 0)
+          ack_delay = int'(sd_ack_edge - release_edge);
+        wait_quiet();
+      end
+      foreach (ids[i]) begin
+        longint accepted = accept_edge[ids[i]];
+        if (accepted == sd_ack_edge) begin
+          at_ack_seen = 1;
+          if (response_status[ids[i]] != STATUS_RETRANSLATE)
+            bench_fail($sformatf("review case 2: ID %0d accepted at the acknowledge edge answered with status %0d",
+                                 ids[i], response_status[ids[i]]));
+        end else if (accepted == sd_ack_edge + 1) begin
+          after_ack_seen = 1;
+          if (response_status[ids[i]] != STATUS_OKAY)
+            bench_fail($sformatf("review case 2: ID %0d accepted the edge after the acknowledge answered with status %0d",
+                                 ids[i], response_status[ids[i]]));
+        end
+      end
+      if (!at_ack_seen || !after_ack_seen)
+        bench_fail($sformatf("review case 2: bench fault, requests accepted in cycles %0d, %0d and %0d with the acknowledge in %0d",
+                             accept_edge[ids[0]], accept_edge[ids[1]], accept_edge[ids[2]], sd_ack_edge));
+      if (response_data[ids[2]] == store_data)
+        bench_fail("review case 2: load after the acknowledge returned the bytes of the store answered RETRANSLATE");
+      $display("review case 2: ran, a queued store and load and requests accepted up to the acknowledge edge answered RETRANSLATE with no host message, the next one served");
+    endtask
+
+    // Case 3: a shootdown accepted while a load outside its range evicts a
+    // dirty line of the range, with the WRITE_LINE held back by the host,
+    // is acknowledged only after that line's WRITE_ACK. The load is offered
+    // from two edges before the acceptance to two after, each from an empty
+    // cache. Then a snoop turns the walk's buffered write-back into a
+    // SNOOP_WRITE, and the acknowledge follows that transfer.
+    task review_eviction_before_walk();
+      xlat_t page_r = xl(6, 'h2C0);
+      xlat_t other = xl(33, 'h320);
+      line_addr_t x;
+      line_addr_t z;
+      line_addr_t r;
+      longint mark;
+      int prior;
+
+      for (int trial = 0; trial < 5; trial++) begin
+        int offset = trial - 2;
+        longint tag_base = 'hE60 + 8 * trial;
+        flush_cache();
+        wait_quiet();
+        x = line_at(100, tag_base);
+        void'(store_full(x, page_r));
+        wait_quiet();
+        for (int k = 1; k < 4; k++)
+          void'(load(line_at(100, tag_base + k), other));
+        wait_quiet();
+        if (model.cache.plru_way(100) != model.cache.lookup(x))
+          bench_fail("review case 3: bench fault, line X is not the pseudo-LRU way of set 100");
+        hold_host_req = 1;
+        prior = model.shootdowns_acked;
+        mark = cycle;
+        model.predict_walk(0, 6, 'h2C0, 0);
+        if (offset < 0) begin
+          void'(load(line_at(100, tag_base + 4), other));
+          wait_edges(-offset);
+          shootdown(6, 'h2C0, 0);
+        end else begin
+          shootdown(6, 'h2C0, 0);
+          wait_edges(offset);
+          void'(load(line_at(100, tag_base + 4), other));
+        end
+        wait_edges(250);
+        if (model.shootdowns_acked != prior)
+          bench_fail($sformatf("review case 3: shootdown acknowledged while the WRITE_LINE of line %h waits", x));
+        hold_host_req = 0;
+        wait_shootdowns(prior + 1);
+        wait_quiet();
+        if (!line_writes.exists(x) || line_writes[x] != 1)
+          bench_fail($sformatf("review case 3: line %h written %0d times, expected once", x,
+                               line_writes.exists(x) ? line_writes[x] : 0));
+        if (sd_ack_edge <= model.line(x).last_ack_cycle)
+          bench_fail($sformatf("review case 3: acknowledge in cycle %0d, not after the WRITE_ACK of line %h in cycle %0d",
+                               sd_ack_edge, x, model.line(x).last_ack_cycle));
+      end
+
+      // the walk's write-back taken over by a snoop
+      flush_cache();
+      wait_quiet();
+      z = line_at(0, 'hE90);
+      r = line_at(3, 'hE91);
+      void'(store_full(z, xl(6, 'h2D0)));
+      wait_quiet();
+      hold_host_req = 1;
+      mark = cycle;
+      void'(load(r, other));
+      while (!first_read_line_shown.exists(r) || first_read_line_shown[r] <= mark)
+        @(edge_done);
+      prior = model.shootdowns_acked;
+      tag_reads_restart();
+      model.predict_walk(0, 6, 'h2D0, 0);
+      shootdown(6, 'h2D0, 0);
+      while (tag_read_cycles < 128 || cycle - last_tag_read < 10)
+        @(edge_done);
+      snoop(z, 0, rand_mask());
+      wait_edges(30);
+      if (model.shootdowns_acked != prior)
+        bench_fail("review case 3: shootdown acknowledged before its write-back or the SNOOP_WRITE that took it over");
+      hold_host_req = 0;
+      wait_shootdowns(prior + 1, 400);
+      wait_quiet();
+      if (last_snoop_write_edge <= mark || (last_write_line_edge.exists(z) && last_write_line_edge[z] > mark))
+        bench_fail($sformatf("review case 3: buffered write-back of line %h not sent as one SNOOP_WRITE", z));
+      else if (sd_ack_edge <= last_snoop_write_edge)
+        bench_fail("review case 3: acknowledge not after the SNOOP_WRITE that took over the walk's write-back");
+      $display("review case 3: ran, acknowledge after the WRITE_ACK of a line of the range evicted around the acceptance (load at offsets -2 to 2), and after a SNOOP_WRITE that took over the walk's write-back");
+    endtask
+
+    // Case 4: a snoop of a dirty line of the drain's range that reaches P2
+    // while the walk reads and decides the line's set. The snoop is
+    // accepted from eight edges before the walk's read of set 20 to four
+    // after, each from an equal state, for a shootdown and for a flush. The
+    // host must get the line exactly once, and end with the device's data
+    // under the host's write.
+    task review_walk_snoop_race();
+      xlat_t page_x = xl(7, 'h2E0);
+      line_addr_t x;
+      line_t device_data;
+      line_t host_write;
+      byte_mask_t host_mask;
+      line_t expected;
+      longint first_read;
+      longint mark;
+      int prior;
+      string drain;
+      string sent;
+
+      for (int trial = 0; trial < 26; trial++) begin
+        int flush = trial / 13;
+        int offset = trial % 13 - 8;
+        flush_cache();
+        wait_quiet();
+        x = line_at(20, 'hEA0 + trial);
+        void'(store_full(x, page_x));
+        wait_quiet();
+        device_data = model.device_view(x);
+        tag_reads_restart();
+        mark = cycle;
+        prior = model.shootdowns_acked;
+        if (flush) begin
+          fork
+            flush_cache();
+          join_none
+        end else begin
+          model.predict_walk(0, 7, 'h2E0, 0);
+          shootdown(7, 'h2E0, 0);
+        end
+        while (first_tag_read < 0)
+          @(edge_done);
+        first_read = first_tag_read;
+        wait_edges(int'(first_read + 18 + offset - cycle));
+        snoop(x, 0, rand_mask());
+        host_write = snoop_queue[snoop_queue.size() - 1].data;
+        host_mask = snoop_queue[snoop_queue.size() - 1].mask;
+        if (flush)
+          wait fork;
+        else
+          wait_shootdowns(prior + 1);
+        wait_quiet();
+        if (last_snoop_accept_edge != first_read + 20 + offset)
+          bench_fail($sformatf("review case 4: bench fault, snoop accepted in cycle %0d, planned %0d",
+                               last_snoop_accept_edge, first_read + 20 + offset));
+        drain = "shootdown";
+        if (flush)
+          drain = "flush";
+        sent = "WRITE_LINE";
+        if (last_snoop_write_edge > mark)
+          sent = "SNOOP_WRITE";
+        $display("review case 4: %s, snoop accepted %0d edges from the walk's read of set 20, line sent by %s, %0d tag-read cycles",
+                 drain, offset, sent, tag_read_cycles);
+        if (!line_writes.exists(x) || line_writes[x] != 1)
+          bench_fail($sformatf("review case 4: line %h sent to the host %0d times (%s, snoop accepted %0d edges from the walk's read of set 20)",
+                               x, line_writes.exists(x) ? line_writes[x] : 0, drain, offset));
+        expected = merge_bytes(device_data, host_write, host_mask);
+        if (model.host_line(x) != expected)
+          bench_fail($sformatf("review case 4: host memory of line %h is not the device's data under the host's write: %s",
+                               x, model.byte_list(model.host_line(x), expected)));
+      end
+
+      // A snoop every two to five cycles through a whole shootdown walk. A
+      // set gives way at most once, so the walk and the acknowledge end
+      // while the snoops go on. A walk that needs 5,000 cycles is taken as
+      // held by them.
+      for (int period = 2; period <= 5; period++) begin
+        for (int k = 0; k < 4; k++)
+          void'(store_full(line_at(32 * k + period, 'hEE0), page_x));
+        wait_quiet();
+        prior = model.shootdowns_acked;
+        mark = cycle;
+        model.predict_walk(0, 7, 'h2E0, 0);
+        shootdown(7, 'h2E0, 0);
+        while (model.shootdowns_acked == prior && cycle - mark < 5000) begin
+          if (snoop_queue.size() == 0)
+            snoop(line_at(rand_range(0, 127), 'hEF0 + period), 0, rand_mask());
+          wait_edges(period);
+        end
+        if (model.shootdowns_acked == prior)
+          bench_fail($sformatf("review case 4: walk under a snoop every %0d cycles not acknowledged in 5,000 cycles",
+                               period));
+        wait_shootdowns(prior + 1);
+        wait_quiet();
+        $display("review case 4: snoop every %0d cycles, acknowledge %0d cycles after the shootdown's acceptance",
+                 period, sd_ack_edge - sd_accept_edge);
+      end
+      $display("review case 4: ran, line written to the host once and host memory in order for 26 snoop arrival times around the walk's decision on set 20, and walks end under a snoop every 2 to 5 cycles");
+    endtask
+
+    // Case 5: two PASIDs map one physical page. A store through the second
+    // to a line that the first has made dirty waits for the line's
+    // WRITE_LINE, carrying the first's byte, and its WRITE_ACK, then
+    // misses. A shootdown of the first's page then finds nothing, and the
+    // host already holds its byte. The same with the line still pending.
+    task review_two_translations();
+      xlat_t page_1 = xl(1, 'h2F0);
+      xlat_t page_2 = xl(2, 'h2F0);
+      line_addr_t x;
+      line_t data_1;
+      line_t data_2;
+      bit [7:0] id;
+      longint mark;
+      longint fill_edge;
+
+      for (int pending = 0; pending < 2; pending++) begin
+        x = line_at(70 + pending, 'hEC0);
+        data_1 = rand_line();
+        data_2 = rand_line();
+        mark = cycle;
+        if (pending) begin
+          hold_fill[x] = 1;
+          void'(load(x, page_1));
+          wait_read_line(x, mark);
+          void'(store(x, page_1, data_1, 64'h1));
+        end else begin
+          void'(load(x, page_1));
+          wait_quiet();
+          void'(store(x, page_1, data_1, 64'h1));
+          wait_quiet();
+        end
+        mark = cycle;
+        hold_ack[x] = 1;
+        id = store(x, page_2, data_2, 64'h2);
+        wait_edges(30);
+        if (pending) begin
+          if (last_write_line_edge.exists(x) && last_write_line_edge[x] > mark)
+            bench_fail($sformatf("review case 5: WRITE_LINE of pending line %h before its fill", x));
+          if (response_edge[id] >= 0)
+            bench_fail("review case 5: store through the second PASID answered while the line was pending");
+          hold_fill.delete(x);
+          while (!last_fill_edge.exists(x) || last_fill_edge[x] <= mark)
+            @(edge_done);
+          fill_edge = last_fill_edge[x];
+        end
+        wait_write_line(x, mark);
+        if (pending && last_write_line_edge[x] <= fill_edge)
+          bench_fail("review case 5: WRITE_LINE of the pending line not after its fill");
+        if (last_write_line_data[x][7:0] != data_1[7:0])
+          bench_fail($sformatf("review case 5: WRITE_LINE of line %h holds byte 0 %h, the first PASID wrote %h",
+                               x, last_write_line_data[x][7:0], data_1[7:0]));
+        wait_edges(30);
+        if (response_edge[id] >= 0)
+          bench_fail("review case 5: store through the second PASID answered before the WRITE_ACK of the line it hands over");
+        if (last_read_line_edge.exists(x) && last_read_line_edge[x] > last_write_line_edge[x])
+          bench_fail("review case 5: READ_LINE of the line before the WRITE_ACK of its write-back");
+        hold_ack.delete(x);
+        wait_quiet();
+        if (!last_read_line_edge.exists(x) || last_read_line_edge[x] <= model.line(x).last_ack_cycle)
+          bench_fail("review case 5: store through the second PASID sent no READ_LINE after the WRITE_ACK");
+        if (response_edge[id] <= model.line(x).last_ack_cycle)
+          bench_fail("review case 5: store through the second PASID answered before the WRITE_ACK");
+        mark = cycle;
+        shootdown_and_wait(1, 'h2F0, 0);
+        if (last_write_line_edge[x] > mark)
+          bench_fail("review case 5: shootdown of the first PASID wrote the line of the second back");
+        if (model.host_line(x)[7:0] != data_1[7:0])
+          bench_fail($sformatf("review case 5: host memory of line %h holds byte 0 %h after the shootdown, the first PASID wrote %h",
+                               x, model.host_line(x)[7:0], data_1[7:0]));
+        void'(load(x, page_2));
+        wait_quiet();
+      end
+
+      // A snoop of the line turns the hand-over's buffered write-back into
+      // its SNOOP_WRITE, behind a READ_LINE that holds the channel. The
+      // store then waits for that transfer instead of a WRITE_ACK.
+      x = line_at(72, 'hEC0);
+      data_1 = rand_line();
+      void'(load(x, page_1));
+      wait_quiet();
+      void'(store(x, page_1, data_1, 64'h1));
+      wait_quiet();
+      mark = cycle;
+      hold_host_req = 1;
+      void'(load(line_at(73, 'hEC0), page_1));
+      while (!first_read_line_shown.exists(line_at(73, 'hEC0)) || first_read_line_shown[line_at(73, 'hEC0)] <= mark)
+        @(edge_done);
+      id = store(x, page_2, rand_line(), 64'h2);
+      wait_accepted(id);
+      wait_edges(10);
+      snoop(x, -1, rand_mask() & ~64'h3);
+      wait_snoop(0, mark);
+      wait_edges(20);
+      if (response_edge[id] >= 0)
+        bench_fail("review case 5: store through the second PASID answered while its line's write-back waits");
+      hold_host_req = 0;
+      wait_snoop(2, mark);
+      wait_quiet();
+      if (last_write_line_edge.exists(x) && last_write_line_edge[x] > mark)
+        bench_fail($sformatf("review case 5: WRITE_LINE of line %h sent for a hand-over that a snoop took over", x));
+      if (!last_read_line_edge.exists(x) || last_read_line_edge[x] <= last_snoop_write_edge ||
+          response_edge[id] <= last_snoop_write_edge)
+        bench_fail("review case 5: store through the second PASID did not wait for the SNOOP_WRITE of its line");
+      if (model.host_line(x)[7:0] != data_1[7:0])
+        bench_fail($sformatf("review case 5: host memory of line %h holds byte 0 %h after the SNOOP_WRITE, the first PASID wrote %h",
+                             x, model.host_line(x)[7:0], data_1[7:0]));
+      $display("review case 5: ran, a store through a second PASID to a dirty line, and to a pending one, waits for the line's WRITE_LINE with the first PASID's byte and its WRITE_ACK, and for the SNOOP_WRITE that a snoop makes of that write-back, and the host keeps that byte after the first PASID's shootdown");
+    endtask
+
+    // Case 6: a corrected tag word kept for set 5 way 1 is replaced when B
+    // is allocated there in place of A. B then hits with its own data, A
+    // misses and comes from the host, and a store to A leaves B alone.
+    task review_corrected_word_reuse();
+      xlat_t page = xl(34, 'h330);
+      line_addr_t a = line_at(5, 'hED1);
+      line_addr_t b = line_at(5, 'hED2);
+      bit [31:0] value;
+      bit [7:0] id;
+      longint mark;
+      int corrected;
+
+      flush_cache();
+      wait_quiet();
+      void'(load(line_at(5, 'hED0), page));
+      wait_quiet();
+      csr_read(CSR_CORRECTED_COUNT, value);
+      corrected = int'(value);
+      arm_injection(7);
+      void'(store_full(a, page));
+      wait_quiet();
+      if (model.cache.lookup(a) != 1)
+        bench_fail("review case 6: bench fault, line A not in way 1");
+      void'(load(a, page));
+      wait_quiet();
+      csr_expect(CSR_CORRECTED_COUNT, corrected + 1, "review case 6: CORRECTED_COUNT after the error on A");
+
+      // ways 2 and 3, then touches that leave the pseudo-LRU at way 1
+      void'(load(line_at(5, 'hED3), page));
+      void'(load(line_at(5, 'hED4), page));
+      wait_quiet();
+      void'(load(line_at(5, 'hED0), page));
+      void'(load(line_at(5, 'hED3), page));
+      void'(load(line_at(5, 'hED4), page));
+      wait_quiet();
+      if (model.cache.plru_way(5) != 1)
+        bench_fail("review case 6: bench fault, way 1 is not the pseudo-LRU way of set 5");
+      mark = cycle;
+      void'(load(b, page));
+      wait_quiet();
+      if (model.cache.lookup(b) != 1)
+        bench_fail("review case 6: bench fault, line B not in way 1");
+      if (!last_write_line_edge.exists(a) || last_write_line_edge[a] <= mark)
+        bench_fail("review case 6: eviction of the dirty line A sent no WRITE_LINE");
+
+      mark = cycle;
+      for (int i = 0; i < 2; i++)
+        void'(load(b, page));
+      wait_quiet();
+      if (last_read_line_edge[b] > mark)
+        bench_fail("review case 6: load of B in way 1 missed after its fill");
+      id = load(a, page);
+      wait_quiet();
+      if (!last_read_line_edge.exists(a) || last_read_line_edge[a] <= mark)
+        bench_fail("review case 6: load of A hit after A was evicted from way 1");
+      void'(store(a, page, rand_line(), rand_mask() | 64'd1));
+      void'(load(b, page));
+      void'(load(a, page));
+      wait_quiet();
+      csr_expect(CSR_CORRECTED_COUNT, corrected + 1, "review case 6: CORRECTED_COUNT at the end");
+      $display("review case 6: ran, B allocated over a kept corrected word in set 5 way 1 hits with its own data, A misses to the host, and a store to A leaves B alone");
+    endtask
+
+    task run_review_cases();
+      model.exact = 1;
+      host_latency_min = 2;
+      host_latency_max = 8;
+      review_snoop_answer_order();
+      review_held_requests();
+      review_eviction_before_walk();
+      review_walk_snoop_race();
+      review_two_translations();
+      review_corrected_word_reuse();
+      finish_run(1);
+    endtask
+
   endclass
 
+  // +test may name several runs, separated by commas, which then follow
+  // each other in one simulation. Sign-off takes at most twelve runs, so
+  // design.json joins the two runs of directed cases into one.
   initial begin
     int seed;
+    string tests[$];
+    string names;
+    int start;
     void'($value$plusargs("test=%s", test_name));
+    names = test_name;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
     trace = $test$plusargs("trace");
     model = new(test_name);
     seq = new();
@@ -3320,6 +3977,14 @@ module guadiana_ioc_tb;
       rng_state = 1;
     $display("bench run test=%s seed %0d, core clock %0.6f ns", test_name, seed, period_ns);
     seq.power_on_reset();
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      runs_after = tests.size() - 1 - i;
+      run_one();
+    end
+  end
+
+  task automatic run_one();
     case (test_name)
       "workload": seq.run_workload();
       "hits": seq.run_hits();
@@ -3333,8 +3998,9 @@ module guadiana_ioc_tb;
       "resets": seq.run_resets();
       "random": seq.run_random();
       "model_cases": seq.run_model_cases();
+      "review_cases": seq.run_review_cases();
       default: abort_run($sformatf("no run named %s", test_name));
     endcase
-  end
+  endtask
 
 endmodule
