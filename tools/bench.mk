@@ -1,4 +1,4 @@
-# The twelve testbench runs in poppy; include after tb/bench.mk
+# The testbench runs of BENCH_RUNS in poppy; include after tb/bench.mk
 
 POPPY ?= poppy
 POPPY_BENCH_DIR ?= build/tb/poppy
