@@ -2046,13 +2046,22 @@ module guadiana_ioc_tb;
 
       // A snoop answered while 0 to 7 tracker entries hold misses frees its
       // entry again, so afterwards eight misses go out together while a
-      // ninth waits.
+      // ninth waits. Up to six held misses, a dirty eviction then takes the
+      // snoop's entry and must still leave as WRITE_LINE.
       for (int e = 0; e < 8; e++) begin
+        for (int k = 0; k < 4; k++)
+          void'(store_full(line_at(72 + e, 'h5D0 + k), page));
+        wait_quiet();
+        victim = line_in_way(72 + e, model.cache.plru_way(72 + e));
         hold_entries(e, 60, 'h5E0 + e, page);
         mark = cycle;
         snoop(line_at(70, 'h5F0 + e));
         while (last_snoop_answer_edge <= mark)
           @(edge_done);
+        if (e < 7) begin
+          void'(store_full(line_at(72 + e, 'h5D8), page));
+          wait_write_line(victim, mark);
+        end
         hold_fill.delete();
         wait_quiet();
       end
