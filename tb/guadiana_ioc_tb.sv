@@ -3818,16 +3818,20 @@ module guadiana_ioc_tb;
             @(edge_done);
           fill_edge = last_fill_edge[x];
         end
-        wait_write_line(x, mark);
-        if (pending && last_write_line_edge[x] <= fill_edge)
+        for (int i = 0; i < 200 && !(last_write_line_edge.exists(x) && last_write_line_edge[x] > mark); i++)
+          @(edge_done);
+        if (!last_write_line_edge.exists(x) || last_write_line_edge[x] <= mark)
+          bench_fail($sformatf("review case 5: no WRITE_LINE of line %h after the store through the second PASID", x));
+        else if (pending && last_write_line_edge[x] <= fill_edge)
           bench_fail("review case 5: WRITE_LINE of the pending line not after its fill");
-        if (last_write_line_data[x][7:0] != data_1[7:0])
+        else if (last_write_line_data[x][7:0] != data_1[7:0])
           bench_fail($sformatf("review case 5: WRITE_LINE of line %h holds byte 0 %h, the first PASID wrote %h",
                                x, last_write_line_data[x][7:0], data_1[7:0]));
         wait_edges(30);
         if (response_edge[id] >= 0)
           bench_fail("review case 5: store through the second PASID answered before the WRITE_ACK of the line it hands over");
-        if (last_read_line_edge.exists(x) && last_read_line_edge[x] > last_write_line_edge[x])
+        if (last_read_line_edge.exists(x) && last_write_line_edge.exists(x) && last_write_line_edge[x] > mark &&
+            last_read_line_edge[x] > last_write_line_edge[x])
           bench_fail("review case 5: READ_LINE of the line before the WRITE_ACK of its write-back");
         hold_ack.delete(x);
         wait_quiet();
@@ -3837,7 +3841,7 @@ module guadiana_ioc_tb;
           bench_fail("review case 5: store through the second PASID answered before the WRITE_ACK");
         mark = cycle;
         shootdown_and_wait(1, 'h2F0, 0);
-        if (last_write_line_edge[x] > mark)
+        if (last_write_line_edge.exists(x) && last_write_line_edge[x] > mark)
           bench_fail("review case 5: shootdown of the first PASID wrote the line of the second back");
         if (model.host_line(x)[7:0] != data_1[7:0])
           bench_fail($sformatf("review case 5: host memory of line %h holds byte 0 %h after the shootdown, the first PASID wrote %h",
