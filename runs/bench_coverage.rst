@@ -1,32 +1,39 @@
 Testbench coverage and mutants
 ==============================
 
-The top-level testbench has twelve runs in Verilator, from a directed run
-for each part of the interface to one random run. Sign-off builds the same
-runs for its coverage and mutant checks, and these need every run to pass.
-This record covers the two disputes that kept the bench from passing, the
-design faults it found on the way, and the survivors of the mutant check.
+The top-level testbench has thirteen runs in Verilator, from a directed run
+for each part of the interface to one random run and two runs of directed
+cases from the reviews. Sign-off builds the same runs for its coverage and
+mutant checks, and these need every run to pass. Sign-off takes at most
+twelve runs, so ``design.json`` gives the last two as one simulation
+(``+test=model_cases,review_cases``), while ``make bench`` keeps them apart.
+This record covers the disputes that kept the bench from passing, the design
+faults it found on the way, the bench's move to the rule changes of
+1539823, the review cases, and the survivors of the mutant check.
 
 What was run
 ------------
 
-The final measurement was made on a clean export of commit 2ff4c99 (RTL at
-eba81f9, ``XLAT_ENTRIES`` = 30), from the export's root::
+The latest measurement was made in the work tree at commit b929840 (RTL at
+5435afc, ``XLAT_ENTRIES`` = 30), from its root::
 
-  signoff run signoff/guadiana_ioc.toml --only bench,coverage,mutants -j 4 --out build/tb2/so_cov
+  signoff run signoff/guadiana_ioc.toml --only bench,coverage,mutants -j 3 --out build/tb3/so
 
 It reports::
 
-  PASS  bench        16 of 16 items passed, 69 s
-  PASS  coverage     3 of 3 items passed, 72 s
-  PASS  mutants      2 of 2 items passed, 307 s
-          note: survivor 94 (control): rtl/host_tracker.sv:758: u_host_tracker.g_entry[6].is_writeback_alloc stuck at 0 ...
-          note: survivor 102 (control): rtl/pipe_ctrl.sv:281: 'p4_kind == OP_DEVICE' inverted ...
+  PASS  bench        16 of 16 items passed, 102 s
+  PASS  coverage     3 of 3 items passed, 102 s
+  PASS  mutants      2 of 2 items passed, 338 s
+          note: survivor 94 (control): rtl/host_tracker.sv:776: u_host_tracker.g_entry[6].is_writeback_alloc stuck at 0 ...
+          note: survivor 101 (control): rtl/pipe_ctrl.sv:282: 'p4_kind == OP_DEVICE' inverted ...
   SIGNOFF PARTIAL guadiana_ioc (not signed off): 3 passed; not run: lock, design, gatesim, ...
 
-At the same commit ``make bench`` passes all twelve runs in 1.3 s after a
-35 s build, the simulator passes all twelve as well, and the random run
-passes with seeds 1 to 500 in Verilator. Sign-off and the
+``design`` and ``bench`` were also run alone on the joined plusargs and
+pass (14 of 14 and 16 of 16 items). With thirteen entries the design check
+failed with "13 runs (at most 12)", which is why the two runs are joined.
+At the same commit ``make bench`` passes all thirteen runs in 1.4 s after
+the build, the simulator (``make bench-poppy``) passes all thirteen, and
+the random run passes with seeds 1 to 500 in Verilator. Sign-off and the
 simulator ran seed 1 only.
 
 The two earlier measurements below were made while runs realloc and
@@ -67,16 +74,25 @@ slightly weaker bench than the one committed at the time.
      - 99.3% (447 of 450)
      - 30 of 30
      - 18 of 20
-   * - final
+   * - final before the rule changes
      - 2ff4c99, as committed
      - eba81f9
      - 99.5% (852 of 856)
      - 99.3% (447 of 450)
      - 30 of 30
      - 18 of 20
+   * - after the rule changes
+     - b929840, as committed
+     - 5435afc
+     - 99.6% (892 of 896)
+     - 99.4% (459 of 462)
+     - 30 of 30
+     - 18 of 20
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. No ``[[coverage.exclude]]`` entry was added.
+The RTL grew by the stale mark, the hand-over and the walk's guard slot, so
+the last row counts 40 more lines and 12 more branches.
 
 Disputes
 --------
@@ -143,6 +159,176 @@ store and a stale or matching tag word. The case of the walk was added to
 run shootdown (d17825d), together with a check that the exact phase sent every
 message it predicted, which the run had skipped until then.
 
+Rule changes of 1539823
+-----------------------
+
+Commit 1539823 changed two rules in Guadiana-IOC interface, and 44cd48c
+brought the RTL to them. A request of a shootdown's range accepted from the
+acceptance edge up to the acknowledge edge is now answered RETRANSLATE, with
+zero data and no effect (Shootdowns), and one open at the acceptance is
+either served before the walk or answered so. A store through another
+translation to a dirty line now writes the line back first and then misses
+(Translation entries). The reference model still followed the old rules, so
+four runs failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench 2ff4c99, RTL 44cd48c
+     - bench b929840, RTL 5435afc
+   * - hits
+     - FAIL: ``WRITE_LINE line 2901 tag 0 sent, no message of the line expected``
+     - pass, 18 hand-overs predicted and seen
+   * - shootdown
+     - FAIL: ``ID 107 answered with status 3, expected OKAY``
+     - pass, 8 RETRANSLATE answers
+   * - realloc
+     - FAIL: ``store hit through a new page caused 2 drains, expected 1``
+     - pass
+   * - random
+     - FAIL: ``ID 66 answered with status 3, expected OKAY``
+     - pass, seeds 1 to 500
+   * - the other eight
+     - pass
+     - pass
+   * - review_cases
+     - not yet written
+     - pass
+
+The model now marks a load or store accepted inside an open range (or at
+the acknowledge edge) as RETRANSLATE, gives it no place in its line, and
+expects the answer no earlier than five edges after the acknowledge. One
+open at the acceptance may take either outcome, and a store answered
+RETRANSLATE is taken back out of its line's versions, so the loads and
+write-backs after it are judged without its bytes. In exact runs a store
+hit through another translation to a dirty line predicts the line's
+WRITE_LINE and invalidation, then its own miss after the write-back is done,
+and counts only that miss. The checks themselves were kept. Run hits had
+timed pointer moves on lines that its earlier stores had made dirty. These
+now need the host, so the run flushes and reloads its sets before the timed
+moves, which stay on clean lines, and it sends the hand-overs in an untimed
+part of their own.
+
+Two checks were added to every run. A second WRITE_LINE or SNOOP_WRITE of a
+line with no allocation of it since (a READ_LINE, or a store answered after
+the first write) is an error, because every write by the block invalidates
+the line. A store that handed its line over must be answered after that
+write-back is done. Random traffic now sends one request in eight through a
+second PASID of the same lines, so hand-overs, and held requests whose line
+is cached under the other translation, also occur there.
+
+A fault of the simulator showed on the way. In Verilator 5.046 an ``int``
+counter raised inside a loop with waits in a class task, and read only after
+the loop, kept its value from before the loop (a nine-line copy is in
+build/tb3/vbug/t2.sv). Case 1 counts from a queue instead. The older runs
+were not searched for the same pattern.
+
+Review cases
+------------
+
+Run review_cases holds the six cases of the second review of the plan,
+findings R12 to R17 of Guadiana-IOC design review, and the snoop stream of
+R18. Each case prints a line saying what it ran and checked. For cases 1,
+3, 4 and 6, which the RTL already handled, the case was run on copies of the
+RTL with one fault put in by hand (build/tb3/mutants, never committed).
+Cases 2 and 5 were run on the RTL of 8d3b75b, from before the rule changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks
+     - failed on
+     - RTL 5435afc
+   * - 1
+     - A load behind a snoop of its line presents no READ_LINE before the
+       snoop's CLEAN answer (held by ``host_snp_rsp_ready``) or SNOOP_WRITE
+       (held by ``host_req_ready``) has transferred. Loads 2 to 7 edges
+       behind the snoop, and once with the SNOOP_WRITE in a higher tracker
+       entry than the load's miss would take
+     - answer states dropped from the snoop match that holds misses:
+       ``READ_LINE of line 7002a presented in cycle 126 while its snoop's
+       answer waits``. SNOOP_WRITE entries dropped from it: ``READ_LINE of
+       line 70038 in cycle 1075, before its snoop's SNOOP_WRITE in cycle 1077``
+     - pass
+   * - 2
+     - A store and a load of {5, V} waiting in the queue at the acceptance,
+       and a store to a line cached through another PASID, are answered
+       RETRANSLATE five edges or more after the acknowledge, with no
+       READ_LINE, and no later load sees their bytes. Requests accepted one
+       edge before and at the acknowledge edge are answered RETRANSLATE, and
+       the one an edge after is served
+     - RTL 8d3b75b: ``store ID 32 ... accepted in cycle 1119 inside the
+       range of the shootdown accepted in cycle 1127, answered with status
+       0``, a READ_LINE for the queued load, and a later load returned the
+       store's bytes. Also copies that mark every request, drop the range
+       hold, let a marked store write, or mark only at arrival
+     - pass
+   * - 3
+     - A dirty line of the range in set 100 is evicted by a load outside the
+       range, offered from two edges before the acceptance to two after,
+       while ``host_req_ready`` is low for 250 cycles. The acknowledge comes
+       after that line's WRITE_ACK. A walk's buffered write-back taken over
+       by a snoop is acknowledged after the SNOOP_WRITE, without a hang
+     - write-backs allocated after the acceptance not counted: ``shootdown
+       acknowledged with line 73064 of its range still dirty``, acknowledge
+       in cycle 2101 before the WRITE_ACK in 2222, at all five offsets, and
+       the takeover acknowledged before its SNOOP_WRITE
+     - pass
+   * - 4
+     - A snoop of a dirty line of set 20 accepted from eight edges before the
+       walk's read of set 20 to four after, each from a flushed cache, for a
+       shootdown and for a flush. The line reaches the host exactly once,
+       and host memory ends as the device's data under the host's write.
+       Then walks under a snoop every 2 to 5 cycles must be acknowledged
+       within 5,000 cycles (R18)
+     - give-way term ``decide_yield`` removed: the line sent twice at offset
+       -2, for the shootdown and for the flush, and the second-write check
+       fired. Guard slot removed, and RTL 44cd48c: walks under a snoop every
+       2 and 4 cycles not acknowledged in 5,000 cycles
+     - pass, acknowledges 519 to 783 cycles after acceptance under the
+       snoop streams
+   * - 5
+     - PASIDs 1 and 2 map one page. A store through PASID 2 to a line dirty
+       with PASID 1's byte 0 waits for the WRITE_LINE, which holds that
+       byte, and its WRITE_ACK, then misses with a READ_LINE. A shootdown of
+       PASID 1 then leaves byte 0 in host memory. The same with the line
+       pending, and with the write-back taken over by a snoop (R19)
+     - RTL 8d3b75b: ``no WRITE_LINE of line 76046 after the store through
+       the second PASID``, and after the shootdown ``host memory of line
+       76046 holds byte 0 69 ..., the first PASID wrote e3``
+     - pass
+   * - 6
+     - Tag A in set 5 way 1 with a single-bit error is corrected, then B is
+       allocated over it. B hits with its data, A misses to the host, and a
+       store to A leaves B alone
+     - corrected-word register not loaded on later tag writes: ``load of B
+       in way 1 missed after its fill``, and the load of A hit and returned
+       wrong data
+     - pass
+
+The window of case 4 is not visible at the ports, because the bench counts
+tag reads but cannot see their sets. A debug copy of the tag SRAM model that
+printed the set of each read (not committed) showed the walk reading set 20
+again after the snoop's read at offsets -3 and -2, and the copy without
+``decide_yield`` failed at offset -2, so the sweep covers it.
+
+The new checks of the model were seen to fail as well: RETRANSLATE
+expected (8d3b75b and the copy that marks only at arrival), RETRANSLATE
+outside any range (the copy that marks every request), RETRANSLATE before
+the acknowledge and an open request served after it (random seed 1 on the
+copy without the range hold, seed 2 on the copy that marks only at
+arrival), a store
+answered before the write-back it handed over (8d3b75b), and a second write
+with no allocation (the copy without ``decide_yield``). Not seen to fail
+were case 1's checks that the dirty line is answered by one SNOOP_WRITE,
+case 2's five-edge bound (the model's hold check fired first), case 3's
+count of writes of the line, and case 5's checks on the order and data of
+the WRITE_LINE and READ_LINE themselves, since the RTL of 8d3b75b sends no
+WRITE_LINE there. No case failed on the current RTL, so no RTL fault was
+reported.
+
 Survivors and their tests
 -------------------------
 
@@ -204,14 +390,23 @@ answers wait while the host holds the channel (d4b6b29).
 Still missed
 ------------
 
+The latest measurement leaves the same two survivors as the one before,
+under new numbers: 94 is the former 94, and 101 is the former 102. Commit
+ea76538 added a case to run snoops in which a dirty eviction takes the
+tracker entry that a snoop has just freed, and its message says that it
+answers mutant 94. It does not. The copy it was tried on kept the SNOOP_WRITE
+flag of entry 6 at a write-back allocation, which the new case catches, but
+mutant 94 changes only the ``id_q`` logic of that entry, as below.
+
 Mutant 94 makes a write-back allocation in tracker entry 6 fall through to
 the branch that loads the entry's ID for a snoop takeover. That branch is
 taken only when the entry is the target of a takeover, which a snoop
 decides at P2, while a write-back is allocated at the P2 decision of a
-device op or a walk. Both never happen in one cycle, so no input reaches
-a difference, but sign-off's proof did not settle it in its time.
+device op (an eviction or a hand-over) or a walk. Both never happen in one
+cycle, so no input reaches a difference, but sign-off's proof did not settle
+it in its time.
 
-Mutant 102 makes a walk wait while a fill, snoop or correction is in P4,
+Mutant 101 makes a walk wait while a fill, snoop or correction is in P4,
 and not wait for a device op there. Both change only the cycle in which
 the walk starts, by one at most. A device op in P4 has made every change
 that a walk reads (vectors, tag word, translation entry) by the end of its
@@ -219,15 +414,19 @@ P3, and a miss among them still holds the start through the registered
 outstanding-miss check. The interface bounds neither the start of a walk
 nor the acknowledge, so no port check can tell.
 
-Three branches stay uncovered, all reachable by timing that no run
-produces:
+Three branches stay uncovered:
 
 - the round-robin choice of a reallocation victim wrapping from the last
   entry to entry 0, which needs 30 drains in one run (realloc makes 11),
-- a snoop taking over a write-back in the cycle in which the host request
-  register loads it,
-- a snoop that waits for a pending line deciding in the cycle of the
-  release it waits for.
+- a fill cancelled in P1 and issued again (``fill_retry``, one branch in
+  ``pipe_ctrl`` and one in ``host_tracker``). A sweep in run misses that
+  offered a load miss from four edges before a fill's transfer to four
+  after did not reach it, so it was not committed.
+
+The other two branches that the earlier measurement missed (a snoop taking
+over a write-back in the cycle in which the host request register loads it,
+and a snoop that waits for a pending line deciding in the cycle of its
+release) are now reached.
 
 Neither the gate-level runs nor the other sign-off checks were part of
 this measurement.
