@@ -469,7 +469,9 @@ is answered RETRANSLATE after the acknowledge, with no access to the cache
 and no host message. One inside the range that was accepted before the
 acceptance edge is either served before the walk or answered RETRANSLATE in
 the same way. A request accepted after the acknowledge edge is served
-normally, and takes a new translation entry if it needs one. For example, a
+normally, and takes a new translation entry if it needs one. A request with
+``dev_req_op`` 2 or 3 is answered OP_ERROR whether or not it lies in the
+range. For example, a
 store to page V of PASID 5 that waits in the queue when a shootdown of
 {5, V} is accepted gets RETRANSLATE five edges or more after the acknowledge,
 and the line it would have written is left as the walk left it.
@@ -509,7 +511,10 @@ WRITE_LINE, or the SNOOP_WRITE that a snoop of the line turns it into), and
 the store then waits for that WRITE_ACK (or for the SNOOP_WRITE to transfer)
 and misses like any store, with a READ_LINE unless it is a full-line store. A store through
 another translation to a pending line waits until the fill is written, and
-is then served by the same rule. The
+is then served by the same rule. A store that hands a line over needs a
+translation entry like any store through another translation, so with the
+table full it waits for a reallocation before the write-back, and it takes
+the entry when it misses afterwards. The
 table holds ``XLAT_ENTRIES`` entries (30 by default, 16 to 32). An entry is
 live while at least one line points to it.
 
