@@ -1,5 +1,9 @@
 include = "signoff/guadiana_ioc.limits.toml"
 design = "design.json"
+# The timing audit took 32 of its 60 minutes on a quiet machine (run of
+# 9c80e7f) and timed out when other runs shared the cores, so every
+# time-out gets five times its base instead of three.
+patience = 5
 
 [limits]
 # 1.5 times the planned 50,000 cells, so at most 75,000 synthesised
