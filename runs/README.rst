@@ -172,6 +172,15 @@ marked ideal.
      - 0 beyond a stock block's, router 0
      - cells 10,338
 
+   * - ``pnr_review_fixes`` (44cd48c, then 26ad6cb)
+     - placement
+     - +15.8, then +94.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - cells 50,927, then 50,070 synthesised
+
 The records without a row judge a check rather than a layout:
 ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
