@@ -1076,4 +1076,22 @@ freeze the block has:
      - ``make signoff`` of ``b7af851``
 
 A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. The outline stays as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change after freeze
+     - reason
+   * - ``44cd48c``
+     - RETRANSLATE for shootdown-held requests, dirty-line hand-over,
+       registered tracker release
+     - design review R13 and R16, stage margin record
+   * - ``26ad6cb``
+     - pointer compare in every way, stale mark on the entry clock, sending
+       state left one cycle after the transfer
+     - run record Placement margin after the review fixes
+   * - ``5435afc``
+     - guard slot after the walk gives way
+     - design review R18
