@@ -407,13 +407,16 @@ module pipe_ctrl
   assign new_pointer = xlat_hit ? xlat_pointer : xlat_free_pointer;
 
   // The pointer is compared in every way beside the tag compare, because
-  // the hand-over below sits on the queue's rewind path.
+  // the hand-over below sits on the queue's rewind path. A request whose
+  // page is not in the table always goes through another translation, since
+  // no valid line points to a free entry, so the free-entry choice stays off
+  // this path.
   logic [WAYS-1:0] way_other_pointer;
   logic [WAYS-1:0] other_ways;
   logic            handover_line;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_pointer
-    assign way_other_pointer[way] = way_payload[way][TAG_PAYLOAD_W-1:TAG_POINTER_LSB] != new_pointer;
+    assign way_other_pointer[way] = !xlat_hit | (way_payload[way][TAG_PAYLOAD_W-1:TAG_POINTER_LSB] != xlat_pointer);
   end
 
   assign other_ways = hit_ways & way_other_pointer;
