@@ -430,3 +430,15 @@ release) are now reached.
 
 Neither the gate-level runs nor the other sign-off checks were part of
 this measurement.
+
+Invariant checker
+-----------------
+
+``tb/ioc_invariants.sv`` is bound into ``pipe_ctrl`` in every run. It
+checks that no valid line hit by a device op points to the translation
+entry that the table offers as free, which the hand-over's pointer compare
+relies on (commit of the compare against the table hit only). On a copy of
+the RTL whose table offered every unreserved entry as free, whatever its
+live-line count, runs hits, realloc and random with seed 1 stopped at the
+check (``a valid line points to free translation entry 0``), in Verilator.
+On the committed RTL all thirteen runs pass with it.
