@@ -128,6 +128,67 @@ module tag_path
     end
   end
 
+  // P2 views
+  // The vectors and the correction match for the set in P1 are registered
+  // from their next values, so P2 starts from flops instead of a 128-way mux
+  // and a set compare. The next values take in this cycle's P2 and walk
+  // changes, so P2 still sees every change made by the op ahead.
+  logic [WAYS-1:0] next_valid_row;
+  logic [WAYS-1:0] next_dirty_row;
+  logic [2:0]      next_lru_row;
+  logic [WAYS-1:0] next_correction_hit;
+  logic [WAYS-1:0] view_valid;
+  logic [WAYS-1:0] view_dirty;
+  logic [2:0]      view_lru;
+  logic [WAYS-1:0] view_correction_hit;
+
+  always_comb begin
+    next_valid_row = valid_lines[read_set];
+    next_dirty_row = dirty_lines[read_set];
+    next_lru_row = lru_bits[read_set];
+    if (p2_set == read_set) begin
+      next_valid_row = (next_valid_row | valid_set) & ~valid_clear;
+      next_dirty_row = (next_dirty_row | dirty_set) & ~dirty_clear;
+      if (lru_touch) begin
+        next_lru_row[0] = !lru_touch_way[1];
+        if (lru_touch_way[1]) begin
+          next_lru_row[2] = !lru_touch_way[0];
+        end else begin
+          next_lru_row[1] = !lru_touch_way[0];
+        end
+      end
+    end
+    if (walk_set == read_set) begin
+      next_valid_row = next_valid_row & ~walk_invalidate;
+    end
+  end
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_next_hit
+    always_comb begin
+      if (rebuild_load) begin
+        next_correction_hit[way] = (rebuild_set == read_set) & (rebuild_way == 2'(way));
+      end else if (correction_capture) begin
+        next_correction_hit[way] = (p2_set == read_set) & (correction_capture_way == 2'(way));
+      end else begin
+        next_correction_hit[way] = correction_valid & (correction_set == read_set) & (correction_way == 2'(way));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      view_valid <= '0;
+      view_dirty <= '0;
+      view_lru <= '0;
+      view_correction_hit <= '0;
+    end else begin
+      view_valid <= next_valid_row;
+      view_dirty <= next_dirty_row;
+      view_lru <= next_lru_row;
+      view_correction_hit <= next_correction_hit;
+    end
+  end
+
   // banks and the P2 view of each way
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic                     bank_enable;
@@ -160,13 +221,13 @@ module tag_path
     );
 
     // The kept word stands in for the bank, and its check is skipped.
-    assign correction_hit[way] = correction_valid & (correction_set == p2_set) & (correction_way == 2'(way));
+    assign correction_hit[way] = view_correction_hit[way];
     assign way_payload[way] = correction_hit[way] ? correction_payload : read_word[TAG_PAYLOAD_W-1:0];
 
-    assign way_valid[way] = valid_lines[p2_set][way];
+    assign way_valid[way] = view_valid[way];
     assign way_match[way] = way_valid[way] & (way_payload[way][TAG_W-1:0] == p2_tag);
     assign way_pending[way] = way_payload[way][TAG_PENDING_BIT];
-    assign way_dirty[way] = dirty_lines[p2_set][way] | way_payload[way][TAG_DIRTY_BIT];
+    assign way_dirty[way] = view_dirty[way] | way_payload[way][TAG_DIRTY_BIT];
     assign way_error[way] = way_valid[way] & !correction_hit[way] & error;
     assign way_single_error[way] = way_valid[way] & !correction_hit[way] & single_error;
   end
@@ -174,7 +235,7 @@ module tag_path
   // pseudo-LRU victim: bit 0 picks the pair, bits 1 and 2 the way in it
   logic [2:0] lru_set_bits;
 
-  assign lru_set_bits = lru_bits[p2_set];
+  assign lru_set_bits = view_lru;
   assign lru_way = lru_set_bits[0] ? {1'b1, lru_set_bits[2]} : {1'b0, lru_set_bits[1]};
 
   // state vectors
