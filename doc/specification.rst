@@ -180,8 +180,14 @@ into an empty queue would cost the second request of every stream a cycle
 
 The valid, dirty and LRU vectors are read in P2, and every change to them
 (hit, store, snoop, walk, allocation, fill) is made at the end of P2 by the op
-that decides it. The op behind reads the new value, with no bypass. A
-cancelled op changes nothing.
+that decides it. The op behind reads the new value. A cancelled op changes
+nothing.
+
+For timing, the row of each vector that P2 will read is taken at the end of
+P1 from the vectors' next value, which already holds the changes made at
+that edge by the op in P2 and by the walk's decision. P2 therefore sees the
+same bits as a read in P2 would, but starts from flops instead of a 128-way
+mux. The correction register's set and way match is registered the same way.
 
 A tag write at P3 takes the tag banks, so the op in P1 in that cycle is
 cancelled and issued again from its source (queue, fill buffer, snoop entry
