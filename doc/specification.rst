@@ -1101,3 +1101,9 @@ named in its commit. The outline stays as frozen.
    * - ``5435afc``
      - guard slot after the walk gives way
      - design review R18
+   * - ``424d801``
+     - hand-over pointer compare against the table hit only
+     - placement and clock-tree paths into the queue and the entry clock gates
+   * - ``35e2bec``
+     - registered P2 views of the state vectors and the correction match
+     - every placement path under the margin started at the 128-way vector muxes
