@@ -10,13 +10,14 @@
 
 set block [ord::get_db_block]
 
-# Repair leaves buffers and inverter pairs on the scan paths
+# Repair leaves buffers and inverter pairs on the scan paths, and it also
+# takes the kit's clock inverters (CKINVDC) and hold buffers (HB) for them
 proc is_repeater { inst } {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]
 }
 
 proc inverts { inst } {
-  return [string match INV* [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # SI pin fed by a net, directly or through repeaters of even inversion
