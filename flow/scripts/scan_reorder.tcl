@@ -137,6 +137,9 @@ while { [set scan_in [$block findBTerm "scan_in\[$index\]"]] != "NULL" } {
     lappend order $flop
     set net [[$flop findITerm QN] getNet]
   }
+  if { ![llength $order] } {
+    utl::error FLW 959 "Chain [expr { $index - 1 }]: no scan flop found from [$scan_in getName]."
+  }
   set out_load [port_load_of $net $scan_out]
   set synchroniser 0
   foreach flop $order {
