@@ -7,13 +7,75 @@ times the 1,000 worst setup endpoints twice, on global-route estimates with
 the fitted table and on the extracted SPEF, as the requirements' Flow
 bring-up section asks.
 
-The committed table comes from the routed block of the last whole sign-off
-run, of commit ``9c80e7f`` (``6_final.def`` sha256 ``c6653141b401``). The
-scripts are those of ``flow/rc`` at commit ``a78bf13``. The targets were run
-from the top Makefile as ``make rc-fit rc-correlate RC_DIR=build/rcfit2``,
-with ``RC_DEF``, ``RC_CTS_ODB``, ``RC_CTS_SDC`` and ``RC_FLOW_GUIDE``
-pointing at a copy of that run's files. The global route run again wrote a
-guide file equal to the flow's byte for byte.
+The committed table is again the absolute-error fit made on the routed
+block of ``1246303`` (``6_final.def`` sha256 ``989b996b3a86``), with the
+``fit_rc.py`` of that fit. A relative-error fit made on the block of
+``9c80e7f`` (commit ``a78bf13``) passed on that block but failed on the
+blocks that the flow then built with it, so it was taken back. The section
+Closed loop below has the figures, and the sections after it record the
+relative-error trial on the block of ``9c80e7f``.
+
+Closed loop
+-----------
+
+A table changes the block it is measured on, because repair at global route
+acts on the estimate. Each row below is a block built from a fresh export
+with ``make synth pnr-final THREADS=3 PNR_THREADS=6`` and then measured with
+``make rc-correlate`` on that same block. The RTL is that of ``35e2bec`` with
+the chain-trace fix of the scan reorder, except the first row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - block
+     - within 5%
+     - WNS extracted
+     - WNS estimated
+     - difference
+     - stage WNS (place, tree, global route, final)
+     - result
+   * - relative error (``a78bf13``)
+     - whole run of ``7df5348``
+     - 94.7%
+     - +30.8 ps
+     - +45.4 ps
+     - +14.6 ps
+     - +105.8, +51.9, +45.3, +2.9 ps
+     - FAIL
+   * - relative error (``a78bf13``)
+     - current RTL
+     - 76.3%
+     - +49.8 ps
+     - +50.2 ps
+     - +0.4 ps
+     - +111.6, +54.2, +51.2, +6.9 ps
+     - FAIL
+   * - absolute error (``1246303``, committed)
+     - current RTL
+     - 99.4%
+     - +52.2 ps
+     - +39.4 ps
+     - −12.7 ps
+     - +115.8, +56.9, +39.9, +46.8 ps
+     - PASS
+
+The relative-error table prices large nets about 22% low. Repair at global
+route then leaves more slack on the estimate than the wires give, so the
+final stage of its blocks fell to a few picoseconds. On the current RTL its
+median path delay is 2.3% fast and 24% of the endpoints fall outside 5%
+(the worst from ``u_pipe_ctrl.p3_index`` into the data slices and from the
+tag banks into the tracker entries). The absolute-error table reads 3%
+slow at the median, but every endpoint but six is within 5%, and its
+blocks keep their margins through the final stage. A fit weighted by the
+nets of the 1,000 worst paths was also tried on the block of ``7df5348``
+(+6.0 ps there) and on the block it built (−23.8 ps, from the clock-gate
+enables of the translation entries), and was not kept. None of these fits
+separates clock nets from signal nets, because ``set_layer_rc`` has one
+value per layer, and the WNS test is where the clock tree's error shows.
+
+The whole sign-off run of the final commit measures the correlation again
+on its own block, and that figure is the one in the README.
 
 How the figures are made
 ------------------------
@@ -264,7 +326,7 @@ All rows are on the block of ``9c80e7f``.
      - +46.6 ps
      - −16.0 ps
      - FAIL
-   * - capacitance on relative error (committed)
+   * - capacitance on relative error (``a78bf13``)
      - 99.7%
      - +0.9%
      - +62.6 ps
@@ -284,7 +346,7 @@ inverse square root of their values gave 99.7% and −12.7 ps, and relative
 errors for resistance as well gave −5.3 ps but an M2 resistance of
 16.5 Ω/µm. Neither was kept.
 
-The committed table's run:
+The relative-error table's run on that block:
 
 .. code-block:: text
 
@@ -339,7 +401,7 @@ picoseconds on that net make the 5%.
 Failing inputs
 --------------
 
-The committed table with every value raised by 20% fails, as in the table
+The relative-error table with every value raised by 20% fails, as in the table
 above, and ``make`` stops with exit status 2. The fit was given a net table
 whose capacitance column had been shuffled across nets, and it stopped
 without writing a table:

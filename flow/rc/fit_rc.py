@@ -18,9 +18,6 @@ MIN_NETS = 200
 # net tables and the extraction do not describe the same wires
 MIN_R_SQUARED = 0.9
 
-# Signal nets by extracted wire capacitance (fF), for the report
-SIZE_CLASSES = [(0, 1), (1, 2), (2, 5), (5, 10), (10, 20), (20, np.inf)]
-
 
 def read_table(path):
     with open(path, newline="") as stream:
@@ -56,10 +53,8 @@ def file_digest(path):
     return digest.hexdigest()[:12]
 
 
-def least_squares(matrix, target, what, scale=None):
-    # With a scale, each row is divided by it, so the fit weighs relative errors
-    rows = np.ones(len(target)) if scale is None else 1.0 / scale
-    coefficients, _, rank, _ = np.linalg.lstsq(matrix * rows[:, None], target * rows, rcond=None)
+def least_squares(matrix, target, what):
+    coefficients, _, rank, _ = np.linalg.lstsq(matrix, target, rcond=None)
     if rank < matrix.shape[1]:
         sys.exit(f"fit_rc: the net tables do not determine every {what} coefficient")
     predicted = matrix @ coefficients
@@ -162,12 +157,8 @@ def main():
     matrix = np.hstack([r_lengths[:, fitted_metals], via_counts[:, fitted_vias]])
     r_coefficients, r_predicted, r_squared = least_squares(matrix, resistance - fixed_resistance, "resistance")
     r_predicted += fixed_resistance
-    # Capacitance is fitted on each net's relative error, so that every net
-    # counts alike, as each stage of a path does. A plain fit follows the few
-    # long nets and prices the short ones high, which made the global-route
-    # estimate slow. Resistance shows no such trend by net size and stays plain.
     c_coefficients, c_predicted, c_squared = least_squares(
-        c_lengths[:, fitted_metals], capacitance - fixed_capacitance, "capacitance", capacitance)
+        c_lengths[:, fitted_metals], capacitance - fixed_capacitance, "capacitance")
     c_predicted += fixed_capacitance
 
     negative = [metals[index] for index, value in zip(fitted_metals, r_coefficients) if value <= 0]
@@ -257,13 +248,6 @@ def main():
             report.write(f"{name:6} {c_lengths[:, index].sum():12.1f} {routed_lengths[:, index].sum():10.1f} "
                          f"{1e3 * res:8.2f} {1e3 * base[0]:9.2f} {cap:7.4f} {on_routes} {base[1]:9.4f}  "
                          f"{'fitted' if fitted else 'platform'}\n")
-        report.write(f"\n{'net capacitance':16} {'nets':>6} {'fitted/extracted':>17} {'median':>7}\n")
-        classes = [(f"{low:g} to {high:g} fF" if high < np.inf else f"{low:g} fF and more",
-                    (capacitance >= low) & (capacitance < high) & ~clock) for low, high in SIZE_CLASSES]
-        for label, members in classes + [("clock nets", clock)]:
-            ratio = c_predicted[members] / capacitance[members]
-            report.write(f"{label:16} {int(members.sum()):6d} "
-                         f"{c_predicted[members].sum() / capacitance[members].sum():17.3f} {np.median(ratio):7.3f}\n")
         report.write(f"\nrouted column: capacitance fitted to the detailed routes' lengths instead, signal "
                      f"nets, R2 {physical_r2:.4f}\n")
         report.write(f"\n{'via':6} {'estimate':>12} {'ohm':>8} {'platform':>9}  source\n")
