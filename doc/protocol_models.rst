@@ -265,8 +265,9 @@ it.
      - A device miss waits in the queue while a snoop to its line is in the
        tracker, in the same way as it waits for a write-back's WRITE_ACK.
 
-The shootdown property gives one more counterexample, which has no directed
-case in ``tests/cases/`` yet. A partial store through page A misses and leaves
+The shootdown property gives one more counterexample,
+``model_handover_pending``, which runs in bench run test=review_cases. A
+partial store through page A misses and leaves
 its line pending with A's pointer. A partial store through page B hits the
 pending line and merges, and the old rule moves the pointer to B. A shootdown
 of A then finds no outstanding miss and no line of A, and is acknowledged
