@@ -51,7 +51,6 @@
       "tb/models/fakeram7_128x64.v",
       "tb/models/fakeram_256x128.v",
       "tb/ioc_ref_model.sv",
-      "tb/ioc_invariants.sv",
       "tb/guadiana_ioc_tb.sv"
     ],
     "inc": [],

@@ -342,7 +342,12 @@ a tracker entry and a write-back buffer, and at P3 it reads the line into the
 buffer as an eviction does. The store itself is cancelled and stays in the
 queue, which then waits for a release. When it issues again, the write-back
 of its line holds it until the WRITE_ACK, and it then misses and allocates
-under its own entry. A hand-over that finds no free tracker entry or buffer
+under its own entry. The hand-over's pointer compare is made against the table hit only: a
+store whose page is not in the table always counts as going through another
+translation. That is exact because no valid line points to a free entry. A
+line's entry is counted live from its allocation or pointer move until its
+invalidation, and an uncorrectable error leaves the count too high, never
+too low. A hand-over that finds no free tracker entry or buffer
 waits in the queue, and so does a store through another translation to a
 pending line, until the fill is written.
 

@@ -434,11 +434,13 @@ this measurement.
 Invariant checker
 -----------------
 
-``tb/ioc_invariants.sv`` is bound into ``pipe_ctrl`` in every run. It
-checks that no valid line hit by a device op points to the translation
-entry that the table offers as free, which the hand-over's pointer compare
-relies on (commit of the compare against the table hit only). On a copy of
-the RTL whose table offered every unreserved entry as free, whatever its
-live-line count, runs hits, realloc and random with seed 1 stopped at the
-check (``a valid line points to free translation entry 0``), in Verilator.
-On the committed RTL all thirteen runs pass with it.
+A checker bound into ``pipe_ctrl`` (``tb/ioc_invariants.sv``, commit
+``cafcb46``) tested in every run that no valid line hit by a device op
+points to the translation entry that the table offers as free, which the
+hand-over's pointer compare relies on. On a copy of the RTL whose table
+offered every unreserved entry as free, runs hits, realloc and random with
+seed 1 stopped at it, in Verilator. Sign-off's design check then failed on
+it (``bench/inside``: the bench reaches inside the design through the
+bind), so it was taken out again. The invariant now rests on the argument in
+Guadiana-IOC specification, Translation table and drains, and no run checks
+it directly.

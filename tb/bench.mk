@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/tb
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := tb/ioc_bench_pkg.sv tb/models/fakeram7_128x64.v tb/models/fakeram_256x128.v \
-  tb/models/ICGx1_ASAP7_75t_R.v tb/ioc_ref_model.sv tb/ioc_invariants.sv tb/guadiana_ioc_tb.sv
+  tb/models/ICGx1_ASAP7_75t_R.v tb/ioc_ref_model.sv tb/guadiana_ioc_tb.sv
 # Sign-off takes at most twelve runs, so design.json runs the last two as one
 # simulation (+test=model_cases,review_cases).
 BENCH_RUNS := workload hits misses fill_error snoops shootdown flush realloc tag_ecc resets \
