@@ -1704,7 +1704,95 @@ module guadiana_ioc_tb;
       late_response(1'b0, open_tag);
       wait_quiet();
 
+      lru_order_sweep(page);
+
       finish_run(1);
+    endtask
+
+    // Every set touches three of its dirty ways in a chosen order, then a
+    // full-line store miss must write back the way that the order leaves
+    // least recently used. Each touch is a pass over all 128 sets, so that
+    // the next access to a set reads its tree from the stored bits and not
+    // through the bypass from the op just ahead. Over four rounds every set
+    // takes all four orders.
+    task lru_order_sweep(xlat_t page);
+      // both orders in each pair, then a touch of the other pair
+      int touches [4][3] = '{'{0, 1, 2}, '{1, 0, 3}, '{3, 2, 1}, '{2, 3, 0}};
+      int order_victim [4] = '{0, 1, 3, 2};
+      line_addr_t lines [128][4];
+      line_addr_t a;
+      line_addr_t kept [$];
+      bit [7:0] ids [$];
+      longint mark;
+      int order;
+      int victim_way;
+      bit written;
+
+      flush_cache();
+      wait_quiet();
+      for (int way = 0; way < 4; way++)
+        for (int set = 0; set < 128; set++) begin
+          lines[set][way] = line_at(set, 'h300 + way);
+          pace();
+          void'(store_full(lines[set][way], page));
+        end
+      wait_quiet();
+
+      for (int round = 0; round < 4; round++) begin
+        for (int touch = 0; touch < 3; touch++)
+          for (int set = 0; set < 128; set++) begin
+            pace();
+            void'(load(lines[set][touches[(set + round) % 4][touch]], page));
+          end
+        wait_quiet();
+        for (int set = 0; set < 128; set++)
+          if (model.cache.plru_way(set) != order_victim[(set + round) % 4])
+            bench_fail($sformatf("bench fault: the model's pseudo-LRU way of set %0d is %0d, expected %0d",
+                                 set, model.cache.plru_way(set), order_victim[(set + round) % 4]));
+
+        // the miss and its write-back
+        mark = cycle;
+        for (int set = 0; set < 128; set++) begin
+          pace();
+          void'(store_full(line_at(set, 'h308 + round), page));
+        end
+        wait_quiet();
+        for (int set = 0; set < 128; set++) begin
+          order = (set + round) % 4;
+          victim_way = order_victim[order];
+          for (int way = 0; way < 4; way++) begin
+            a = lines[set][way];
+            written = last_write_line_edge.exists(a) && last_write_line_edge[a] > mark;
+            if (way == victim_way && !written)
+              bench_fail($sformatf("set %0d, touches %0d %0d %0d: no WRITE_LINE of way %0d (line %h)",
+                                   set, touches[order][0], touches[order][1], touches[order][2], way, a));
+            else if (way != victim_way && written)
+              bench_fail($sformatf("set %0d, touches %0d %0d %0d: way %0d (line %h) written back, expected way %0d",
+                                   set, touches[order][0], touches[order][1], touches[order][2], way, a,
+                                   victim_way));
+          end
+          lines[set][victim_way] = line_at(set, 'h308 + round);
+        end
+
+        // The three kept ways still hit. A batch stays within 256 IDs, so
+        // no ID is reused before its latency is read.
+        for (int way = 0; way < 4; way++) begin
+          ids.delete();
+          kept.delete();
+          for (int set = 0; set < 128; set++)
+            if (way != order_victim[(set + round) % 4]) begin
+              pace();
+              kept.push_back(lines[set][way]);
+              ids.push_back(load(lines[set][way], page));
+            end
+          wait_quiet();
+          foreach (ids[i])
+            if (response_edge[ids[i]] - accept_edge[ids[i]] > 5)
+              bench_fail($sformatf("load of kept line %h answered %0d cycles after acceptance, expected a hit in 5",
+                                   kept[i], response_edge[ids[i]] - accept_edge[ids[i]]));
+        end
+      end
+      $display("pseudo-LRU orders: 4 rounds over 128 sets, victim write-backs and kept-way hits checked");
     endtask
 
     // tag of the open READ_LINE or WRITE_LINE of a line
