@@ -14,26 +14,35 @@ faults it found on the way, the bench's move to the rule changes of
 What was run
 ------------
 
-The latest measurement was made in the work tree at commit b929840 (RTL at
-5435afc, ``XLAT_ENTRIES`` = 30), from its root::
+The latest measurement was made in the work tree at commit 2172307, with
+no changes in it (RTL at 35e2bec, ``XLAT_ENTRIES`` = 30), from its root::
 
-  signoff run signoff/guadiana_ioc.toml --only bench,coverage,mutants -j 3 --out build/tb3/so
+  signoff run signoff/guadiana_ioc.toml --only bench,coverage,mutants -j 3 --out build/mut/so
 
 It reports::
 
-  PASS  bench        16 of 16 items passed, 102 s
-  PASS  coverage     3 of 3 items passed, 102 s
-  PASS  mutants      2 of 2 items passed, 338 s
+  PASS  bench        16 of 16 items passed, 101 s
+  PASS  coverage     3 of 3 items passed, 103 s
+  PASS  mutants      2 of 2 items passed, 318 s
           note: survivor 94 (control): rtl/host_tracker.sv:776: u_host_tracker.g_entry[6].is_writeback_alloc stuck at 0 ...
           note: survivor 101 (control): rtl/pipe_ctrl.sv:282: 'p4_kind == OP_DEVICE' inverted ...
   SIGNOFF PARTIAL guadiana_ioc (not signed off): 3 passed; not run: lock, design, gatesim, ...
 
-``design`` and ``bench`` were also run alone on the joined plusargs and
-pass (14 of 14 and 16 of 16 items). With thirteen entries the design check
-failed with "13 runs (at most 12)", which is why the two runs are joined.
-At the same commit ``make bench`` passes all thirteen runs in 1.4 s after
-the build, the simulator (``make bench-poppy``) passes all thirteen, and
-the random run passes with seeds 1 to 500 in Verilator. Sign-off and the
+The same command on commit c881134, just before, also left survivors 95
+and 109 in the pseudo-LRU update (below). At 2172307 ``make bench`` passes
+all thirteen runs in 1.8 s after the build, and run misses passes in the
+simulator as well. The other twelve runs were not repeated in the
+simulator, and the random run was not repeated with other seeds, because
+only run misses changed. The design check was not run again, since
+``design.json`` is unchanged.
+
+The measurement before that was made at commit b929840 (RTL at 5435afc,
+``--out build/tb3/so``). There, ``design`` and ``bench`` were also run alone
+on the joined plusargs and pass (14 of 14 and 16 of 16 items). With thirteen
+entries the design check failed with "13 runs (at most 12)", which is why
+the two runs are joined. At that commit ``make bench`` passes all thirteen
+runs in 1.4 s after the build, the simulator passes all thirteen, and the
+random run passes with seeds 1 to 500 in Verilator. Sign-off and the
 simulator ran seed 1 only.
 
 The two earlier measurements below were made while runs realloc and
@@ -88,11 +97,28 @@ slightly weaker bench than the one committed at the time.
      - 99.4% (459 of 462)
      - 30 of 30
      - 18 of 20
+   * - after the registered P2 views
+     - c881134, as committed
+     - 35e2bec
+     - 99.6% (926 of 930)
+     - 99.4% (472 of 475)
+     - 30 of 30
+     - 16 of 20
+   * - with the spaced pseudo-LRU touches
+     - 2172307, as committed
+     - 35e2bec
+     - 99.6% (926 of 930)
+     - 99.4% (472 of 475)
+     - 30 of 30
+     - 18 of 20
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. No ``[[coverage.exclude]]`` entry was added.
 The RTL grew by the stale mark, the hand-over and the walk's guard slot, so
-the last row counts 40 more lines and 12 more branches.
+the row after the rule changes counts 40 more lines and 12 more branches.
+The registered P2 views of 35e2bec add another 34 lines and 13 branches,
+and the same three branches stay uncovered. One mutant of all modules was
+proved equivalent and replaced in both of the last two rows.
 
 Disputes
 --------
@@ -387,16 +413,108 @@ Run misses also gained a case that merges stores into eight pending lines
 at once, in every way (4e4463e), and run snoops one in which several snoop
 answers wait while the host holds the channel (d4b6b29).
 
+Pseudo-LRU after the registered views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 35e2bec reads the LRU bits for P2 in P1, from their next value,
+which takes in the touch of the op in P2 through a bypass. Two new
+control survivors followed at c881134, both at ``rtl/tag_path.sv:266``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change as reported
+     - what it does
+   * - 95
+     - ``lru_touch_way[1]`` stuck at 0 as the condition of the bit-2 write
+     - in set 67, every touch writes bit 1, so a touch of way 2 or 3 also
+       moves the way choice of the lower pair
+   * - 109
+     - ``lru_touch_way[1]`` inverted as the same condition
+     - in set 77, bit 1 is written on touches of ways 2 and 3 and never on
+       touches of ways 0 and 1
+
+Yosys splits the ``if``/``else`` into one multiplexer per bit and set, all
+selected by ``lru_touch_way[1]``. The mutated select is the one of the bit-1
+write of a single set (0x43 and 0x4D in the mutated netlist), even though
+the report names the bit-2 line. Both mutants change the stored bits only,
+not the bypass. The every-set sweep of run snoops sends the ops of a set in
+consecutive cycles, and in its order no miss reads a bit 1 that either
+mutant has changed, so the run passes on both. Mutant 95 has the same
+description as the mutant 95 that run snoops answered in 6b7b4be (above),
+before the bypass existed. Sign-off's mutant build of c881134 passes runs
+snoops and misses with either mutant on, and so do copies of the RTL with
+the two changes made by hand (``build/mut/m95`` and ``build/mut/m109``, not
+committed).
+
+Run misses now ends with a sweep that answers both (2172307). The cache is
+flushed and every set filled with four dirty lines. In each of four rounds
+every set touches three ways in one of the orders below, each touch being a
+pass over all 128 sets, so the touches of a set are about 128 cycles apart
+and a full-line store miss then reads the tree from its stored bits. Set s
+takes order (s + round) mod 4, so every set takes all four orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - touches
+     - victim
+     - mutant 95 evicts
+     - mutant 109 evicts
+   * - 0, 1, 2
+     - way 0
+     - way 1
+     - way 1
+   * - 1, 0, 3
+     - way 1
+     - way 0
+     - way 0
+   * - 3, 2, 1
+     - way 3
+     - way 3
+     - way 3
+   * - 2, 3, 0
+     - way 2
+     - way 2
+     - way 2
+
+The miss must send the WRITE_LINE of the victim and of no other way of the
+set, and the three kept lines must then hit in 5 cycles. The two orders
+whose victim lies in the upper pair catch neither mutant, but they cover a
+reading of the report in which bit 2 is the one corrupted. A copy that
+never writes bit 2 of set 77 fails them with ``set 77, touches 3 2 1: way 2
+... written back, expected way 3`` (run snoops catches that copy as well).
+The two hand-made copies fail the sweep as follows, and sign-off's check at
+2172307 counts both mutants as caught by run misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first messages
+   * - set 67 writes bit 1 on every touch (95)
+     - ``set 67, touches 0 1 2: way 1 (line 0000000180c3) written back,
+       expected way 0`` and ``no WRITE_LINE of way 0``
+   * - set 77 writes bit 1 on touches of ways 2 and 3 only (109)
+     - ``set 77, touches 1 0 3: way 0 (line 00000001804d) written back,
+       expected way 1`` and ``no WRITE_LINE of way 1``
+
+In both, the model's own check fired first with ``WRITE_LINE line ... sent,
+no message of the line expected``, and some loads of kept lines were
+answered 6 to 24 cycles after acceptance. Run misses grew from about 3,500
+to 11,400 cycles (0.24 s in Verilator).
+
 Still missed
 ------------
 
-The latest measurement leaves the same two survivors as the one before,
-under new numbers: 94 is the former 94, and 101 is the former 102. Commit
-ea76538 added a case to run snoops in which a dirty eviction takes the
-tracker entry that a snoop has just freed, and its message says that it
-answers mutant 94. It does not. The copy it was tried on kept the SNOOP_WRITE
-flag of entry 6 at a write-back allocation, which the new case catches, but
-mutant 94 changes only the ``id_q`` logic of that entry, as below.
+The latest measurement leaves survivors 94 and 101, the same two as at
+b929840, where 101 was the former 102. Commit ea76538 added a case to run
+snoops in which a dirty eviction takes the tracker entry that a snoop has
+just freed, and its message says that it answers mutant 94. It does not. The
+copy it was tried on kept the SNOOP_WRITE flag of entry 6 at a write-back
+allocation, which the new case catches, but mutant 94 changes only the
+``id_q`` logic of that entry, as below.
 
 Mutant 94 makes a write-back allocation in tracker entry 6 fall through to
 the branch that loads the entry's ID for a snoop takeover. That branch is
