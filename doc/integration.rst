@@ -291,7 +291,8 @@ delay as a failure.
 Hand-off views
 --------------
 
-The block is not signed off. The flow runs from the netlist to GDS, and
+The block passes sign-off at commit ``c881134`` (run record Whole sign-off
+after the second review). The flow runs from the netlist to GDS, and
 ``make pnr-eco`` writes the routed block's views into
 ``build/pnr/final``, which is never committed. Paths are under ``build/``,
 and ``tools/README.rst`` says which tool runs each step.

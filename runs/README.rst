@@ -181,6 +181,15 @@ marked ideal.
      - not routed
      - cells 50,927, then 50,070 synthesised
 
+   * - ``signoff_c881134``
+     - whole sign-off with ``make signoff``, SIGNOFF PASS
+     - +52.2 (sign-off, func SS); placement +115.8 against 80
+     - 0
+     - +7.6 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,126
+
 The records without a row judge a check rather than a layout:
 ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,

@@ -2,16 +2,16 @@ name,figure,value
 guadiana_ioc,bench_drain_walk_cycles,128
 guadiana_ioc,bench_hit_lines_per_kcycle,1000
 guadiana_ioc,bench_load_hit_cycles,5
-guadiana_ioc,cell_area_um2,10337.6
+guadiana_ioc,cell_area_um2,10125.9
 guadiana_ioc,core_area_um2,41537.8
 guadiana_ioc,die_area_um2,43350
 guadiana_ioc,excepted_endpoints,1536
 guadiana_ioc,exceptions,14
-guadiana_ioc,hold_slack_ns,0.007651
+guadiana_ioc,hold_slack_ns,0.007635
 guadiana_ioc,max_delays_ns,1
 guadiana_ioc,period_ns,1.14286
-guadiana_ioc,power_mw,79.2976
-guadiana_ioc,setup_slack_ns,0.067579
-guadiana_ioc,synth_cells,50444
-guadiana_ioc,timed_endpoints,55274
-guadiana_ioc,wire_length_um,891729
+guadiana_ioc,power_mw,79.1103
+guadiana_ioc,setup_slack_ns,0.052194
+guadiana_ioc,synth_cells,50300
+guadiana_ioc,timed_endpoints,55388
+guadiana_ioc,wire_length_um,966904

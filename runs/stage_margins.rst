@@ -20,37 +20,35 @@ the paths under set_max_delay. This file is written by
      - result
    * - after placement
      - 80
-     - +66.9
-     - bounded +233.8, core_clk +66.9, reg_clk +5464.1
+     - +115.8
+     - bounded +296.1, core_clk +115.8, reg_clk +5497.4
      - 0.0
-     - 0.6
-     - 9447
-     - miss
+     - 7.2
+     - 9403
+     - met
    * - after clock tree
      - 50
-     - +52.7
-     - bounded +167.9, core_clk +52.7, reg_clk +5433.9
+     - +56.9
+     - bounded +288.1, core_clk +56.9, reg_clk +5491.0
      - 0.0
-     - 9.8
-     - 10300
+     - 9.5
+     - 10115
      - met
    * - after global route
      - 25
-     - +45.3
-     - bounded +227.7, core_clk +45.3, reg_clk +5474.4
+     - +39.9
+     - bounded +229.2, core_clk +39.9, reg_clk +5502.6
      - 0.0
-     - 10.8
-     - 10498
+     - 12.4
+     - 10286
      - met
    * - after detailed route
      - 0
-     - +53.5
-     - bounded +194.5, core_clk +53.5, reg_clk +5476.9
+     - +46.8
+     - bounded +226.4, core_clk +46.8, reg_clk +5493.5
      - 0.0
-     - 5.2
-     - 10498
+     - 2.7
+     - 10286
      - met
 
-Misses:
-
-- after placement: WNS +66.9 ps against a margin of 80 ps (worst by group: bounded +233.8, core_clk +66.9, reg_clk +5464.1)
+Every checkpoint meets its margin.
