@@ -297,12 +297,13 @@ hand-over (Guadiana-IOC protocol models). The review found two more cases.
 Results
 -------
 
-Every bench run named in the two tables passes on commit c7c7932, in
-Verilator (``make bench``) and in the simulator (the bench target of
-``tools/bench.mk``), and so do the other runs of the testbench: twelve
-runs, none failing in either. The five directed cases of M1 to M5 each report
-that they ran, in bench run test=model_cases. The workload run printed the
-figures of R9 and R11 at their limits:
+Every bench run named in the tables passes on commit c881134 in sign-off's
+bench check (Verilator), and so do the other runs of the testbench: thirteen
+runs, none failing. The five directed cases of M1 to M5 each report that they
+ran, in bench run test=model_cases, and the cases of R12 to R19 in bench run
+test=review_cases (runs/bench_coverage also names the bad input on which each
+of them failed). The workload run printed the figures of R9 and R11 at their
+limits:
 
 .. code-block:: text
 
