@@ -301,9 +301,10 @@ Every bench run named in the tables passes on commit c881134 in sign-off's
 bench check (Verilator), and so do the other runs of the testbench: thirteen
 runs, none failing. The five directed cases of M1 to M5 each report that they
 ran, in bench run test=model_cases, and the cases of R12 to R19 in bench run
-test=review_cases (runs/bench_coverage also names the bad input on which each
-of them failed). The workload run printed the figures of R9 and R11 at their
-limits:
+test=review_cases. The record Bench coverage and mutants names the bad input
+on which each of those cases failed, and the few checks inside them that no
+bad input has tripped yet. The workload run printed the figures of R9 and
+R11 at their limits:
 
 .. code-block:: text
 
