@@ -464,17 +464,16 @@ acknowledge is not bounded by this interface.
 A request held by the shootdown carries a physical address from the
 translation that the shootdown removes, so it is never performed. Every
 request inside the range that is accepted from the acceptance edge of the
-shootdown up to and including the edge at which ``sd_ack_valid`` is sampled
-is answered RETRANSLATE after the acknowledge, with no access to the cache
-and no host message. One inside the range that was accepted before the
-acceptance edge is either served before the walk or answered RETRANSLATE in
-the same way. A request accepted after the acknowledge edge is served
-normally, and takes a new translation entry if it needs one. A request with
-``dev_req_op`` 2 or 3 is answered OP_ERROR whether or not it lies in the
-range. For example, a
-store to page V of PASID 5 that waits in the queue when a shootdown of
-{5, V} is accepted gets RETRANSLATE five edges or more after the acknowledge,
-and the line it would have written is left as the walk left it.
+shootdown up to and including the edge at which ``sd_ack_valid`` is sampled is
+answered RETRANSLATE after the acknowledge, with no access to the cache and no
+host message. One inside the range that was accepted before the acceptance
+edge is either served before the walk or answered RETRANSLATE in the same way.
+A request accepted after the acknowledge edge is served normally, and takes a
+new translation entry if it needs one. A request with ``dev_req_op`` 2 or 3 is
+answered OP_ERROR whether or not it lies in the range. For example, a store to
+page V of PASID 5 that waits in the queue when a shootdown of {5, V} is
+accepted gets RETRANSLATE five edges or more after the acknowledge, and the
+line it would have written is left as the walk left it.
 
 Flush
 ~~~~~
@@ -503,20 +502,19 @@ Translation entries
 Every line carries a pointer to the translation entry ({PASID, page}) of the
 request that allocated it, and a store hit through another translation moves
 the pointer to the store's entry when the line is clean. A load hit never
-changes the pointer. A dirty line holds bytes written through the
-translation it points to, and a shootdown of that translation must find
-them. A store through another translation therefore never moves the pointer
-of a dirty line. The line is written back and invalidated first (one
-WRITE_LINE, or the SNOOP_WRITE that a snoop of the line turns it into), and
-the store then waits for that WRITE_ACK (or for the SNOOP_WRITE to transfer)
-and misses like any store, with a READ_LINE unless it is a full-line store. A store through
-another translation to a pending line waits until the fill is written, and
-is then served by the same rule. A store that hands a line over needs a
+changes the pointer. A dirty line holds bytes written through the translation
+it points to, and a shootdown of that translation must find them. A store
+through another translation therefore never moves the pointer of a dirty line.
+The line is written back and invalidated first (one WRITE_LINE, or the
+SNOOP_WRITE that a snoop of the line turns it into), and the store then waits
+for that WRITE_ACK (or for the SNOOP_WRITE to transfer) and misses like any
+store, with a READ_LINE unless it is a full-line store. A store through
+another translation to a pending line waits until the fill is written, and is
+then served by the same rule. A store that hands a line over needs a
 translation entry like any store through another translation, so with the
-table full it waits for a reallocation before the write-back, and it takes
-the entry when it misses afterwards. The
-table holds ``XLAT_ENTRIES`` entries (30 by default, 16 to 32). An entry is
-live while at least one line points to it.
+table full it waits for a reallocation before the write-back, and it takes the
+entry when it misses afterwards. The table holds ``XLAT_ENTRIES`` entries (30
+by default, 16 to 32). An entry is live while at least one line points to it.
 
 A request needs an entry only when it writes a pointer, that is a miss that
 allocates a line, or a store hit through another translation than the one its
