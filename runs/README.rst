@@ -181,7 +181,7 @@ marked ideal.
      - not routed
      - cells 50,927, then 50,070 synthesised
 
-   * - ``signoff_c881134``
+   * - ``signoff_c881134`` (and its confirming run of ``e1f3490``)
      - whole sign-off with ``make signoff``, SIGNOFF PASS
      - +52.2 (sign-off, func SS); placement +115.8 against 80
      - 0

@@ -83,3 +83,20 @@ What this run did not check: the SRAM timing and drop rest on typical-only
 views and stated macro power, so those figures are estimates. The bench's
 spaced pseudo-LRU sweep (commit ``2172307``) came after this run, and its
 mutant figures are in the record Bench coverage and mutants.
+
+Confirming run
+--------------
+
+Commit ``e1f3490`` (this record, the recorded figures, and the spaced
+pseudo-LRU sweep of the bench) went through the same ``make signoff`` from a
+fresh export, without ``--record``, in 50 minutes. Synthesis and the flow
+rebuilt the same layout: every figure equalled the one recorded here, the
+record check passed, and so did every project check.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS guadiana_ioc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   stage margins: all 4 checkpoints met
+   within 5% 994 (99.4%, at least 95% needed)
+   12 passed, 0 failed                      (views check)
