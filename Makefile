@@ -12,6 +12,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include tb/bench.mk
 include tools/bench.mk
+-include flow/trial/trial.mk
+-include scripts/abstract.mk
 
 .PHONY: help model reset-x-check ci ci-signoff ci-eq ci-early signoff
 
@@ -20,7 +22,8 @@ help:
 	@echo "                 global placement; equivalence; early sign-off; the floorplan check"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make pnr-views   the LEF abstract and Liberty models of the routed block in build/pnr/final"
+	@echo "make pnr-views   the LEF abstract and the flow's first Liberty models in build/pnr/final"
+	@echo "make handoff-models  the Liberty models of both modes on sign-off's parasitics in build/models"
 	@echo "make signoff     every level from a clean checkout to GDS and the hand-off views, then the whole"
 	@echo "                 sign-off and the own checks"
 	@echo "make handoff     the hand-off package with its manifest in build/handoff; make handoff-check checks it"
@@ -55,9 +58,9 @@ ci-early: pnr-place
 ci: tech-check ci-signoff pnr-ci ci-eq ci-early
 
 # Whole sign-off
-# Every level is rebuilt from the committed files, up to the hand-off views in FINAL_DIR, then sign-off and
-# the project's own checks run on the final layout. All of them run even when one fails, and the target fails
-# if any did.
+# Every level is rebuilt from the committed files, up to the abstract in FINAL_DIR, then sign-off, the timing
+# models on sign-off's parasitics, and the project's own checks on the final layout. All of them run even when
+# one fails, and the target fails if any did.
 FINAL_DIR := $(PNR_DIR)/final
 OWN_CHECKS = reset-x-check scan-check slvt-check pnr-check pnr-margins rc-correlate views-check
 SIGNOFF_ARGS ?=
@@ -65,6 +68,7 @@ SIGNOFF_ARGS ?=
 signoff: tech-check synth pnr-eco pnr-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory handoff-models || { echo "signoff: handoff-models failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/guadiana_ioc.v \
 	    SCAN_REPORT=$(PNR_REPORTS)/4_cts_scan_chains.rpt SLVT_LAYOUT=$(FINAL_DIR)/guadiana_ioc.def \

@@ -14,13 +14,12 @@ import sys
 import tempfile
 
 TOP = "guadiana_ioc"
-REQUIRED_KINDS = ["gds", "def", "netlist", "netlist_pg", "spef_slow", "spef_fast", "lef", "liberty_ss", "liberty_tt",
-                  "liberty_ff", "sdc_func", "sdc_shift", "cell_list", "setup_script", "setup_output", "rc_table",
-                  "stage_margins", "rc_correlation"]
+MODEL_KINDS = ["liberty_ss", "liberty_tt", "liberty_ff", "liberty_shift_ss", "liberty_shift_tt", "liberty_shift_ff"]
+REQUIRED_KINDS = ["gds", "def", "netlist", "netlist_pg", "spef", "lef", *MODEL_KINDS, "sdc_func", "sdc_shift",
+                  "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins", "rc_correlation"]
 SIGNOFF_KINDS = ["signoff_report", "signoff_summary"]
 HEADER_KEYS = ["commit", "working tree", "command", "threads", "signoff"]
-TEXT_KINDS = {"def", "netlist", "netlist_pg", "spef_slow", "spef_fast", "lef", "liberty_ss", "liberty_tt", "liberty_ff",
-              "sdc_func", "sdc_shift", "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins",
+TEXT_KINDS = {"def", "netlist", "netlist_pg", "spef", "spef_slow", "spef_fast", "lef", *MODEL_KINDS, "sdc_func", "sdc_shift", "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins",
               "rc_correlation", "signoff_summary", "signoff_report"}
 
 results = []
@@ -107,12 +106,11 @@ def check_files(package, header, rows):
             f"{len(REQUIRED_KINDS) - len(absent)} of {len(REQUIRED_KINDS)} required kinds listed"
             f"{'; none of ' + ', '.join(absent) if absent else ''}")
 
-    # Sign-off's summary: present exactly when the header says so, and of this DEF and GDS
-    included = header["signoff"].startswith("included")
+    # Sign-off's report must be of this DEF and GDS, since the parasitics and
+    # the models are its own
     present = [kind for kind in SIGNOFF_KINDS if kind in kinds]
-    if not included:
-        verdict("signoff", not present and header["signoff"].startswith("left out"),
-                f"header '{header['signoff']}', sign-off files listed: {sample(present) if present else 'none'}")
+    if not header["signoff"].startswith("included"):
+        verdict("signoff", False, f"header '{header['signoff']}', sign-off files listed: {sample(present) or 'none'}")
         return
     if present != SIGNOFF_KINDS:
         verdict("signoff", False, f"header says included, but the manifest lists {sample(present) or 'no sign-off file'}")
@@ -139,7 +137,7 @@ def check_files(package, header, rows):
 SDC_SESSION = """\
 read_lef {tech_lef}
 read_lef {package}/{top}.lef
-read_liberty {package}/{top}_slow.lib
+read_liberty {package}/{model}.lib
 read_verilog {work}/wrapper.v
 link_design handoff_top
 read_sdc {package}/{top}_{mode}.sdc
@@ -213,8 +211,9 @@ def check_sdc(package, rows, tech_lef, modes):
         for mode in modes:
             script = os.path.join(work, f"{mode}.tcl")
             with open(script, "w") as handle:
+                model = f"{TOP}_slow" if mode == "func" else f"{TOP}_{mode}_slow"
                 handle.write(SDC_SESSION.format(tech_lef=tech_lef, package=os.path.abspath(package), top=TOP,
-                                                work=work, mode=mode))
+                                                model=model, work=work, mode=mode))
             try:
                 session = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
                                          capture_output=True, text=True, timeout=600)
@@ -225,7 +224,7 @@ def check_sdc(package, rows, tech_lef, modes):
             complaints = [line.strip() for line in log.splitlines()
                           if re.search(r"\b(Warning|Error|ERROR|WARNING)\b", line)]
             verdict(f"sdc_load_{mode}", session.returncode == 0 and not complaints,
-                    f"OpenROAD read {TOP}_{mode}.sdc on the package's LEF and slow Liberty (exit {session.returncode}, "
+                    f"OpenROAD read {TOP}_{mode}.sdc on the package's LEF and {model}.lib (exit {session.returncode}, "
                     f"{len(complaints)} warnings or errors{': ' + sample(complaints, 2) if complaints else ''})")
         bits = port_bits(ports)
         for mode in modes:

@@ -52,18 +52,25 @@ SLVT_LIMIT  ?= 35
 slvt-check:
 	python3 scripts/slvt_check.py $(SLVT_LAYOUT) --limit $(SLVT_LIMIT)
 
-# Hand-off views against the RTL ports, the final DEF and each other
-VIEWS_DIR ?= $(PNR_DIR)/final
+# Hand-off views against the RTL ports, the final DEF and each other, in
+# each mode
+VIEWS_DIR    ?= $(PNR_DIR)/final
+VIEWS_MODELS ?= $(MODELS_DIR)
 config_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+VIEWS_CHECK = python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
+  --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
+  --reserved-layer M7 --reserve $(call config_setting,M7_RESERVED_TRACKS) $(call config_setting,M7_RESERVED_PERIOD) \
+  --edge-layers $(call config_setting,IO_PLACER_H) $(call config_setting,IO_PLACER_V) --supply-layer M9 \
+  --clock core_clk --clock-ports 'dev_* host_* sd_*'
 
 views-check:
-	python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
-	  --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
-	  --slow $(VIEWS_DIR)/guadiana_ioc_slow.lib --fast $(VIEWS_DIR)/guadiana_ioc_fast.lib \
-	  --typ $(VIEWS_DIR)/guadiana_ioc_typ.lib --reserved-layer M7 \
-	  --reserve $(call config_setting,M7_RESERVED_TRACKS) $(call config_setting,M7_RESERVED_PERIOD) \
-	  --edge-layers $(call config_setting,IO_PLACER_H) $(call config_setting,IO_PLACER_V) --supply-layer M9 \
-	  --clock core_clk --clock-ports 'dev_* host_* sd_*'
+	@status=0; \
+	for mode in func shift; do \
+	  models=$(VIEWS_MODELS)/guadiana_ioc$$([ $$mode = func ] || echo _$$mode); \
+	  echo "== $$mode models"; \
+	  $(VIEWS_CHECK) --slow $${models}_slow.lib --fast $${models}_fast.lib --typ $${models}_typ.lib || status=1; \
+	done; \
+	exit $$status
 
 # Ten worst setup paths at SS and hold paths at FF on sign-off's extraction
 # The router can't read the database that sign-off writes (an older schema),

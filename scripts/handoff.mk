@@ -6,18 +6,36 @@ HANDOFF_SIGNOFF ?= build/signoff/guadiana_ioc
 HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 
-.PHONY: handoff handoff-check handoff-compare handoff-record
+.PHONY: handoff handoff-models handoff-check handoff-compare handoff-record
 
-# Package from the flow's final folder, through the same stages as make signoff
+# Timing models of both modes at every corner, on the layout and parasitics
+# that sign-off read. Sign-off extracts the routed block once and times each
+# corner on that file, so all three corners take their own copy of it.
+MODELS_DIR  ?= build/models
+MODELS_SPEF  = $(HANDOFF_SIGNOFF)/parasitics
+MODELS_MAKE  = $(PNR_MAKE) -f $(CURDIR)/flow/models.mk
+
+handoff-models: pnr-eco
+	$(PNR_STAGE) $(MODELS_DIR)/models.sum \
+	  $(PNR_RESULTS)/7_eco.odb $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
+	  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/config.mk flow/models.mk \
+	  $(PNR_SCRIPTS)/models.tcl $(PNR_SCRIPTS)/liberty_derate.py -- \
+	  $(MODELS_MAKE) guadiana-models MODELS_DIR=$(abspath $(MODELS_DIR)) \
+	    MODEL_SPEF_SLOW=$(abspath $(MODELS_SPEF)/SS.spef) MODEL_SPEF_TYP=$(abspath $(MODELS_SPEF)/TT.spef) \
+	    MODEL_SPEF_FAST=$(abspath $(MODELS_SPEF)/FF.spef)
+
+# Package from the flow's final folder, sign-off's parasitics and the models
+# on them, through the same stages as make signoff
 # The folder is emptied first, so no file of an earlier package stays behind.
-handoff: tech-check synth pnr-eco pnr-views
+handoff: tech-check synth pnr-eco pnr-views handoff-models
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
 	  tclsh scripts/handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_FINAL)/guadiana_ioc.v \
 	    $(HANDOFF_DIR)/guadiana_ioc_$$mode.sdc || exit 1; \
 	done
-	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --tech $(TECH_DIR) \
+	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(MODELS_DIR) \
+	  --tech $(TECH_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(SIGNOFF_CONFIG) \
 	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)"
 
@@ -27,7 +45,7 @@ handoff-check:
 	@status=0; \
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) --modes "$(HANDOFF_MODES)" \
 	  --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_MODELS=$(HANDOFF_DIR) || status=1; \
 	exit $$status
 
 # Every file that differs between this package and HANDOFF_OTHER

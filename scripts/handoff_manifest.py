@@ -12,19 +12,25 @@ import tomllib
 
 TOP = "guadiana_ioc"
 
-# Views of the routed block: package name, kind, file in the final folder
+# Layout of the routed block: package name, kind, file in the final folder
 BLOCK_FILES = [
     (f"{TOP}.gds", "gds", f"{TOP}.gds"),
     (f"{TOP}.def", "def", f"{TOP}.def"),
     (f"{TOP}.v", "netlist", f"{TOP}.v"),
     (f"{TOP}.pg.v", "netlist_pg", f"{TOP}.pg.v"),
-    (f"{TOP}.slow.spef", "spef_slow", f"{TOP}.slow.spef"),
-    (f"{TOP}.fast.spef", "spef_fast", f"{TOP}.fast.spef"),
     (f"{TOP}.lef", "lef", f"{TOP}.lef"),
-    (f"{TOP}_slow.lib", "liberty_ss", f"{TOP}_slow.lib"),
-    (f"{TOP}_typ.lib", "liberty_tt", f"{TOP}_typ.lib"),
-    (f"{TOP}_fast.lib", "liberty_ff", f"{TOP}_fast.lib"),
 ]
+
+# Timing models on sign-off's parasitics: package name, kind, file in the models folder
+MODEL_FILES = [
+    (f"{TOP}{mode}_{corner}.lib", f"liberty{kind}_{name}", f"{TOP}{mode}_{corner}.lib")
+    for mode, kind in (("", ""), ("_shift", "_shift"))
+    for corner, name in (("slow", "ss"), ("typ", "tt"), ("fast", "ff"))
+]
+
+# Sign-off extracts the block once and times every corner on that file, so
+# the package holds it once, as long as the three copies are equal.
+SPEF_CORNERS = ["SS", "TT", "FF"]
 
 # Flow deliverables: package name, kind, file under the technology output or the repository
 TECH_FILES = [
@@ -104,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--package", required=True, help="folder to fill, holding the integration SDC already")
     parser.add_argument("--final", required=True, help="final folder of the flow")
+    parser.add_argument("--models", required=True, help="folder of the timing models")
     parser.add_argument("--tech", required=True, help="output folder of the technology set-up")
     parser.add_argument("--signoff", required=True, help="sign-off's run folder")
     parser.add_argument("--signoff-config", required=True)
@@ -112,7 +119,18 @@ def main():
     parser.add_argument("--threads", required=True, help="thread settings of the flow")
     args = parser.parse_args()
 
+    spef = {corner: os.path.join(args.signoff, "parasitics", f"{corner}.spef") for corner in SPEF_CORNERS}
+    absent = [path for path in spef.values() if not os.path.isfile(path)]
+    if absent:
+        sys.exit("handoff_manifest: sign-off's parasitics are missing: " + ", ".join(absent))
+    spef_sums = {corner: sha256(path) for corner, path in spef.items()}
+    if len(set(spef_sums.values())) != 1:
+        sys.exit("handoff_manifest: sign-off's parasitics differ between corners: "
+                 + ", ".join(f"{corner} {digest[:12]}" for corner, digest in spef_sums.items()))
+
     entries = [(name, kind, os.path.join(args.final, source)) for name, kind, source in BLOCK_FILES]
+    entries += [(f"{TOP}.spef", "spef", spef["SS"])]
+    entries += [(name, kind, os.path.join(args.models, source)) for name, kind, source in MODEL_FILES]
     entries += [(f"{TOP}_{mode}.sdc", f"sdc_{mode}", os.path.join(args.package, f"{TOP}_{mode}.sdc")) for mode in MODES]
     entries += [(name, kind, os.path.join(args.tech, source)) for name, kind, source in TECH_FILES]
     entries += [(name, kind, os.path.join(args.repository, source)) for name, kind, source in REPOSITORY_FILES]
@@ -137,27 +155,30 @@ def main():
             if digest != sha256(source):
                 sys.exit(f"handoff_manifest: {target} differs from {source} after the copy")
             origin = os.path.relpath(source, args.repository)
+            if kind == "spef":
+                origin += ", equal to " + " and ".join(f"{corner}.spef" for corner in SPEF_CORNERS[1:])
         sums[kind] = digest
         rows.append((name, kind, os.path.getsize(target), digest, origin))
 
+    # The parasitics and the models are sign-off's, so its report must be of
+    # this layout.
     report, reason = signoff_match(os.path.join(args.signoff, "report.json"), args.signoff_config,
                                    os.path.abspath(args.repository), sums)
-    if report is not None:
-        report_source = os.path.join(args.signoff, "report.json")
-        for name, kind in (("signoff/report.json", "signoff_report"), ("signoff/summary.txt", "signoff_summary")):
-            target = os.path.join(args.package, name)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            if kind == "signoff_report":
-                shutil.copyfile(report_source, target)
-                source = os.path.relpath(report_source, args.repository)
-            else:
-                with open(target, "w") as handle:
-                    handle.write(signoff_summary(report))
-                source = "summary of " + os.path.relpath(report_source, args.repository)
-            rows.append((name, kind, os.path.getsize(target), sha256(target), source))
-        signoff_line = f"included: {reason}"
-    else:
-        signoff_line = f"left out: {reason}"
+    if report is None:
+        sys.exit(f"handoff_manifest: sign-off's run does not serve this package: {reason}")
+    report_source = os.path.join(args.signoff, "report.json")
+    for name, kind in (("signoff/report.json", "signoff_report"), ("signoff/summary.txt", "signoff_summary")):
+        target = os.path.join(args.package, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if kind == "signoff_report":
+            shutil.copyfile(report_source, target)
+            source = os.path.relpath(report_source, args.repository)
+        else:
+            with open(target, "w") as handle:
+                handle.write(signoff_summary(report))
+            source = "summary of " + os.path.relpath(report_source, args.repository)
+        rows.append((name, kind, os.path.getsize(target), sha256(target), source))
+    signoff_line = f"included: {reason}"
 
     dirty = f"dirty, {len(changed)} paths differ from HEAD" if changed else "clean"
     header = [

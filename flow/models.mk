@@ -1,0 +1,40 @@
+# Timing models on sign-off's parasitics, for the router's make run of the
+# stock flow (see MODELS_MAKE in scripts/handoff.mk)
+
+MODEL_MODES   = func shift
+MODEL_CORNERS = slow typ fast
+
+# Sign-off times the clock gates without their when conditions, because
+# OpenSTA passes no clock edge through a gate whose test enable is held at 1
+# in shift mode. The models read copies of the sequential libraries with the
+# conditions taken out in the same way.
+MODEL_LIB_DIR = $(MODELS_DIR)/lib
+model_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(MODEL_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+guadiana-models: export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
+guadiana-models:
+	rm -rf $(MODELS_DIR)
+	mkdir -p $(MODEL_LIB_DIR) $(MODELS_DIR)/logs
+	for lib in $(filter %.lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES)); do \
+	  case $$(basename $$lib) in *_SEQ_*) ;; *) continue ;; esac; \
+	  sed 's/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";[[:space:]]*$$/\1/' $$lib > $(MODEL_LIB_DIR)/$$(basename $$lib); \
+	  if grep -q 'when : "(ENA)' $(MODEL_LIB_DIR)/$$(basename $$lib); then echo "$$lib: a clock gate condition is left"; exit 1; fi; \
+	done
+	for mode in $(MODEL_MODES); do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $(PROJECT_DIR)/constraints/$$mode.sdc > $(MODELS_DIR)/$$mode.sdc; \
+	  ! grep -n 'set_driving_cell' $(MODELS_DIR)/$$mode.sdc || exit 1; \
+	done
+	for mode in $(MODEL_MODES); do \
+	  for corner in $(MODEL_CORNERS); do \
+	    name=$(DESIGN_NAME)$$([ $$mode = func ] || echo _$$mode)_$$corner; \
+	    case $$corner in slow) libs="$(call model_libs,$(SLOW_LIB_FILES))"; spef=$(MODEL_SPEF_SLOW) ;; \
+	      typ) libs="$(call model_libs,$(TYP_LIB_FILES))"; spef=$(MODEL_SPEF_TYP) ;; \
+	      fast) libs="$(call model_libs,$(FAST_LIB_FILES))"; spef=$(MODEL_SPEF_FAST) ;; esac; \
+	    MODEL_LIBS="$$libs" MODEL_SPEF=$$spef MODEL_SDC=$(MODELS_DIR)/$$mode.sdc MODEL_LIBRARY=$$name \
+	      MODEL_FILE=$(MODELS_DIR)/$$name.lib $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/scripts/models.tcl \
+	      > $(MODELS_DIR)/logs/$$name.log 2>&1 || { tail -20 $(MODELS_DIR)/logs/$$name.log; exit 1; }; \
+	    python3 $(PROJECT_DIR)/flow/scripts/liberty_derate.py $(MODELS_DIR)/$$name.lib \
+	      --sdc $(MODELS_DIR)/$$mode.sdc | tee -a $(MODELS_DIR)/logs/$$name.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  done; \
+	done
