@@ -70,6 +70,9 @@ views-check:
 	  echo "== $$mode models"; \
 	  $(VIEWS_CHECK) --slow $${models}_slow.lib --fast $${models}_fast.lib --typ $${models}_typ.lib || status=1; \
 	done; \
+	echo "== abstract against the layout"; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(VIEWS_DIR)/guadiana_ioc.lef \
+	  ABSTRACT_DEF=$(VIEWS_DIR)/guadiana_ioc.def ABSTRACT_GDS=$(VIEWS_DIR)/guadiana_ioc.gds || status=1; \
 	exit $$status
 
 # Ten worst setup paths at SS and hold paths at FF on sign-off's extraction
