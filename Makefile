@@ -12,7 +12,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include tb/bench.mk
 include tools/bench.mk
--include flow/trial/trial.mk
+include flow/trial/trial.mk
 include scripts/abstract.mk
 -include scripts/port_timing.mk
 
