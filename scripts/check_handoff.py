@@ -16,11 +16,12 @@ import tempfile
 TOP = "guadiana_ioc"
 MODEL_KINDS = ["liberty_ss", "liberty_tt", "liberty_ff", "liberty_shift_ss", "liberty_shift_tt", "liberty_shift_ff"]
 REQUIRED_KINDS = ["gds", "def", "netlist", "netlist_pg", "spef", "lef", *MODEL_KINDS, "sdc_func", "sdc_shift",
-                  "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins", "rc_correlation"]
+                  "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins", "rc_correlation",
+                  "chip_script"]
 SIGNOFF_KINDS = ["signoff_report", "signoff_summary"]
 HEADER_KEYS = ["commit", "working tree", "command", "threads", "signoff"]
 TEXT_KINDS = {"def", "netlist", "netlist_pg", "spef", "spef_slow", "spef_fast", "lef", *MODEL_KINDS, "sdc_func", "sdc_shift", "cell_list", "setup_script", "setup_output", "rc_table", "stage_margins",
-              "rc_correlation", "signoff_summary", "signoff_report"}
+              "rc_correlation", "chip_script", "signoff_summary", "signoff_report"}
 
 results = []
 

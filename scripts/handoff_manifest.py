@@ -46,6 +46,7 @@ REPOSITORY_FILES = [
     ("flow/rc/fitted_rc.tcl", "rc_table", "flow/rc/fitted_rc.tcl"),
     ("flow/runs/stage_margins.rst", "stage_margins", "runs/stage_margins.rst"),
     ("flow/runs/rc_correlation.rst", "rc_correlation", "runs/rc_correlation.rst"),
+    ("flow/trial/abstract_split.py", "chip_script", "flow/trial/abstract_split.py"),
 ]
 
 MODES = ["func", "shift"]
