@@ -198,13 +198,15 @@ What is unchecked
 - The target has not run inside ``make signoff`` or from a clean checkout,
   and not with the default ``PNR_THREADS`` of 8.
 - The typical model reads the slow corner's SPEF. Both files hold the same
-  extraction today.
-- The models cover functional mode only. Their arcs have been compared with
-  flat timing of the block on its own (run record Views against flat timing),
-  not inside a chip.
-- The abstract's pin shapes are compared with the RTL's ports, directions,
-  edges and layers, not with the DEF's pin shapes, and the abstract is not
-  compared with the GDS.
+  extraction today. The models of the package are now written on sign-off's
+  own extraction, which serves every corner (run record Timing models
+  against sign-off).
+- These models cover functional mode only. Their arcs have been compared
+  with flat timing of the block on its own (run record Views against flat
+  timing), not inside a chip. The package now also holds shift-mode models.
+- The abstract's pin shapes are compared here with the RTL's ports,
+  directions, edges and layers. The comparison with the DEF's pin shapes and
+  with the GDS came later (run record Abstract against the layout).
 - Sign-off's pending list no longer holds ``handoff_views``, and nothing else
   is pending in it.
 
@@ -280,4 +282,7 @@ and we have not found out why. We could not set the gcell to a divisor of
 the stripe pitch (0.64 or 1.28 µm), because the router takes its gcell from
 the track grid and our attempt gave 0.72 µm both times. The source of the
 router was read in a public copy, not the build installed here, and the
-installed build was only judged by its results.
+installed build was only judged by its results. The first setting was later
+taken through detailed routing in the team's router, with a design-rule
+width on the chip-level M7 obstructions (run record Detailed routing through
+the M7 stripes).
