@@ -14,7 +14,7 @@ include tb/bench.mk
 include tools/bench.mk
 include flow/trial/trial.mk
 include scripts/abstract.mk
--include scripts/port_timing.mk
+include scripts/port_timing.mk
 
 .PHONY: help model reset-x-check ci ci-signoff ci-eq ci-early signoff
 

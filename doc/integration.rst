@@ -50,11 +50,18 @@ along that line. The only crossings between the clocks are inside the block
 
 The insertion delay is the time from the edge at the clock pin to the edge at
 the block's registers. The earliest and latest arrivals below are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty views
-at a 20 ps edge, with the block's 5% derates on them. The mean is sign-off's
-clock arrival figure for the run, the mean arrival at the registers that the
-constraints take as their reference, with the block's ``BUFx4_ASAP7_75t_L``
-driving the clock pin.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional
+timing models at a 20 ps edge, with the block's 5% derates on them, and the
+minimum period is their ``minimum_period`` arc. The shift models give the same
+figures. The models are those of the release layout (``0670c5f``) on
+sign-off's extraction (see Hand-off). The mean is taken over sign-off's clock
+arrivals at the registers in its timing facts of the run, with the block's
+``BUFx4_ASAP7_75t_L`` driving the clock pin, and the constraints take the
+register nearest it as their reference. ``make port-timing``
+(``scripts/port_timing.py``) writes this table and those under Port timing
+from the models and sign-off's facts.
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +73,9 @@ driving the clock pin.
      - FF, 0.77 V, 0 C
    * - ``core_clk``
      - insertion, earliest to latest
-     - 278.4 to 433.3
-     - 207.2 to 323.7
-     - 164.8 to 260.3
+     - 274.4 to 426.9
+     - 204.6 to 320.2
+     - 163.3 to 258.1
    * - ``core_clk``
      - mean at the registers
      - 318.7
@@ -76,14 +83,14 @@ driving the clock pin.
      - 191.6
    * - ``core_clk``
      - minimum period
-     - 1,096.0
-     - 867.6
-     - 764.4
+     - 1,090.7
+     - 861.4
+     - 759.6
    * - ``reg_clk``
      - insertion, earliest to latest
-     - 93.9 to 121.3
-     - 73.2 to 92.9
-     - 60.7 to 76.5
+     - 94.9 to 122.5
+     - 74.2 to 94.1
+     - 61.6 to 77.6
    * - ``reg_clk``
      - mean at the registers
      - 125.7
@@ -91,31 +98,32 @@ driving the clock pin.
      - 74.5
    * - ``reg_clk``
      - minimum period
-     - 711.0
-     - 482.0
-     - 353.8
+     - 692.2
+     - 472.2
+     - 346.1
 
 The ``reg_clk`` pin drives a long wire to its tree, so its mean depends on the
 chip's driver. With a 20 ps edge at the pin instead of the ``BUFx4``, read with
-sign-off's ``mean_clock_arrival`` in OpenSTA from the run's netlist and SPEF,
-it is 104.1, 80.8 and 66.8 ps, while ``core_clk`` moves by 1 ps at most.
-Sign-off's clock check holds every port register within 28.8 ps of the
-``core_clk`` mean at SS (5,248 registers, the latest
-``u_drain_seq.range_pasid[0]`` at 347.4 ps) and within 15.3 ps at FF, and the
-60 port registers of ``reg_clk`` within 1.6 ps.
+sign-off's ``mean_clock_arrival`` in the flat session that ``make port-timing``
+runs on sign-off's database and parasitics of the run (see Port timing), it is
+104.8, 81.4 and 67.4 ps, while ``core_clk`` moves by 3.3 ps at most. Sign-off's
+clock check holds every port register within 28.8 ps of the ``core_clk`` mean
+at SS (5,248 registers, the latest ``u_drain_seq.range_pasid[0]`` at 347.4 ps)
+and within 15.3 ps at FF, and the 60 port registers of ``reg_clk`` within
+1.6 ps.
 
 The chip's clock tree must balance its own port flops against that mean, not
 against the ``core_clk`` pin. Every port budget below is counted from the clock
 at the block's registers, so the chip's flops that launch into the block or
 capture from it should see their edge when the block's registers do. For
 ``core_clk`` that is about 319 ps after the pin at SS, 237 ps at TT and 192 ps
-at FF, and for ``reg_clk`` 104 to 126 ps at SS, depending on the driver. The
+at FF, and for ``reg_clk`` 105 to 126 ps at SS, depending on the driver. The
 chip's tree builder should therefore be told that each pin has that much
 insertion delay of its own, so that it reaches the pin ahead of the chip's
 flops. A tree that balances the pin as an ordinary sink clocks the chip's flops
 a whole mean early. That takes the mean off every output's setup budget and
 adds it to every input's hold requirement, so that at FF each core input would
-need its whole hold time (93 to 163 ps, see Port timing) as minimum delay on
+need its whole hold time (94 to 163 ps, see Port timing) as minimum delay on
 the chip's side.
 
 Resets
@@ -274,28 +282,67 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF, with 5%
 derates on cells and wires and 10% on the SRAMs. What the block does inside
 each budget is derived in Guadiana-IOC specification, Timing budget.
 
-The tables below give each bus's worst arc as the Liberty views state it. For
-an input that is the setup time at SS and the hold time at FF, both against
-the rising edge at the clock pin. For an output it is the latest
-clock-to-output at SS and the earliest at FF, which include the insertion
-delay. The margins set the arcs against the budget, with the chip's flops
-clocked when the reference register is. With the block's 5% derates that
-register sees ``core_clk`` 341.8 ps after the pin at the latest at SS and
-176.5 ps at the earliest at FF. These two were read in the OpenSTA session
-that gave the 20 ps means under Clocks, where the constraints picked the
-register. The margins are then:
+The tables below give each bus's worst arc as the functional models of the
+release layout (``0670c5f``) on sign-off's extraction state it. For an input
+that is the setup time at SS and the hold time at FF, both against the rising
+edge at the clock pin. For an output it is the latest clock-to-output at SS and
+the earliest at FF, which include the insertion delay. The margins set the arcs
+against the budget, with the chip's flops clocked when the reference register
+is. That register's arrivals, with the block's 5% derates, were read in a flat
+OpenROAD session on sign-off's database and parasitics of the run, with
+``constraints/func.sdc`` and with 20 ps edges at the pins in place of its
+``BUFx4_ASAP7_75t_L`` drivers, as the models are read. The register is the one
+that sign-off's facts name for each clock and corner (for ``core_clk``
+``u_host_tracker.host_req_addr[8]`` at SS and
+``u_xlat_table.g_entry[14].pasid_q[5]`` at FF). ``make port-timing`` runs that
+session as well.
 
-- input setup: 1,142.857 − 35 − 341.8 − budget − setup at SS,
-- input hold: 176.5 − 10 − hold at FF,
-- output setup: 1,142.857 + 341.8 − 35 − budget − clock-to-output at SS,
-- output hold: clock-to-output at FF − 176.5 − 10.
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
-For example, ``dev_req_vpn`` needs 245.9 ps of setup at SS, which leaves
-1,142.857 − 35 − 341.8 − 460 − 245.9 = 60.1 ps beyond the device budget. A
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - late
+     - 340.1
+     - 253.7
+     - 206.3
+   * - ``core_clk``
+     - early
+     - 290.6
+     - 218.9
+     - 176.3
+   * - ``reg_clk``
+     - late
+     - 112.1
+     - 86.8
+     - 71.8
+   * - ``reg_clk``
+     - early
+     - 97.6
+     - 76.1
+     - 63.0
+
+The margins are then:
+
+- input setup: 1,142.857 − 35 − 340.1 − budget − setup at SS,
+- input hold: 176.3 − 10 − hold at FF,
+- output setup: 1,142.857 + 340.1 − 35 − budget − clock-to-output at SS,
+- output hold: clock-to-output at FF − 176.3 − 10.
+
+For example, ``dev_req_vpn[38]`` needs 238.01 ps of setup at SS, which leaves
+1,142.857 − 35 − 340.14 − 460 − 238.01 = 69.7 ps beyond the device budget. A
 negative setup time means that the input may arrive after the edge at the
 pin, because the block's own tree delays the capture. All values are in ps.
 
 Device fabric (460 ps):
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -308,84 +355,86 @@ Device fabric (460 ps):
      - hold margin, FF
    * - ``dev_req_valid``
      - 1 in
-     - 184.8
-     - 113.1
-     - 121.2
-     - 53.4
+     - 184.1
+     - 112.8
+     - 123.6
+     - 53.6
    * - ``dev_req_id``
      - 8 in
-     - 72.4
-     - 93.1
-     - 233.7
-     - 73.4
+     - 69.9
+     - 94.4
+     - 237.8
+     - 72.0
    * - ``dev_req_op``
      - 2 in
-     - 57.3
-     - 128.7
-     - 248.7
-     - 37.8
+     - 58.0
+     - 128.3
+     - 249.7
+     - 38.0
    * - ``dev_req_addr``
      - 46 in
-     - 130.7
-     - 134.1
-     - 175.4
-     - 32.4
+     - 123.0
+     - 133.1
+     - 184.7
+     - 33.3
    * - ``dev_req_pasid``
      - 20 in
-     - 226.6
-     - 143.5
-     - 79.4
-     - 23.0
+     - 215.6
+     - 145.8
+     - 92.1
+     - 20.5
    * - ``dev_req_vpn``
      - 45 in
-     - 245.9
-     - 156.5
-     - 60.1
-     - 10.0
+     - 238.0
+     - 155.9
+     - 69.7
+     - 10.5
    * - ``dev_req_data``
      - 512 in
-     - 107.1
-     - 154.8
-     - 199.0
-     - 11.7
+     - 98.7
+     - 153.4
+     - 209.0
+     - 13.0
    * - ``dev_req_mask``
      - 64 in
-     - 235.6
-     - 157.1
-     - 70.5
-     - 9.4
+     - 234.4
+     - 156.6
+     - 73.3
+     - 9.7
    * - ``dev_req_ready``
      - 1 out
-     - 657.9
-     - 319.3
-     - 331.7
-     - 132.8
+     - 646.2
+     - 315.3
+     - 341.8
+     - 129.0
    * - ``dev_rsp_valid``
      - 1 out
-     - 638.4
-     - 320.6
-     - 351.2
-     - 134.1
+     - 627.2
+     - 317.9
+     - 360.8
+     - 131.6
    * - ``dev_rsp_id``
      - 8 out
-     - 637.0
-     - 299.1
-     - 352.6
-     - 112.6
+     - 628.8
+     - 299.3
+     - 359.2
+     - 113.0
    * - ``dev_rsp_status``
      - 2 out
-     - 684.7
-     - 307.0
-     - 304.9
-     - 120.5
+     - 681.5
+     - 306.4
+     - 306.5
+     - 120.0
    * - ``dev_rsp_data``
      - 512 out
-     - 796.2
-     - 241.1
-     - 193.5
-     - 54.6
+     - 791.9
+     - 238.6
+     - 196.1
+     - 52.3
 
 Host link (570 ps):
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -398,126 +447,128 @@ Host link (570 ps):
      - hold margin, FF
    * - ``host_req_ready``
      - 1 in
-     - 88.5
-     - 146.7
-     - 107.5
-     - 19.8
+     - 87.1
+     - 147.0
+     - 110.7
+     - 19.4
    * - ``host_rsp_valid``
      - 1 in
-     - 85.3
-     - 146.0
-     - 110.8
-     - 20.5
+     - 86.2
+     - 145.3
+     - 111.5
+     - 21.1
    * - ``host_rsp_op``
      - 1 in
-     - 78.6
-     - 127.7
-     - 117.5
-     - 38.8
+     - 79.9
+     - 127.4
+     - 117.8
+     - 39.0
    * - ``host_rsp_tag``
      - 4 in
-     - 82.7
-     - 146.1
-     - 113.4
-     - 20.4
+     - 80.0
+     - 147.1
+     - 117.8
+     - 19.2
    * - ``host_rsp_error``
      - 1 in
-     - −131.3
-     - 148.4
-     - 327.3
-     - 18.1
+     - −127.2
+     - 146.2
+     - 325.0
+     - 20.2
    * - ``host_rsp_data``
      - 512 in
-     - −21.4
+     - −19.5
      - 163.3
-     - 217.4
-     - 3.2
+     - 217.2
+     - 3.0
    * - ``host_snp_valid``
      - 1 in
-     - 54.8
-     - 143.1
-     - 141.3
-     - 23.4
+     - 49.1
+     - 145.0
+     - 148.6
+     - 21.3
    * - ``host_snp_id``
      - 4 in
-     - −81.2
-     - 146.3
-     - 277.3
-     - 20.2
+     - −83.0
+     - 145.9
+     - 280.7
+     - 20.5
    * - ``host_snp_addr``
      - 46 in
-     - −69.5
-     - 145.8
-     - 265.6
-     - 20.7
+     - −70.0
+     - 145.9
+     - 267.7
+     - 20.5
    * - ``host_snp_rsp_ready``
      - 1 in
-     - 2.7
-     - 150.1
-     - 193.3
-     - 16.4
+     - 5.8
+     - 148.3
+     - 191.9
+     - 18.1
    * - ``host_req_valid``
      - 1 out
-     - 679.7
-     - 325.8
-     - 199.9
-     - 139.3
+     - 669.0
+     - 322.2
+     - 209.0
+     - 135.9
    * - ``host_req_op``
      - 2 out
-     - 703.3
+     - 695.6
      - 296.9
-     - 176.3
-     - 110.4
+     - 182.4
+     - 110.5
    * - ``host_req_tag``
      - 4 out
-     - 666.9
-     - 266.9
-     - 212.7
-     - 80.4
+     - 646.2
+     - 268.0
+     - 231.8
+     - 81.6
    * - ``host_req_addr``
      - 46 out
-     - 692.9
-     - 262.7
-     - 186.8
-     - 76.2
+     - 675.3
+     - 261.1
+     - 202.7
+     - 74.7
    * - ``host_req_data``
      - 512 out
-     - 698.4
-     - 237.4
-     - 181.3
-     - 50.9
+     - 687.1
+     - 237.9
+     - 190.9
+     - 51.6
    * - ``host_rsp_ready``
      - 1 out
-     - 671.7
-     - 308.2
-     - 207.9
-     - 121.7
+     - 660.0
+     - 304.8
+     - 218.0
+     - 118.5
    * - ``host_snp_ready``
      - 1 out
-     - 685.9
-     - 320.0
-     - 193.8
-     - 133.5
+     - 666.3
+     - 313.6
+     - 211.7
+     - 127.3
    * - ``host_snp_rsp_valid``
      - 1 out
-     - 608.1
-     - 287.8
-     - 271.6
-     - 101.3
+     - 603.0
+     - 287.9
+     - 275.0
+     - 101.5
    * - ``host_snp_rsp_id``
      - 4 out
-     - 653.6
-     - 286.9
-     - 226.0
-     - 100.4
+     - 646.7
+     - 285.4
+     - 231.3
+     - 99.0
    * - ``host_snp_rsp_status``
      - 2 out
-     - 660.2
-     - 287.1
-     - 219.4
-     - 100.6
+     - 637.7
+     - 280.5
+     - 240.3
+     - 94.1
 
 Shootdown port (515 ps):
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -530,45 +581,47 @@ Shootdown port (515 ps):
      - hold margin, FF
    * - ``sd_req_valid``
      - 1 in
-     - 156.6
-     - 131.4
-     - 94.5
-     - 35.1
+     - 158.0
+     - 126.8
+     - 94.7
+     - 39.5
    * - ``sd_req_pasid``
      - 20 in
-     - −3.2
-     - 137.6
-     - 254.3
-     - 28.9
+     - −2.8
+     - 134.0
+     - 255.5
+     - 32.3
    * - ``sd_req_vpn``
      - 45 in
-     - 68.8
-     - 114.4
-     - 182.2
-     - 52.1
+     - 56.0
+     - 118.3
+     - 196.7
+     - 48.0
    * - ``sd_req_size``
      - 6 in
-     - 160.1
-     - 119.3
-     - 90.9
-     - 47.2
+     - 158.0
+     - 117.3
+     - 94.7
+     - 49.1
    * - ``sd_req_ready``
      - 1 out
-     - 651.3
-     - 304.2
-     - 283.3
-     - 117.7
+     - 643.1
+     - 301.8
+     - 289.9
+     - 115.5
    * - ``sd_ack_valid``
      - 1 out
-     - 633.8
-     - 301.2
-     - 300.8
-     - 114.7
+     - 624.2
+     - 297.8
+     - 308.8
+     - 111.5
 
 Register port (4 ns on ``reg_clk``, with a 10 ns period and the reference
-register at 111.3 ps late at SS and 62.3 ps early at FF). Only the 16 bits of
+register at 112.1 ps late at SS and 63.0 ps early at FF). Only the 16 bits of
 ``csr_wdata`` that CONTROL uses have arcs, because no register reads the
 other 16.
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
 
 .. list-table::
    :header-rows: 1
@@ -581,73 +634,131 @@ other 16.
      - hold margin, FF
    * - ``csr_req``
      - 1 in
-     - 290.3
-     - 31.3
-     - 5,563.4
-     - 21.0
+     - 280.7
+     - 31.9
+     - 5,572.2
+     - 21.1
    * - ``csr_we``
      - 1 in
-     - 37.7
-     - 29.4
-     - 5,816.0
-     - 22.9
+     - 35.4
+     - 30.2
+     - 5,817.5
+     - 22.8
    * - ``csr_addr``
      - 8 in
-     - 50.3
-     - 31.2
-     - 5,803.4
-     - 21.1
+     - 54.3
+     - 32.2
+     - 5,798.7
+     - 20.8
    * - ``csr_wdata``
      - 16 in
-     - 57.4
-     - 33.6
-     - 5,796.3
-     - 18.7
+     - 56.3
+     - 34.7
+     - 5,796.6
+     - 18.3
    * - ``csr_ack``
      - 1 out
-     - 302.6
-     - 137.0
-     - 5,773.7
-     - 64.7
+     - 301.1
+     - 136.8
+     - 5,776.0
+     - 63.8
    * - ``csr_rdata``
      - 32 out
-     - 527.7
-     - 167.2
-     - 5,548.6
-     - 94.9
+     - 527.4
+     - 166.4
+     - 5,549.7
+     - 93.4
 
-Every interface meets its budget in these views, setup at SS and hold at FF.
-The tight side is input hold at FF, where ``host_rsp_data`` keeps 3.2 ps (the
-worst bit is ``host_rsp_data[98]``) and ``dev_req_mask``, ``dev_req_vpn`` and
-``dev_req_data`` about 10 ps. A chip whose launching flops see the clock
+Every interface meets its budget in these models, setup at SS and hold at FF.
+The tight side is input hold at FF, where ``host_rsp_data`` keeps 3.0 ps (the
+worst bit is ``host_rsp_data[76]``) and ``dev_req_mask``, ``dev_req_vpn`` and
+``dev_req_data`` 10 to 13 ps. A chip whose launching flops see the clock
 earlier than the block's registers must add that difference as delay on its
 side of these pins.
 
-The views carry the constraints' derates on every arc. The model writer puts
-them on the input arcs, and the flow scales the clock-to-output and clock-tree
-arcs by 1.05 late and 0.95 early after it (run record Views against flat
-timing). Read against the flat block of
-``ffa9aa3`` (its netlist and the flow's SPEF in OpenSTA, with the block's
-derates, 20 ps edges and 5 fF), the release views give every output within
-1.2 ps at SS and 0.3 ps at FF. Every input arc is within 1 ps as well, except
-38 setup and 24 hold arcs that the views make up to 17 ps pessimistic. What
-remains against sign-off comes mostly from the flow's own SPEF, from which the
-views are written, and leaves single outputs up to 12 ps early at SS and 9 ps
-late at FF (see that record). Sign-off's own flat timing of the block, with
-the ``BUFx4_ASAP7_75t_L`` driver at each input, finds every port within its
-budget. Its worst port figures are +182.9 ps of output setup at SS
-(``host_req_op[1]``), +51.5 ps of output hold at FF (``host_req_data[432]``)
-and +7.6 ps of input hold at FF (``host_rsp_data[104]``), against +176.3,
-+50.9 and +3.2 ps in the tables above. The block's worst setup slack at SS is
-+52.2 ps, inside the register block.
+The models carry the constraints' derates on every arc. The model writer puts
+them on the input arcs, and ``flow/scripts/liberty_derate.py`` scales the
+clock-to-output and clock-tree arcs by 1.05 late and 0.95 early after it (run
+record Views against flat timing). The models are written on the routed
+database and on sign-off's own extraction, the one file that sign-off times at
+every corner, so they rest on the same parasitics as sign-off's timing. The
+run record Timing models against sign-off sets each port's arcs against
+sign-off's own. Sign-off's flat timing of the block, with the
+``BUFx4_ASAP7_75t_L`` driver at each input, finds every port within its
+budget, and its worst setup slack at SS is +52.2 ps, inside the register
+block.
 
-``scan_en`` is held by case analysis in both sign-off modes, so its own
-transitions are not timed there. The chip must change it only while the clocks
-are quiet long enough for it to settle across the block (12,567 scan flops
-and the clock gates' test enables). The placement flow times it against
-each domain's own clock, ``core_clk`` for the sixteen core chains and
-``reg_clk`` for chain 16, with 40% of the period, which makes hold repair
+``scan_en`` is held by case analysis in both sign-off modes and in both sets
+of models, so its own transitions are not timed there. The chip must change it
+only while the clocks are quiet long enough for it to settle across the block
+(12,567 scan flops and the clock gates' test enables). The placement flow times
+it against each domain's own clock, ``core_clk`` for the sixteen core chains
+and ``reg_clk`` for chain 16, with 40% of the period, which makes hold repair
 cover the paths into the scan inputs.
+
+Shift mode
+~~~~~~~~~~
+
+In scan shift both clocks run at 100 MHz and every port has a 4 ns budget (see
+the first table). The shift models of the release layout (``0670c5f``) on
+sign-off's extraction give the same port arcs as the functional models, so only
+the period, the budgets and the corner change in the margins. The table below
+applies the formulas above at each corner, with that corner's reference
+arrivals, to the scan ports and to the functional buses that leave the least
+setup or the least hold margin at some corner. Setup has more than 5 ns to
+spare everywhere. Hold does not depend on the period, and the thinnest are
+``host_rsp_data`` at 3.0 ps and the core scan inputs at 7.5 ps, both at FF. A
+chip that drives ``scan_in[15:0]`` straight from its own scan flops must
+therefore clock them no earlier than the block's reference register, as in
+functional operation.
+
+.. Written by make port-timing (scripts/port_timing.py), not by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - clock
+     - setup / hold margin, SS
+     - setup / hold margin, TT
+     - setup / hold margin, FF
+   * - ``scan_in[15:0]``
+     - 16 in
+     - ``core_clk``
+     - 5,616.2 / 13.6
+     - 5,708.5 / 13.6
+     - 5,762.3 / 7.5
+   * - ``scan_out[15:0]``
+     - 16 out
+     - ``core_clk``
+     - 5,552.2 / 174.1
+     - 5,685.2 / 115.6
+     - 5,754.6 / 83.7
+   * - ``scan_in[16]``
+     - 1 in
+     - ``reg_clk``
+     - 5,781.2 / 83.7
+     - 5,831.0 / 61.5
+     - 5,863.0 / 45.4
+   * - ``scan_out[16]``
+     - 1 out
+     - ``reg_clk``
+     - 5,554.8 / 333.6
+     - 5,690.0 / 223.9
+     - 5,767.0 / 160.6
+   * - ``dev_req_vpn``
+     - 45 in
+     - ``core_clk``
+     - 5,386.8 / 10.0
+     - 5,555.9 / 14.2
+     - 5,647.4 / 10.5
+   * - ``host_rsp_data``
+     - 512 in
+     - ``core_clk``
+     - 5,644.4 / 8.4
+     - 5,738.8 / 11.4
+     - 5,791.8 / 3.0
 
 Pins
 ----
@@ -1017,6 +1128,15 @@ clocked by ``core_clk`` and chain 16 by ``reg_clk``, and no chain crosses
 between the clocks. Both clocks must therefore be pulsed while shifting, at up
 to 100 MHz. In functional operation ``scan_en`` must be 0.
 
+The shift models (``guadiana_ioc_shift_slow.lib``, ``_typ.lib`` and
+``_fast.lib``) time the block as it shifts, from ``constraints/shift.sdc``,
+with both clocks at 100 MHz and ``scan_en`` held at 1. Held at 1, every flop
+loads its scan input and every clock gate is open, so both clocks reach every
+flop on each pulse, and the models hold only while the chip keeps ``scan_en``
+high for the whole load and unload. Their port arcs came out equal to those of
+the functional models (within 0.3 ps), so the two sets differ in the budgets
+of each mode's SDC and not in the arcs (Port timing, Shift mode).
+
 The flow swaps every flop for its scan equivalent at the floorplan, stitches
 the chains by location after the first global placement, with both ends of
 each chain near the east edge, and stitches them again by clock leaf once the
@@ -1061,13 +1181,15 @@ Known limitations
   hand-off SDC of each mode does, with each delay given against the clock
   alone and without the block's drivers, loads and derates. The chip must then
   place the clock as Clocks describes.
-- The Liberty views cover functional mode only. ``scan_en`` has no arcs and
-  scan shift is not modelled. They include the block's own derates, so a chip
-  derate applied to the block counts twice. The router warns that the views
-  leave out exceptions given with ``-to``, and the block's only such
+- The timing models hold ``scan_en`` at 0 in functional mode and at 1 in
+  shift mode, so it has no arcs and the change between the modes is not
+  modelled. They include the block's own derates, so a chip derate applied to
+  the block counts twice. The router warns that the models leave out
+  exceptions given with ``-through`` or ``-to``, and the block's only such
   exceptions are the register-port crossing bounds between its two clocks.
-- The platform has one set of extraction rules, so the slow and fast SPEF hold
-  the same parasitics, and the typical view reads the slow file.
+- The platform has one set of extraction rules, so sign-off extracts the block
+  once and times every corner on that file, and the models of all three
+  corners, the typical ones included, are written on it.
 - Input hold at FF is thin on the wide host and device inputs (see Port
   timing).
 - Nothing is pending in sign-off's pending list.
@@ -1077,18 +1199,23 @@ Hand-off
 
 ``make handoff`` rebuilds the block through the same stages as
 ``make signoff`` (technology set-up, synthesis, the flow to the ECO round and
-the views) and copies what the chip needs into ``build/handoff``, with a
-manifest (``manifest.tsv``) of every file's size in bytes and SHA-256 sum,
-the commit and command that built it, and sign-off's summary when sign-off's
-report read exactly the package's DEF and GDS. ``make handoff-check`` checks
-a package against its own ``manifest.tsv``, reads both SDC files in OpenROAD
-and runs the views check on the package's own copies, and ``make
-handoff-compare HANDOFF_OTHER=<folder>`` compares two packages file by file.
-The manifest of the release run's package is committed as
-``runs/handoff_manifest.tsv`` (``make handoff-record`` copies it there after
-the check), so the sums of a package built later can be set against it.
-``build/`` is never committed, and ``tools/README.rst`` says which tool runs
-each step.
+the abstract), writes the timing models (``make handoff-models``) and copies
+what the chip needs into ``build/handoff``, with a manifest
+(``manifest.tsv``) of every file's size in bytes and SHA-256 sum, the commit
+and command that built it, and sign-off's report and summary. The SPEF is
+sign-off's extraction and the models rest on it, so the package needs a
+sign-off run of the same layout. ``make handoff`` stops when sign-off's report
+did not read exactly the package's DEF and GDS, or when sign-off's parasitics
+differ between corners. A package is therefore rebuilt with ``make signoff``,
+then ``make handoff``, then ``make handoff-check``. ``make handoff-check``
+checks a package against its own ``manifest.tsv``, reads both SDC files in
+OpenROAD and runs the views check on the package's own copies, with the
+models of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>``
+compares two packages file by file. The manifest of the release run's package
+is committed as ``runs/handoff_manifest.tsv`` (``make handoff-record`` copies
+it there after the check), so the sums of a package built later can be set
+against it. ``build/`` is never committed, and ``tools/README.rst`` says which
+tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -1107,27 +1234,49 @@ each step.
    * - DEF
      - ``guadiana_ioc.def``, the routed and filled block
      - ``build/pnr/final``, ``make pnr-eco``
-   * - SPEF per corner
-     - ``guadiana_ioc.slow.spef`` and ``guadiana_ioc.fast.spef`` from OpenRCX,
-       the same parasitics in both
-     - ``build/pnr/final``, ``make pnr-eco``
+   * - SPEF
+     - ``guadiana_ioc.spef``, sign-off's extraction of the routed block, which
+       sign-off times at SS, TT and FF alike and which serves every corner
+     - ``build/signoff/guadiana_ioc/parasitics``, ``make signoff``
    * - LEF abstract
      - ``guadiana_ioc.lef``, the outline, the pins and the obstructions
        described above
      - ``build/pnr/final``, ``make pnr-views``
-   * - Liberty
+   * - Liberty, functional mode
      - ``guadiana_ioc_slow.lib`` (SS, 0.63 V, 100 C), ``guadiana_ioc_typ.lib``
-       (TT, 0.70 V, 25 C) and ``guadiana_ioc_fast.lib`` (FF, 0.77 V, 0 C), each
-       written in a session of its own with only its corner's libraries loaded
-     - ``build/pnr/final``, ``make pnr-views``
+       (TT, 0.70 V, 25 C) and ``guadiana_ioc_fast.lib`` (FF, 0.77 V, 0 C)
+     - ``build/models``, ``make handoff-models``
+   * - Liberty, scan shift
+     - ``guadiana_ioc_shift_slow.lib``, ``guadiana_ioc_shift_typ.lib`` and
+       ``guadiana_ioc_shift_fast.lib``, at the same corners
+     - ``build/models``, ``make handoff-models``
    * - SDC per mode
      - ``guadiana_ioc_func.sdc`` and ``guadiana_ioc_shift.sdc``, written from
        ``constraints/func.sdc`` and ``constraints/shift.sdc`` by
-       ``scripts/handoff_sdc.tcl``
+       ``scripts/handoff_sdc.tcl``, each naming in its header the models it
+       goes with
      - ``build/handoff``, ``make handoff``
+   * - sign-off
+     - ``signoff/report.json``, sign-off's report of the same DEF and GDS, and
+       ``signoff/summary.txt``, its summary
+     - ``build/signoff/guadiana_ioc``, ``make signoff``, the summary by
+       ``make handoff``
 
-``make signoff`` runs the same views check on the final folder
-(``make views-check``), and on the release run all 12 of its checks passed.
+The router writes each model in a session of its own, from the routed
+database, sign-off's SPEF (the package's copy), only its corner's libraries
+and the mode's SDC without ``set_driving_cell``. The clock gates' ``when`` conditions are taken
+out of the flop libraries first, as sign-off does, because OpenSTA passes no
+clock edge through a gate whose test enable is held at 1. The typical models
+read the same SPEF as the others. ``flow/scripts/liberty_derate.py`` then puts
+the derates on the clock-to-output and clock-tree arcs. The flow's first
+models, written on its own SPEF, stay in ``build/pnr/final`` (``make
+pnr-views``) and are not packaged.
+
+``make signoff`` writes the models after sign-off and runs the same views
+check (``make views-check``) on the final folder and the models of both modes.
+On the models of the release layout (``0670c5f``) on sign-off's extraction,
+with that layout's abstract and DEF, ``scripts/check_views.py`` passed all 12
+of its checks in each mode.
 
 The flow deliverables travel in the package's ``flow`` folder, with the
 committed records of the stage margins and the correlation. The technology
