@@ -1,5 +1,9 @@
 # Timing models on sign-off's parasitics, for the router's make run of the
 # stock flow (see MODELS_MAKE in scripts/handoff.mk)
+#
+# Each mode and corner gets a model with propagated clocks and a second one
+# with ideal clocks. The reset pins' arcs are taken from the second, because
+# their only bound ignores clock latency (flow/scripts/liberty_splice.py).
 
 MODEL_MODES   = func shift
 MODEL_CORNERS = slow typ fast
@@ -14,7 +18,7 @@ model_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(MODE
 guadiana-models: export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 guadiana-models:
 	rm -rf $(MODELS_DIR)
-	mkdir -p $(MODEL_LIB_DIR) $(MODELS_DIR)/logs
+	mkdir -p $(MODEL_LIB_DIR) $(MODELS_DIR)/logs $(MODELS_DIR)/ideal
 	for lib in $(filter %.lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES)); do \
 	  case $$(basename $$lib) in *_SEQ_*) ;; *) continue ;; esac; \
 	  sed 's/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";[[:space:]]*$$/\1/' $$lib > $(MODEL_LIB_DIR)/$$(basename $$lib); \
@@ -30,9 +34,16 @@ guadiana-models:
 	    case $$corner in slow) libs="$(call model_libs,$(SLOW_LIB_FILES))"; spef=$(MODEL_SPEF_SLOW) ;; \
 	      typ) libs="$(call model_libs,$(TYP_LIB_FILES))"; spef=$(MODEL_SPEF_TYP) ;; \
 	      fast) libs="$(call model_libs,$(FAST_LIB_FILES))"; spef=$(MODEL_SPEF_FAST) ;; esac; \
-	    MODEL_LIBS="$$libs" MODEL_SPEF=$$spef MODEL_SDC=$(MODELS_DIR)/$$mode.sdc MODEL_LIBRARY=$$name \
-	      MODEL_FILE=$(MODELS_DIR)/$$name.lib $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/scripts/models.tcl \
-	      > $(MODELS_DIR)/logs/$$name.log 2>&1 || { tail -20 $(MODELS_DIR)/logs/$$name.log; exit 1; }; \
+	    for ideal in 0 1; do \
+	      file=$(MODELS_DIR)/$$([ $$ideal = 0 ] || echo ideal/)$$name.lib; \
+	      MODEL_LIBS="$$libs" MODEL_SPEF=$$spef MODEL_SDC=$(MODELS_DIR)/$$mode.sdc MODEL_LIBRARY=$$name \
+	        MODEL_IDEAL_CLOCKS=$$ideal MODEL_FILE=$$file $(OPENROAD_CMD) -no_splash $(PROJECT_DIR)/flow/scripts/models.tcl \
+	        > $${file%.lib}.log 2>&1 || { tail -20 $${file%.lib}.log; exit 1; }; \
+	    done; \
+	    mv $(MODELS_DIR)/$$name.log $(MODELS_DIR)/logs/$$name.log; \
+	    python3 $(PROJECT_DIR)/flow/scripts/liberty_splice.py $(MODELS_DIR)/$$name.lib $(MODELS_DIR)/ideal/$$name.lib \
+	      --sdc $(MODELS_DIR)/$$mode.sdc | tee -a $(MODELS_DIR)/logs/$$name.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	    python3 $(PROJECT_DIR)/flow/scripts/liberty_derate.py $(MODELS_DIR)/$$name.lib \
 	      --sdc $(MODELS_DIR)/$$mode.sdc | tee -a $(MODELS_DIR)/logs/$$name.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \

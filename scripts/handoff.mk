@@ -19,7 +19,7 @@ handoff-models: pnr-eco
 	$(PNR_STAGE) $(MODELS_DIR)/models.sum \
 	  $(PNR_RESULTS)/7_eco.odb $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
 	  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/config.mk flow/models.mk \
-	  $(PNR_SCRIPTS)/models.tcl $(PNR_SCRIPTS)/liberty_derate.py -- \
+	  $(PNR_SCRIPTS)/models.tcl $(PNR_SCRIPTS)/liberty_splice.py $(PNR_SCRIPTS)/liberty_derate.py -- \
 	  $(MODELS_MAKE) guadiana-models MODELS_DIR=$(abspath $(MODELS_DIR)) \
 	    MODEL_SPEF_SLOW=$(abspath $(MODELS_SPEF)/SS.spef) MODEL_SPEF_TYP=$(abspath $(MODELS_SPEF)/TT.spef) \
 	    MODEL_SPEF_FAST=$(abspath $(MODELS_SPEF)/FF.spef)

@@ -5,8 +5,12 @@ foreach lib $::env(MODEL_LIBS) {
 }
 read_db $::env(RESULTS_DIR)/7_eco.odb
 
+# The second model of a corner keeps the clocks ideal, for the pins whose
+# bound ignores clock latency
 read_sdc $::env(MODEL_SDC)
-set_propagated_clock [all_clocks]
+if { !$::env(MODEL_IDEAL_CLOCKS) } {
+  set_propagated_clock [all_clocks]
+}
 
 # Every net of the layout must take its parasitics from the file
 read_spef $::env(MODEL_SPEF)
