@@ -1023,27 +1023,68 @@ In the LEF abstract M1 to M6 are obstructed over the whole die, pins included,
 so the chip reaches every pin from outside the die edge. M7 is obstructed
 between the stripes and left open over each stripe with one M7 spacing (32 nm)
 on either side, 67 openings from x = 3.84n − 0.032 to 3.84n + 1.28 µm (the
-first from the die edge). The chip can therefore use all 20 tracks of a stripe,
-and its wires on the two edge tracks keep the normal spacing to the obstruction
-beside them. M8 is obstructed over the block's M8 straps, and M9 carries only
-the supply pins.
+first from the die edge). M8 is obstructed over the block's M8 straps, and M9
+carries only the supply pins.
 
-The abstract leaves the stripes open, and the chip's global router must be
-set up to see them. In a trial chip in OpenROAD on the release abstract, the
-stock global router (FastRoute) sent all 20 feed-throughs meant for stripe 33
-round the block, although the chip's wires reached the block's pins on every
-edge without violations. The router adds obstructions of its own to a
-block: the top routing layer takes every obstruction of the layer below, and
-a layer between two obstructed layers takes their overlap. M7 then inherits
-the whole-die M6 obstruction, or with M8 in the range the M8 straps, and has
-no capacity inside the stripes (run record Hand-off views of the routed
-block, Routing to the abstract, cause). Two chip-side settings put all 20
-feed-throughs on M7 in the stripes: placing the abstract's routing
-obstructions (M1 to M8) as chip-level obstructions at the block's position
-instead of on the master, or global routing with CUGR (``global_route
--use_cugr``). Neither was taken through detailed routing. A chip that routes
-over the block should use one of them, check its guides for every net meant
-to cross the block, and count its wires inside each stripe when it is done.
+Two settings on the chip's side are needed before its router can use all 20
+tracks of every stripe. First, OpenROAD's global router adds obstructions of
+its own to a block: the top routing layer takes every obstruction of the layer
+below, and a layer between two obstructed layers takes their overlap. M7 then
+inherits the whole-die M6 obstruction, or with M8 in the range the M8 straps,
+and has no capacity inside the stripes (run record Hand-off views of the
+routed block, Routing to the abstract, cause). The abstract's routing
+obstructions must therefore be placed as chip-level obstructions at the
+block's position instead of on the master. Second, the detailed router takes
+each M7 obstruction, 2.528 µm wide, for wide metal and keeps the 72 nm
+wide-metal spacing to it, which costs each stripe its two edge tracks. The
+block's own M7 shapes beside the stripes are all 32 nm wide (its wires under
+both routing rules and the M7 layer of its grid vias), so the chip-level M7
+obstructions should get a design-rule width of 32 nm. The abstract itself
+carries no design-rule width, so a chip that keeps the obstructions on the
+master can use only tracks 1 to 18 of a stripe, 1,207 tracks in all.
+
+``flow/trial/abstract_split.py`` (also in the hand-off package) writes the
+abstract without its routing obstructions and lists them in µm from the
+block's origin. In OpenROAD, for a block placed unflipped as ``u_ioc``:
+
+.. code-block:: tcl
+
+   # python3 abstract_split.py --lef guadiana_ioc.lef --tech asap7_tech_1x_201209.lef \
+   #   --open guadiana_ioc_open.lef --obstructions guadiana_ioc_obs.txt
+   read_lef asap7_tech_1x_201209.lef
+   read_lef guadiana_ioc_open.lef
+   read_def chip.def
+   set block [ord::get_db_block]
+   set tech [ord::get_db_tech]
+   set units [$tech getDbUnitsPerMicron]
+   lassign [[$block findInst u_ioc] getOrigin] x0 y0
+   set file [open guadiana_ioc_obs.txt]
+   while { [gets $file line] >= 0 } {
+     lassign $line layer x1 y1 x2 y2
+     set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \
+       [expr { $x0 + round($x1 * $units) }] [expr { $y0 + round($y1 * $units) }] \
+       [expr { $x0 + round($x2 * $units) }] [expr { $y0 + round($y2 * $units) }]]
+     if { $layer eq "M7" } {
+       $obstruction setEffectiveWidth [expr { round(0.032 * $units) }]
+     }
+   }
+   close $file
+   set_routing_layers -signal M2-M8
+   global_route -guide_file chip.guide
+   detailed_route -output_drc chip_drc.rpt
+
+In the trial chip of run record Detailed routing through the M7 stripes
+(``make m7-trial``), the team's router ran these commands on the release
+abstract and routed every net without violations: 36 nets with 20
+feed-throughs meant for one stripe, and 217 nets with three feed-throughs on
+every stripe, edge tracks included. Every feed-through crossed the block on M7
+inside the stripes, and with M2 to M7 each one stayed on a single track. Its
+global router also crossed in the stripes with the obstructions left on the
+master, but OpenROAD's FastRoute does not. OpenROAD's own global and
+detailed routers were not run through detailed routing, and the trial chip
+had no cells, no grid and 16 of the block's pins. A chip that routes over the
+block should check its guides for every net meant to cross the block, and
+count its wires inside each stripe when it is done.
 
 Power
 -----
@@ -1173,9 +1214,10 @@ Known limitations
   timing of paths through them, the IR drop and the power are estimates. The
   platform ships no GDS for them, so they are empty cells in the block's GDS,
   and sign-off's layout checks took them as black boxes with their LEF pins.
-- The stock global router in OpenROAD routes round the M7 stripes unless the
-  chip takes one of the two settings in M7 reservation, and no chip has been
-  routed through them in detail.
+- The abstract keeps the 1.0 obstructions, which carry no design-rule width.
+  The chip reaches all 20 tracks of a stripe only with the obstructions
+  placed at chip level as M7 reservation shows, and OpenROAD's FastRoute and
+  detailed router have not been run on such a chip.
 - ``constraints/func.sdc`` and ``constraints/shift.sdc`` source sign-off's SDC
   procedures to find the reference register, so they do not stand alone. The
   hand-off SDC of each mode does, with each delay given against the clock
