@@ -1298,6 +1298,11 @@ tool runs each step.
        ``scripts/handoff_sdc.tcl``, each naming in its header the models it
        goes with
      - ``build/handoff``, ``make handoff``
+   * - chip-side route over the stripes
+     - ``flow/trial/abstract_split.py``, which moves the abstract's routing
+       obstructions to a list for chip-level obstructions (see M7
+       reservation)
+     - the repository
    * - sign-off
      - ``signoff/report.json``, sign-off's report of the same DEF and GDS, and
        ``signoff/summary.txt``, its summary
@@ -1309,8 +1314,13 @@ database, sign-off's SPEF (the package's copy), only its corner's libraries
 and the mode's SDC without ``set_driving_cell``. The clock gates' ``when`` conditions are taken
 out of the flop libraries first, as sign-off does, because OpenSTA passes no
 clock edge through a gate whose test enable is held at 1. The typical models
-read the same SPEF as the others. ``flow/scripts/liberty_derate.py`` then puts
-the derates on the clock-to-output and clock-tree arcs. The flow's first
+read the same SPEF as the others. A second model of each mode and corner is
+written with ideal clocks, and ``flow/scripts/liberty_splice.py`` takes the
+reset pins' arcs from it: their only bound is the 1 ns ``set_max_delay`` that
+ignores clock latency, so their setup arcs must state the delay to the
+synchroniser plus its setup time, without the block's insertion.
+``flow/scripts/liberty_derate.py`` then puts the derates on the
+clock-to-output and clock-tree arcs. The flow's first
 models, written on its own SPEF, stay in ``build/pnr/final`` (``make
 pnr-views``) and are not packaged.
 
