@@ -54,8 +54,9 @@ slvt-check:
 
 # Hand-off views against the RTL ports, the final DEF and each other, in
 # each mode
-VIEWS_DIR    ?= $(PNR_DIR)/final
-VIEWS_MODELS ?= $(MODELS_DIR)
+VIEWS_DIR     ?= $(PNR_DIR)/final
+VIEWS_MODELS  ?= $(MODELS_DIR)
+VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)
 config_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 VIEWS_CHECK = python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
   --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
@@ -73,7 +74,16 @@ views-check:
 	echo "== abstract against the layout"; \
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(VIEWS_DIR)/guadiana_ioc.lef \
 	  ABSTRACT_DEF=$(VIEWS_DIR)/guadiana_ioc.def ABSTRACT_GDS=$(VIEWS_DIR)/guadiana_ioc.gds || status=1; \
+	echo "== models against sign-off"; \
+	$(VIEWS_TIMING) || status=1; \
 	exit $$status
+
+# Every port arc of the models against sign-off's timing of the same layout,
+# at the pins, in both modes and at every corner. The flat sessions on
+# sign-off's database are kept in the output folder and reused while their
+# inputs are the same.
+VIEWS_TIMING = python3 scripts/check_view_timing.py --signoff $(VIEWS_SIGNOFF) --models $(VIEWS_MODELS) \
+  --platform $(ASAP7_PLATFORM) --out $(CHECK_DIR)/view_timing --threads 4
 
 # Ten worst setup paths at SS and hold paths at FF on sign-off's extraction
 # The router can't read the database that sign-off writes (an older schema),
