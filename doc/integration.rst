@@ -681,12 +681,338 @@ them on the input arcs, and ``flow/scripts/liberty_derate.py`` scales the
 clock-to-output and clock-tree arcs by 1.05 late and 0.95 early after it (run
 record Views against flat timing). The models are written on the routed
 database and on sign-off's own extraction, the one file that sign-off times at
-every corner, so they rest on the same parasitics as sign-off's timing. The
-run record Timing models against sign-off sets each port's arcs against
-sign-off's own. Sign-off's flat timing of the block, with the
-``BUFx4_ASAP7_75t_L`` driver at each input, finds every port within its
-budget, and its worst setup slack at SS is +52.2 ps, inside the register
-block.
+every corner, so they rest on the same parasitics as sign-off's timing. Sign-off's flat
+timing of the block, with the ``BUFx4_ASAP7_75t_L`` driver at each input,
+finds every port within its budget, and its worst setup slack at SS is
++52.2 ps, inside the register block.
+
+Each port arc of the models was set against sign-off's own timing of the same
+port on the routed block, measured from the clock pin with the same input
+transition (the one that the ``BUFx4_ASAP7_75t_L`` makes at the pin) and the
+same 5 fF load (run record Timing models against sign-off). No arc is
+optimistic by more than 2 ps in either mode at any corner. The table gives the
+worst optimism of each bus in ps, negative where every arc of the bus is
+pessimistic, with the arc that sets it. The shift models give the same
+figures to 0.01 ps apart from the reset pins, which stay pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - -0.1 insertion min
+     - +0.0 insertion min
+     - +0.1 insertion min
+   * - ``reg_clk``
+     - +0.5 insertion max
+     - +0.0 insertion max
+     - +0.0 insertion max
+   * - ``core_rst_n``
+     - -8.1 setup
+     - -12.5 setup
+     - -3.6 setup
+   * - ``csr_ack``
+     - +0.2 late
+     - -0.1 early
+     - -0.1 early
+   * - ``csr_addr``
+     - -0.2 hold
+     - -0.3 setup
+     - +0.0 setup
+   * - ``csr_rdata``
+     - +0.6 late
+     - +0.2 late
+     - +0.2 late
+   * - ``csr_req``
+     - +0.1 hold
+     - -0.2 hold
+     - -0.1 setup
+   * - ``csr_wdata``
+     - +0.4 hold
+     - -0.1 hold
+     - +0.1 setup
+   * - ``csr_we``
+     - +0.0 hold
+     - -0.1 setup
+     - -0.1 setup
+   * - ``dev_req_addr``
+     - +0.3 setup
+     - +0.2 hold
+     - +0.1 setup
+   * - ``dev_req_data``
+     - +0.6 setup
+     - +0.3 setup
+     - +0.3 setup
+   * - ``dev_req_id``
+     - +0.5 setup
+     - +0.1 setup
+     - +0.1 setup
+   * - ``dev_req_mask``
+     - +0.1 hold
+     - +0.1 hold
+     - +0.1 hold
+   * - ``dev_req_op``
+     - +0.1 hold
+     - +0.0 hold
+     - -0.0 hold
+   * - ``dev_req_pasid``
+     - +0.2 hold
+     - +0.1 hold
+     - +0.1 setup
+   * - ``dev_req_ready``
+     - -0.2 late
+     - -0.2 late
+     - -0.1 late
+   * - ``dev_req_valid``
+     - +0.3 setup
+     - +0.1 setup
+     - -0.1 hold
+   * - ``dev_req_vpn``
+     - +0.3 setup
+     - +0.3 hold
+     - +0.1 setup
+   * - ``dev_rsp_data``
+     - +1.1 late
+     - +0.5 late
+     - +0.3 late
+   * - ``dev_rsp_id``
+     - +0.3 late
+     - +0.2 late
+     - +0.1 late
+   * - ``dev_rsp_status``
+     - +0.1 late
+     - +0.0 late
+     - +0.0 late
+   * - ``dev_rsp_valid``
+     - +0.1 late
+     - +0.1 late
+     - +0.0 late
+   * - ``host_req_addr``
+     - +0.1 late
+     - +0.1 late
+     - +0.0 late
+   * - ``host_req_data``
+     - +0.6 late
+     - +0.3 late
+     - +0.2 late
+   * - ``host_req_op``
+     - -0.1 late
+     - +0.0 early
+     - -0.1 late
+   * - ``host_req_ready``
+     - -0.2 hold
+     - +0.0 hold
+     - -0.0 hold
+   * - ``host_req_tag``
+     - -0.1 late
+     - -0.0 late
+     - -0.0 late
+   * - ``host_req_valid``
+     - -0.5 late
+     - -0.3 late
+     - -0.1 late
+   * - ``host_rsp_data``
+     - +1.1 setup
+     - +0.5 setup
+     - +0.3 setup
+   * - ``host_rsp_error``
+     - +0.0 setup
+     - -0.0 setup
+     - -0.1 setup
+   * - ``host_rsp_op``
+     - +0.1 setup
+     - +0.1 setup
+     - +0.0 hold
+   * - ``host_rsp_ready``
+     - -0.4 late
+     - -0.2 early
+     - -0.1 late
+   * - ``host_rsp_tag``
+     - +0.3 setup
+     - +0.1 hold
+     - +0.0 hold
+   * - ``host_rsp_valid``
+     - +0.3 setup
+     - +0.0 setup
+     - -0.2 setup
+   * - ``host_snp_addr``
+     - +0.0 setup
+     - +0.0 hold
+     - -0.0 setup
+   * - ``host_snp_id``
+     - +0.0 setup
+     - -0.0 setup
+     - -0.0 setup
+   * - ``host_snp_ready``
+     - -0.0 late
+     - +0.0 late
+     - -0.2 late
+   * - ``host_snp_rsp_id``
+     - -0.0 late
+     - +0.1 late
+     - +0.1 late
+   * - ``host_snp_rsp_ready``
+     - -0.1 setup
+     - -0.0 setup
+     - -0.1 setup
+   * - ``host_snp_rsp_status``
+     - +0.3 late
+     - +0.2 late
+     - +0.2 late
+   * - ``host_snp_rsp_valid``
+     - -0.1 late
+     - +0.1 early
+     - -0.2 late
+   * - ``host_snp_valid``
+     - -0.4 setup
+     - -0.3 setup
+     - -0.2 setup
+   * - ``reg_rst_n``
+     - -2.9 setup
+     - -5.7 setup
+     - -1.1 setup
+   * - ``scan_in``
+     - +0.4 setup
+     - +0.3 setup
+     - +0.3 setup
+   * - ``scan_out``
+     - +0.6 late
+     - +0.2 late
+     - +0.1 late
+   * - ``sd_ack_valid``
+     - -0.4 late
+     - -0.3 late
+     - -0.3 early
+   * - ``sd_req_pasid``
+     - +0.5 setup
+     - +0.2 setup
+     - +0.2 setup
+   * - ``sd_req_ready``
+     - -0.4 early
+     - -0.0 late
+     - -0.2 early
+   * - ``sd_req_size``
+     - -0.0 hold
+     - +0.1 hold
+     - -0.0 setup
+   * - ``sd_req_valid``
+     - -4.9 setup
+     - -3.0 setup
+     - -2.5 setup
+   * - ``sd_req_vpn``
+     - +0.5 setup
+     - +0.3 setup
+     - +0.2 setup
+
+A chip's timer drives the model's pin capacitance as one lumped load, while
+the block's real pin wire shields part of it from the driver. On the pins
+with a long wire before the first cell (5.4 to 27.6 fF in the slow model), and
+on ``reg_clk`` (14.0 fF), a ``BUFx4_ASAP7_75t_L`` driver is therefore read
+slower into the model than into the block. That makes the chip's reading of
+input hold, and of everything timed from ``reg_clk``, optimistic. The buses
+below were more than 2 ps optimistic with that driver on every input (same
+record, second comparison), in ps. A chip should keep this much margin on
+them, or time them with a driver model that sees the wire. The other buses
+stay within 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - SS
+     - TT
+     - FF
+   * - ``reg_clk``
+     - +4.7 insertion min
+     - +4.2 insertion min
+     - +3.5 insertion min
+   * - ``csr_ack``
+     - +4.7 early
+     - +4.1 early
+     - +3.4 early
+   * - ``csr_addr``
+     - +4.4 setup
+     - +3.6 setup
+     - +3.3 setup
+   * - ``csr_rdata``
+     - +4.8 early
+     - +4.3 early
+     - +3.6 early
+   * - ``csr_req``
+     - +3.0 setup
+     - +2.4 setup
+     - +2.3 setup
+   * - ``csr_wdata``
+     - +4.4 setup
+     - +3.6 setup
+     - +3.3 setup
+   * - ``csr_we``
+     - +4.2 setup
+     - +3.7 setup
+     - +3.1 setup
+   * - ``dev_req_addr``
+     - +3.1 hold
+     - +3.0 hold
+     - +2.7 hold
+   * - ``dev_req_data``
+     - +13.0 hold
+     - +10.2 hold
+     - +7.8 hold
+   * - ``dev_req_id``
+     - +2.5 hold
+     - +2.2 hold
+     - +1.7 hold
+   * - ``dev_req_mask``
+     - +3.9 hold
+     - +3.8 hold
+     - +3.4 hold
+   * - ``dev_req_vpn``
+     - +8.0 hold
+     - +6.7 hold
+     - +5.4 hold
+   * - ``host_rsp_data``
+     - +10.9 hold
+     - +8.9 hold
+     - +7.1 hold
+   * - ``host_rsp_error``
+     - +6.2 hold
+     - +5.3 hold
+     - +4.4 hold
+   * - ``host_rsp_op``
+     - +5.6 hold
+     - +4.8 hold
+     - +4.0 hold
+   * - ``host_rsp_tag``
+     - +4.3 hold
+     - +3.8 hold
+     - +3.0 hold
+   * - ``host_snp_rsp_ready``
+     - +5.3 hold
+     - +5.1 hold
+     - +4.2 hold
+   * - ``scan_in``
+     - +14.0 hold
+     - +10.6 hold
+     - +8.2 hold
+   * - ``scan_out``
+     - +4.3 early
+     - +3.8 early
+     - +3.4 early
+   * - ``sd_req_pasid``
+     - +14.8 hold
+     - +11.1 hold
+     - +8.1 hold
+   * - ``sd_req_size``
+     - +7.0 hold
+     - +7.3 hold
+     - +5.3 hold
+   * - ``sd_req_vpn``
+     - +15.8 hold
+     - +12.0 hold
+     - +8.7 hold
 
 ``scan_en`` is held by case analysis in both sign-off modes and in both sets
 of models, so its own transitions are not timed there. The chip must change it
@@ -1234,6 +1560,11 @@ Known limitations
   corners, the typical ones included, are written on it.
 - Input hold at FF is thin on the wide host and device inputs (see Port
   timing).
+- The models lump each pin's wire into its capacitance, so a chip's driver is
+  read slower into them than into the block. With a ``BUFx4_ASAP7_75t_L`` on
+  every input that makes input hold up to 15.8 ps optimistic at SS and
+  8.7 ps at FF on 259 inputs with long pin wires, and the ``reg_clk`` arcs
+  up to 4.8 ps. Port timing lists the margin to keep on each bus.
 - Nothing is pending in sign-off's pending list.
 
 Hand-off
