@@ -148,9 +148,12 @@ reset is low. Each pin must stay low for at least four ``reg_clk`` periods
 (40 ns), and the block needs no other initialisation. The pins reach only
 their synchronisers. The constraints bound the path from each pin to its
 synchroniser at 1 ns and check no hold on it, so the chip may drive the pins
-from either clock domain or from a reset controller. In the Liberty views a
-reset pin has only a setup arc, derived from that bound, so a chip that drives
-it asynchronously should cover it with its own exception.
+from either clock domain or from a reset controller. In the timing models a
+reset pin has only a setup arc, which states the delay from the pin to its
+synchroniser plus the setup time, without the block's clock insertion. The
+integration SDC's 1 ns bound, which ignores clock latency, therefore reads
+it as the block's own constraints do, and a chip that times the pin as an
+ordinary synchronous input is pessimistic by the insertion.
 
 Each reset may be applied alone and released in either order. Let edge k be
 the first rising edge of the domain's clock after the pin falls, and edge m
