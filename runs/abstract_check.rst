@@ -80,7 +80,7 @@ Release layout
 
 ``make abstract-check`` on ``build/pnr/final``, whose LEF, DEF and GDS have
 the SHA-256 sums of the release package of ``0670c5f`` in
-``runs/handoff_manifest.tsv``. It took 5 s on one thread.
+``runs/handoff_manifest_1.0.tsv``. It took 5 s on one thread.
 
 .. code-block:: text
 

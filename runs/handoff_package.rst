@@ -23,7 +23,8 @@ In the checkout of the release run of ``0670c5f`` (run record Release run),
 rebuilt nothing. It packed 24 files, 548,730,710 bytes, with sign-off's
 summary included, because sign-off's report names this package's DEF and
 GDS sums. ``make handoff-record`` checked the package and copied its
-manifest to ``runs/handoff_manifest.tsv``:
+manifest to ``runs/handoff_manifest.tsv``, which is kept as
+``runs/handoff_manifest_1.0.tsv`` since release 1.0.1:
 
 .. code-block:: text
 
