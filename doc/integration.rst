@@ -11,14 +11,14 @@ how the block works in Guadiana-IOC specification.
 
 The figures below come from the release run of ``0670c5f`` (``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout beside the lock, run record
-Release run), or from the layout, views and reports that run wrote, unless
-another run is named. It rebuilt the layout of the whole sign-off run of
-``ffa9aa3`` with the same netlist, DEF and SPEF, and sign-off gave the same
-timing, clock, power and drop figures. A few figures were read in OpenSTA from
-the release views, or from the netlist and SPEF of ``ffa9aa3``, rather than
-taken from sign-off's report. The text says so where it uses them, and those
-readings put 20 ps edges on every input and clock pin and 5 fF on every
-output.
+Release run), or from the layout and reports that run wrote, unless another
+run is named. Release 1.0.1 (``9e29f95``) rebuilt that layout byte for byte
+and sign-off matched every recorded figure (run record Release 1.0.1), and
+the timing models and the tables read from them are that run's. A few
+figures were read in OpenSTA from the models, or from sign-off's database
+and SPEF, rather than taken from sign-off's report. The text says so where
+it uses them, and those readings put 20 ps edges on every input and clock pin
+and 5 fF on every output unless they name the ``BUFx4_ASAP7_75t_L`` driver.
 
 Clocks
 ------
@@ -53,8 +53,8 @@ the block's registers. The earliest and latest arrivals below are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional
 timing models at a 20 ps edge, with the block's 5% derates on them, and the
 minimum period is their ``minimum_period`` arc. The shift models give the same
-figures. The models are those of the release layout (``0670c5f``) on
-sign-off's extraction (see Hand-off). The mean is taken over sign-off's clock
+figures. The models are those of release 1.0.1 (``9e29f95``, on the 1.0
+layout, see Hand-off). The mean is taken over sign-off's clock
 arrivals at the registers in its timing facts of the run, with the block's
 ``BUFx4_ASAP7_75t_L`` driving the clock pin, and the constraints take the
 register nearest it as their reference. ``make port-timing``
@@ -285,8 +285,8 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF, with 5%
 derates on cells and wires and 10% on the SRAMs. What the block does inside
 each budget is derived in Guadiana-IOC specification, Timing budget.
 
-The tables below give each bus's worst arc as the functional models of the
-release layout (``0670c5f``) on sign-off's extraction state it. For an input
+The tables below give each bus's worst arc as the functional models of
+release 1.0.1 (``9e29f95``, on the 1.0 layout) state it. For an input
 that is the setup time at SS and the hold time at FF, both against the rising
 edge at the clock pin. For an output it is the latest clock-to-output at SS and
 the earliest at FF, which include the insertion delay. The margins set the arcs
@@ -1029,8 +1029,8 @@ Shift mode
 ~~~~~~~~~~
 
 In scan shift both clocks run at 100 MHz and every port has a 4 ns budget (see
-the first table). The shift models of the release layout (``0670c5f``) on
-sign-off's extraction give the same port arcs as the functional models, so only
+the first table). The shift models of release 1.0.1 (``9e29f95``, on the 1.0
+layout) give the same port arcs as the functional models, so only
 the period, the budgets and the corner change in the margins. The table below
 applies the formulas above at each corner, with that corner's reference
 arrivals, to the scan ports and to the functional buses that leave the least
@@ -1587,10 +1587,12 @@ then ``make handoff``, then ``make handoff-check``. ``make handoff-check``
 checks a package against its own ``manifest.tsv``, reads both SDC files in
 OpenROAD and runs the views check on the package's own copies, with the
 models of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>``
-compares two packages file by file. The manifest of the release run's package
+compares two packages file by file. The manifest of release 1.0.1's package
 is committed as ``runs/handoff_manifest.tsv`` (``make handoff-record`` copies
-it there after the check), so the sums of a package built later can be set
-against it. ``build/`` is never committed, and ``tools/README.rst`` says which
+it there after the check) and that of 1.0 as
+``runs/handoff_manifest_1.0.tsv``, so the sums of a package built later can be
+set against them. The two share the sums of the GDS, DEF, netlists and
+abstract. ``build/`` is never committed, and ``tools/README.rst`` says which
 tool runs each step.
 
 .. list-table::
@@ -1660,9 +1662,11 @@ pnr-views``) and are not packaged.
 
 ``make signoff`` writes the models after sign-off and runs the same views
 check (``make views-check``) on the final folder and the models of both modes.
-On the models of the release layout (``0670c5f``) on sign-off's extraction,
-with that layout's abstract and DEF, ``scripts/check_views.py`` passed all 12
-of its checks in each mode.
+In the run of release 1.0.1 (``9e29f95``, on the 1.0 layout),
+``scripts/check_views.py`` passed all 12 of its checks in each mode, the
+abstract check all 5 and the model timing check every mode and corner, both
+on the final folder and on the package's own copies (run record Release
+1.0.1).
 
 The flow deliverables travel in the package's ``flow`` folder, with the
 committed records of the stage margins and the correlation. The technology

@@ -201,8 +201,19 @@ marked ideal.
      - 0 beyond a stock block's, router 0
      - cells 10,126
 
+   * - ``release_1_0_1`` (``9e29f95``, the layout of ``0670c5f``)
+     - whole sign-off with ``make signoff`` beside the lock, SIGNOFF PASS
+       with the record check, then the hand-off package and its check
+     - +52.2 (sign-off, func SS); placement +115.8 against 80
+     - 0
+     - +7.6 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,126
+
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
 ``rc_correlation``, ``handoff_views``, ``handoff_package``,
-``views_flat_compare`` and ``timing_margins``.
+``views_flat_compare``, ``timing_margins``, ``views_signoff_bound``,
+``abstract_check`` and ``m7_trial_route``.
