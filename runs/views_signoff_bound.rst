@@ -23,7 +23,10 @@ reset fix  as SPEF, reset arcs written with ideal clocks  func, shift  ``208eab5
 
 At the pins, the 1.0 models fail on 1,611 arcs at SS, the SPEF models fail
 only on the two reset pins, and the reset fix models pass in both modes at
-every corner, with a worst arc of +1.1 ps. With the driver, the reset fix
+every corner, with a worst arc of +1.1 ps. The models of release 1.0.1
+(``9e29f95``) are byte-identical to the reset fix set, and the check passed
+on them in that run's ``make signoff`` against its own sign-off (run record
+Release 1.0.1). With the driver, the reset fix
 models are still over 2 ps on 321 arcs at SS, all on pins with a long wire
 before the first cell.
 
