@@ -166,6 +166,9 @@ What is not compared
   empty cells in the GDS, so nothing of theirs is seen.
 - The straps are named by their net property, with one label for each net.
   Their connection to each other through M8 is not traced.
-- The check has not run inside ``make signoff`` or from a clean checkout.
+- The check ran inside ``make signoff`` and ``make handoff-check`` from a
+  clean checkout first in the run of release 1.0.1 (run record Release
+  1.0.1), where it passed 5 of 5 on both. The bad copies were not made
+  there.
 - No DEF or GDS was damaged. The pin orientations other than N were tried
   on the eight-pin DEF only.
