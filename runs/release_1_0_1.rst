@@ -139,6 +139,26 @@ its figures and the integration notes' tables hold for them. ``make
 port-timing`` on this run's models and facts wrote every Clocks and Port
 timing table of the integration notes again, byte for byte.
 
+Repeat
+------
+
+A second clean checkout of ``9e29f95`` ran the same three commands, with
+``make handoff-compare`` against this package in place of the check. Its
+sign-off passed again with 29 checks and its project checks passed, and 24
+of the 27 files of its package are identical to these, the six models
+included:
+
+.. code-block:: text
+
+   DIFF guadiana_ioc.spef: 156458912 and 156458912 bytes, ...; 1 lines differ, first at line 3: '*DATE "17:29:28 Sunday December 20, 2026"' against '*DATE "16:07:44 Sunday December 20, 2026"'
+   DIFF signoff/report.json: 59955 and 59955 bytes, ...; 31 lines differ, first at line 18: '  "rtl_simulation_s": 0.964,' against '  "rtl_simulation_s": 1.155,'
+   DIFF signoff/summary.txt: 5833 and 5833 bytes, ...; 1 lines differ, first at line 101: '  rtl_simulation_s  0.964' against '  rtl_simulation_s  1.155'
+   handoff-compare: FAIL (24 of 27 files identical)
+
+The SPEF differs only in the date that sign-off's extraction writes into it,
+and the report only in run times. The target fails on any difference, as it
+must.
+
 CI
 --
 
@@ -148,11 +168,9 @@ in 1,177 s, while this run shared the machine.
 What was not run
 ----------------
 
-- A second clean build of ``9e29f95`` was not made. The models are
-  byte-identical to those written from the working tree on the 1.0 release
-  run's sign-off, and a rebuild of the working tree at ``PNR_THREADS=4``
-  gave the 1.0 layout sums, so the layout did not depend on the thread
-  count in that one trial.
+- The package was not rebuilt at other thread counts. A rebuild of the
+  working tree at ``PNR_THREADS=4`` gave the 1.0 layout sums, so the layout
+  did not depend on the thread count in that one trial.
 - ``make m7-trial``, ``make abstract-check-damaged``, ``make pnr-pictures``
   and ``make worst-paths`` were not run in this checkout. The trial's figures
   come from the working tree on the same abstract (run record Detailed
