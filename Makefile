@@ -15,6 +15,7 @@ include tools/bench.mk
 include flow/trial/trial.mk
 include scripts/abstract.mk
 include scripts/port_timing.mk
+include eco/eco.mk
 
 .PHONY: help model reset-x-check ci ci-signoff ci-eq ci-early signoff
 
