@@ -55,6 +55,12 @@ OpenROAD's DEF reader put them. Every pin of the release DEF is N.
        GDS top cell, on every metal's PIN and LABEL layer
      - a pin without its shapes or its label, a GDS pin name that is not in
        the abstract
+   * - ``obstruction_width``
+     - the ``DESIGNRULEWIDTH`` of every M7 ``LAYER`` statement in ``OBS``
+       with the M7 minimum width of the platform's technology LEF
+       (``MINWIDTH``, or ``WIDTH`` where the layer gives no ``MINWIDTH``)
+     - no M7 obstruction statement, a statement without the width or with
+       another one, a statement without a rectangle
 
 The ASAP7 standard cells mark their outline on BOUNDARY (100/0), but the
 block's top cell has nothing on that layer. The GDS merge reads the DEF with
@@ -69,11 +75,19 @@ a pin shape of their own net. The 645 M9 shapes in subcells are the top
 plates of the V8 via arrays, and they must lie inside the abstract's supply
 pins like every other M9 shape.
 
+The M7 width keeps the chip's detailed router from taking the 2.5 µm
+obstructions beside each stripe for wide metal, which cost the stripes their
+edge tracks (run record Detailed routing through the M7 stripes, Obstructions
+on the master with a design-rule width). The check reads the width from the
+technology LEF rather than a number of its own.
+
 The reader accepts only the statements that the abstract uses, one to a
 line, and only the DEF pin keywords NET, SPECIAL, DIRECTION, USE, PORT,
-LAYER and PLACED, FIXED or COVER. Anything else, such as a statement over two
-lines, a MASK or POLYGON, a PINS count that does not match, a missing
-section or a missing file, ends the check with ``FAIL read`` and exit 1.
+LAYER and PLACED, FIXED or COVER. An obstruction's ``LAYER`` statement may
+carry ``EXCEPTPGNET``, ``SPACING`` or ``DESIGNRULEWIDTH``. Anything else, such
+as a statement over two lines, a MASK or POLYGON, a PINS count that does not
+match, a missing section, a missing file or a technology LEF without an M7
+width, ends the check with ``FAIL read`` and exit 1.
 
 Release layout
 --------------
@@ -91,7 +105,42 @@ the SHA-256 sums of the release package of ``0670c5f`` in
    PASS gds_signal: 2556 of 2556 LEF signal pins match their named pin shapes in the GDS top cell, 2556 carry their label (2556 labels); 0 GDS pin names not in the abstract, 0 unnamed and 0 non-rectangular pin shapes
    abstract-check: PASS (5 passed, 0 failed)
 
-The abstract gives no ORIGIN, so the LEF default of 0 0 applies.
+The abstract gives no ORIGIN, so the LEF default of 0 0 applies. These five
+parts came before ``obstruction_width``, which the release abstract fails
+because it carries no width:
+
+.. code-block:: text
+
+   FAIL obstruction_width: 0 of 1 OBS statements on M7 carry DESIGNRULEWIDTH 0.032, the M7 minimum width of the technology LEF (WIDTH), over 67 rectangles; 1 without it, 0 with another width, 0 without a rectangle; other layers with a width: none
+   abstract-check: FAIL (5 passed, 1 failed)
+
+``build/pnr/final`` will pass again once ``make pnr-views`` has rewritten the
+abstract with the current views script.
+
+Abstract with the M7 design-rule width
+--------------------------------------
+
+The views script now writes ``LAYER M7 DESIGNRULEWIDTH 0.032 ;`` on the M7
+obstructions. We wrote that abstract from the routed database of the release
+run of ``0670c5f`` into ``build/abs11/final`` (run record Detailed routing
+through the M7 stripes, Obstructions on the master with a design-rule width)
+and checked it against the release DEF (SHA-256 ``7b99ae96...540e7f``) and
+GDS. It took 6 s on one thread.
+
+.. code-block:: text
+
+   make abstract-check ABSTRACT_LEF=build/abs11/final/guadiana_ioc.lef \
+     ABSTRACT_DEF=build/pnr/final/guadiana_ioc.def ABSTRACT_GDS=build/pnr/final/guadiana_ioc.gds
+
+.. code-block:: text
+
+   PASS obstruction_width: 1 of 1 OBS statements on M7 carry DESIGNRULEWIDTH 0.032, the M7 minimum width of the technology LEF (WIDTH), over 67 rectangles; 0 without it, 0 with another width, 0 without a rectangle; other layers with a width: none
+   abstract-check: PASS (6 passed, 0 failed)
+
+The other five parts gave the same lines as on the release abstract. A
+one-off copy with ``DESIGNRULEWIDTH 0.072`` failed the part with ``1 with
+another width (0.072)``, and a technology LEF path that does not exist, or
+``--rule-width-layer M77``, ended the check with ``FAIL read``.
 
 Bad copies
 ----------
@@ -100,6 +149,19 @@ Bad copies
 copies of the release abstract, runs the check on each, and runs it once more
 with the GDS path pointing at a file that does not exist. It passes only if
 every run exits 1 and fails exactly the planted parts. It took 26 s.
+
+With ``obstruction_width`` came a seventh copy, ``no_width``, which takes the
+width off the M7 obstruction statement. The copies must now be made from an
+abstract that carries the width, or every one of them would also fail
+``obstruction_width``. On the release abstract the target stops before
+running any case, with ``abstract damage: ... no M7 statement with a
+DESIGNRULEWIDTH`` and exit 1. We ran it on the new abstract, and every case
+failed as planted. It took 31 s.
+
+.. code-block:: text
+
+   make abstract-check-damaged CHECK_DIR=build/abs11/checks \
+     ABSTRACT_LEF=build/abs11/final/guadiana_ioc.lef
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +190,10 @@ every run exits 1 and fails exactly the planted parts. It took 26 s.
      - SIZE one site (54 nm) wider
      - ``outline``
      - 1
+   * - ``no_width``
+     - ``LAYER M7 ;`` in place of ``LAYER M7 DESIGNRULEWIDTH 0.032 ;``
+     - ``obstruction_width`` (1 without it)
+     - 1
    * - ``cut``
      - a ``core_rst_n`` RECT without its last coordinate
      - none run (``FAIL read``)
@@ -144,6 +210,7 @@ every run exits 1 and fails exactly the planted parts. It took 26 s.
    FAIL supply_pins: ... 1 LEF rectangles not in the DEF (VDD M9 240.72 2.151 242.32 167.869), 1 DEF rectangles not in the LEF (VDD M9 240.72 2.151 242.32 167.949), ...
    FAIL gds_supply: ... 42 of 42 LEF rectangles match a strap, 42 a shape on M9.PIN; 1 straps and 1 pin shapes not in the abstract (VSS 249.04 2.151 250.64 167.949); ...
    FAIL outline: LEF guadiana_ioc SIZE 255.054 BY 170, ... SIZE is not the die; GDS boundary is not the LEF outline; GDS extent is not the LEF outline
+   FAIL obstruction_width: 0 of 1 OBS statements on M7 carry DESIGNRULEWIDTH 0.032, ... 1 without it, 0 with another width, 0 without a rectangle; ...
    FAIL read: build/abstract/checks/abstract_damaged/cut.lef:26: cannot read 'RECT  0 168.336 0.084 ;'
    FAIL read: [Errno 2] No such file or directory: 'build/abstract/checks/abstract_damaged/no_gds.gds'
 
@@ -156,9 +223,9 @@ opens every input before reading it and turns a KLayout error into
 What is not compared
 --------------------
 
-- Obstructions are read only for their syntax. The M7 stripes and the
-  coverage of M1 to M7 are judged by the views check, and the M8 strap
-  obstructions by neither.
+- Obstructions are read for their syntax and for the design-rule width of
+  the M7 statements only. The M7 stripes and the coverage of M1 to M7 are
+  judged by the views check, and the M8 strap obstructions by neither.
 - Antenna data, CLASS, SYMMETRY and SITE are not compared. The abstract has
   no antenna data.
 - Only the GDS top cell's outline, M9 and pin and label layers are read. The
@@ -170,5 +237,9 @@ What is not compared
   clean checkout first in the run of release 1.0.1 (run record Release
   1.0.1), where it passed 5 of 5 on both. The bad copies were not made
   there.
+- ``obstruction_width`` has run only on the abstract in ``build/abs11/final``
+  and its copies, not inside ``make signoff`` or ``make handoff-check`` and
+  not from a clean checkout. The hand-off packages of 1.0 and 1.0.1 carry
+  the abstract without the width and will fail it.
 - No DEF or GDS was damaged. The pin orientations other than N were tried
   on the eight-pin DEF only.

@@ -257,8 +257,240 @@ routed with no marker, and in the runs above the router used tracks 0 and 19
 of its own accord. A hand-edited copy of the abstract with ``DESIGNRULEWIDTH
 0.032`` on its M7 obstruction gave no marker either
 (``build/m7_route/scratch/drw``). The abstract of 1.0 is kept unchanged, so
-the width must come from the chip's own obstructions, as in the integration
-notes' commands.
+with it the width must come from the chip's own obstructions, as in the
+integration notes' commands. The views script now writes the width into the
+abstract (Obstructions on the master with a design-rule width).
+
+Obstructions on the master with a design-rule width
+---------------------------------------------------
+
+``flow/scripts/views.tcl`` now gives the abstract's M7 obstructions the M7
+minimum width of the technology as their design-rule width. The abstract
+writer does not pass on a width set on an obstruction in the database (we set
+one and the LEF came out unchanged), so the script edits the written LEF and
+turns each ``LAYER M7 ;`` of the ``OBS`` section into ``LAYER M7
+DESIGNRULEWIDTH 0.032 ;``. If it finds none it removes the abstract and
+stops with an error, as it did with the pattern changed to ``M77``. The
+script also reads the database named by ``VIEWS_DB`` when that is set, which
+let us write the abstract of the release run without running the flow's
+views stage. ``$PNR_EXE`` stands for the router named in
+``tools/pnr.mk``:
+
+.. code-block:: text
+
+   VIEW=lef DESIGN_NAME=guadiana_ioc FINAL_DIR=build/abs11/final \
+     VIEWS_DB=build/pnr/results/asap7/guadiana_ioc/base/7_eco.odb \
+     M7_RESERVED_TRACKS=20 M7_RESERVED_PERIOD=60 \
+     $PNR_EXE -threads 4 -no_init -no_splash -exit flow/scripts/views.tcl
+
+``VIEWS_DB`` names the routed database of the release run of ``0670c5f``,
+whose DEF is ``build/pnr/final/guadiana_ioc.def`` (SHA-256
+``7b99ae96...540e7f``). With only the ``VIEWS_DB`` switch in place, the same
+command wrote an abstract byte-identical to the release abstract
+(``d9b41250...2dc4b1``). With ``RESULTS_DIR`` pointing at that folder
+instead of ``VIEWS_DB``, the new script wrote the same abstract as with it.
+The new abstract (``build/abs11/final/guadiana_ioc.lef``, SHA-256
+``28b73500...d86459``) differs from the release abstract in one line:
+
+.. code-block:: text
+
+   65385c65385
+   <     LAYER M7 ;
+   ---
+   >     LAYER M7 DESIGNRULEWIDTH 0.032 ;
+
+That statement holds all 67 M7 obstructions. The abstract check passed 6 of
+6 parts on it (run record Abstract against the layout). ``check_views.py``,
+run by hand with the views check's arguments and the models in
+``build/pnr/final``, passed 12 of 12 with the same lines as on the release
+abstract.
+
+We routed the trial chip on this abstract with the obstructions left on the
+master (``TRIAL_OBSTRUCTIONS=block``), so nothing was moved to chip level and
+``TRIAL_RULE_WIDTH`` played no part. The rows marked release are the release
+abstract in the same setting, rerun into the same folder for comparison, and
+they reproduce the block rows of Results.
+
+.. code-block:: text
+
+   make m7-trial TRIAL_LEF=build/abs11/final/guadiana_ioc.lef TRIAL_OBSTRUCTIONS=block \
+     TRIAL_DIR=build/abs11/stripe_block
+   make m7-trial ... TRIAL_DIR=build/abs11/spread_block TRIAL_FEEDS=spread
+   make m7-trial ... TRIAL_DIR=build/abs11/stripe_block_m7 TRIAL_LAYERS=M2-M7
+   make m7-trial ... TRIAL_DIR=build/abs11/edge_block TRIAL_FIXED_TRACKS="0 1 18 19"
+   make m7-trial TRIAL_LEF=build/pnr/final/guadiana_ioc.lef TRIAL_OBSTRUCTIONS=block \
+     TRIAL_DIR=build/abs11/edge_block_old TRIAL_FIXED_TRACKS="0 1 18 19"
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract, layers, set (``build/abs11/``)
+     - nets routed
+     - violations
+     - feed-throughs across in stripes
+     - stripes, tracks used
+     - track positions used
+     - shapes above M7 over the block
+   * - with width, M2-M8, A (``stripe_block``)
+     - 36 of 36
+     - 0
+     - 20 of 20
+     - 32 to 34, 27
+     - 1 to 11, 13 to 17 and 19
+     - 40 on 8 nets
+   * - with width, M2-M8, B (``spread_block``)
+     - 217 of 217
+     - 0
+     - 201 of 201
+     - 0 to 66, 274
+     - 0, 2 to 5, 7 to 17 and 19, with 0 and 19 in every stripe
+     - 412 on 73 nets
+   * - with width, M2-M7, A (``stripe_block_m7``)
+     - 36 of 36
+     - 0
+     - 20 of 20
+     - 32 to 34, 20
+     - 1 to 6, 8, 9, 11 to 17 and 19
+     - none
+   * - with width, M2-M7, B (``spread_block_m7``)
+     - 217 of 217
+     - 0
+     - 201 of 201
+     - 0 to 66, 201
+     - 0, 2, 10, 17 and 19, with 0 in 61 stripes and 19 in 57
+     - none
+   * - with width, M2-M8, A, tracks 0, 1, 18 and 19 fixed (``edge_block``)
+     - 36 of 36
+     - 0
+     - 20 of 20
+     - 32 to 34, 26
+     - 0 to 3, 5 to 9, 11, 13 to 15 and 17 to 19
+     - 35 on 7 nets
+   * - with width, M2-M7, A, tracks fixed (``edge_block_m7``)
+     - 36 of 36
+     - 0
+     - 20 of 20
+     - 31 to 34, 20
+     - 0, 1, 3 to 8, 10, 12, 15, 16, 18 and 19
+     - none
+   * - release, M2-M8, A (``stripe_block_old``)
+     - 36 of 36
+     - 0
+     - 20 of 20
+     - 32 to 34, 35
+     - 1 to 18
+     - 148 on 12 nets
+   * - release, M2-M8, B (``spread_block_old``)
+     - 217 of 217
+     - 0
+     - 201 of 201
+     - 0 to 66, 230
+     - 0 (stripe 0 only), 2 to 5 and 7 to 18
+     - 147 on 23 nets
+   * - release, M2-M8, A, tracks fixed (``edge_block_old``)
+     - 36 of 36
+     - 2
+     - 20 of 20
+     - 32 to 34, 24
+     - 0 to 3, 5 to 9, 11, 13 and 15 to 19
+     - 20 on 4 nets
+
+With the width on the master every run routed every net without violations,
+and every feed-through crossed the block on M7 inside the stripes. The router
+now takes the edge tracks by itself. In set B it used track 0 and track 19 in
+every one of the 67 stripes, stripe 66 included, whose east neighbour is the
+0.28 µm obstruction at the die edge. In set A it used track 19 but not
+track 0, so the ``edge_block`` runs fix straight wires on tracks 0, 1, 18 and
+19 of stripe 33. They routed with no marker on M2 to M8 and on M2 to M7. On
+the release abstract the same fixed wires gave the two markers of the
+``edge_n`` run, now with the obstructions on the master:
+
+.. code-block:: text
+
+   Metal Spacing M7 (136.288, 9.600) - (136.320, 179.600) net:feed_33_0 inst:u_block
+   Metal Spacing M7 (137.568, 9.600) - (137.600, 179.600) net:feed_33_19 inst:u_block
+
+A chip that keeps the abstract as it is can therefore use all 20 tracks of
+every stripe, 1,340 tracks, in the team's router. No feed-through of set A
+changed stripe over the block (with the release abstract four did, on M8).
+Set A still does not fit stripe 33 as routed, and with M2 to M8 the router
+spread it over stripes 32 to 34 with 6 feed-throughs on the track of their
+own pins. A second run of the first row into ``build/abs11/stripe_block_again``
+gave byte-identical DEF, guides, DRC report and report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire (µm), obstructions on the master with width
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8
+     - total
+   * - M2-M8, A
+     - 7.2
+     - 94.7
+     - 174.1
+     - 39.6
+     - 3,678.4
+     - 20.4
+     - 4,014.3
+   * - M2-M8, B
+     - 0
+     - 76.8
+     - 76.8
+     - 16.3
+     - 38,006.4
+     - 18.6
+     - 38,194.8
+   * - M2-M7, A
+     - 0
+     - 87.2
+     - 214.4
+     - 66.9
+     - 3,645.8
+     - 0
+     - 4,014.3
+   * - M2-M7, B
+     - 0
+     - 76.8
+     - 76.8
+     - 4.1
+     - 37,999.1
+     - 0
+     - 38,156.8
+
+A chip that still moves the obstructions to chip level, for a global router
+that adds obstructions of its own to a block, needs ``abstract_split.py`` to
+read the new ``LAYER`` statement. It stopped at line 65385 of the new
+abstract (``cannot read obstruction line``), so it now accepts
+``DESIGNRULEWIDTH`` and writes the width as a sixth column of the obstruction
+list. ``chip.tcl`` uses that column where it is given and
+``TRIAL_RULE_WIDTH`` only for M7 obstructions without one, so the width is
+set once. With ``TRIAL_RULE_WIDTH=`` and the new abstract
+(``build/abs11/stripe_chip``) the chip DEF, the routed DEF and the report
+came out byte-identical to those of ``build/m7_route2/stripe_w``, and the
+fixed edge wires (``build/abs11/edge_chip``) routed with no marker, to the
+same DEF as ``build/m7_route2/edge_w``. A copy with ``SPACING 0.1`` in
+place of the width still stops ``abstract_split.py`` with exit 1.
+
+Not checked in this part:
+
+- OpenROAD's own routers did not read the new abstract. Whether TritonRoute
+  honours the ``DESIGNRULEWIDTH`` of a master's obstruction as the team's
+  router does remains open, and FastRoute's inherited obstructions still
+  call for the chip-level split.
+- The flow's views stage (``make pnr-views``) was not run, so
+  ``build/pnr/final`` still holds the release abstract without the width. The
+  Liberty views of ``views.tcl`` were not run either. Their branch exits
+  before the new step, and the ``VIEWS_DB`` switch was tried with the LEF
+  view only.
+- The fixed edge wires were tried on stripe 33 only. Set B used the edge
+  tracks of every stripe, but with three feed-throughs each.
+- As before, no sign-off DRC ran on a merged chip, and the trial chip has no
+  cells, grid or other nets.
 
 The report's checks
 -------------------
@@ -290,5 +522,7 @@ What is unchecked
 - Only 16 of the block's 2,556 signal pins were reached, four on each edge.
 - The edge-track spacing was checked on stripe 33 only, and the
   ``DESIGNRULEWIDTH`` copy of the abstract was edited by hand, not written
-  by the views script. The block's M7 patches were not measured one by one.
+  by the views script (it has been since, see Obstructions on the master
+  with a design-rule width). The block's M7 patches were not measured one
+  by one.
 - The runs used 4 threads only, and none ran from a clean checkout.

@@ -6,7 +6,8 @@ ABSTRACT_GDS ?= $(PNR_DIR)/final/guadiana_ioc.gds
 ABSTRACT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ABSTRACT_RUN = $(ABSTRACT_PYTHON) scripts/check_abstract.py
 ABSTRACT_CHECK = $(ABSTRACT_RUN) check --top guadiana_ioc --def $(ABSTRACT_DEF) \
-  --layer-map $(ASAP7_PLATFORM)/KLayout/asap7.lyt --supply-layer M9
+  --layer-map $(ASAP7_PLATFORM)/KLayout/asap7.lyt --supply-layer M9 \
+  --tech-lef $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef --rule-width-layer M7
 
 .PHONY: abstract-check abstract-check-damaged
 
@@ -18,13 +19,13 @@ abstract-check:
 # check fails exactly those parts of every case.
 ABSTRACT_DAMAGED = $(CHECK_DIR)/abstract_damaged
 ABSTRACT_CASES = moved:signal_pins,gds_signal layer:signal_pins,gds_signal shrunk:supply_pins,gds_supply \
-  dropped:supply_pins,gds_supply wider:outline cut:read no_gds:read
+  dropped:supply_pins,gds_supply wider:outline no_width:obstruction_width cut:read no_gds:read
 
 abstract-check-damaged:
 	@rm -rf $(ABSTRACT_DAMAGED)
 	@mkdir -p $(ABSTRACT_DAMAGED)
 	@$(ABSTRACT_RUN) damage --top guadiana_ioc --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --out $(ABSTRACT_DAMAGED) \
-	  --move dev_req_valid --relayer core_clk M5 --shrink VDD --drop VSS --cut core_rst_n \
+	  --move dev_req_valid --relayer core_clk M5 --shrink VDD --drop VSS --cut core_rst_n --no-rule-width M7 \
 	  || { echo "abstract-check-damaged: FAIL (bad copies could not be written)"; exit 1; }
 	@status=0; \
 	for case in $(ABSTRACT_CASES); do \

@@ -56,7 +56,7 @@ def number(text, where):
 
 def read_lef(path, top):
     lef = {"units": None, "macros": [], "size": None, "origin": None, "foreign": None,
-           "pins": {}, "ended": False}
+           "pins": {}, "obstructions": [], "ended": False}
     state = "library"
     pin = port = None
     with open(path) as handle:
@@ -145,9 +145,21 @@ def read_lef(path, top):
                     unread()
             elif state == "obstruction":
                 if keyword == "LAYER" and closed and body:
-                    pass
-                elif keyword in ("RECT", "POLYGON") and closed and len(body) >= 4:
-                    pass
+                    statement = {"layer": body[0], "rule_width": None, "shapes": 0}
+                    options = body[1:]
+                    while options:
+                        if options[0] == "EXCEPTPGNET":
+                            options = options[1:]
+                        elif options[0] in ("DESIGNRULEWIDTH", "SPACING") and len(options) >= 2:
+                            value = number(options[1], where)
+                            if options[0] == "DESIGNRULEWIDTH":
+                                statement["rule_width"] = value
+                            options = options[2:]
+                        else:
+                            unread()
+                    lef["obstructions"].append(statement)
+                elif keyword in ("RECT", "POLYGON") and closed and len(body) >= 4 and lef["obstructions"]:
+                    lef["obstructions"][-1]["shapes"] += 1
                 elif words == ["END"]:
                     state = "macro"
                 else:
@@ -159,6 +171,29 @@ def read_lef(path, top):
     if lef["units"] is None:
         raise ValueError(f"{path}: no UNITS DATABASE MICRONS")
     return lef
+
+
+# Minimum width of a layer in the technology LEF
+# MINWIDTH where the layer gives it, else its WIDTH, which LEF takes as the
+# minimum then. Only a line that holds one value and closes the statement
+# counts, so the WIDTH rows of spacing tables and properties are left out.
+
+def read_min_width(path, layer):
+    text = open(path).read()
+    found = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text, re.M | re.S)
+    if not found:
+        raise ValueError(f"{path}: no LAYER {layer}")
+    values = {}
+    for keyword in ("MINWIDTH", "WIDTH"):
+        given = re.findall(rf"^\s*{keyword}\s+(\S+)\s*;", found.group(1), re.M)
+        if len(given) > 1:
+            raise ValueError(f"{path}: layer {layer} gives {keyword} {len(given)} times")
+        if given:
+            values[keyword] = number(given[0], f"{path}: layer {layer} {keyword}")
+    if not values:
+        raise ValueError(f"{path}: layer {layer} has no WIDTH or MINWIDTH")
+    keyword = "MINWIDTH" if "MINWIDTH" in values else "WIDTH"
+    return values[keyword], keyword
 
 
 # DEF header and PINS section
@@ -394,9 +429,10 @@ def compare_pins(lef_pins, def_pins):
 
 
 def judge(args):
-    for path in (args.lef, args.def_file, args.gds, args.layer_map):
+    for path in (args.lef, args.def_file, args.gds, args.layer_map, args.tech_lef):
         open(path, "rb").close()
     lef = read_lef(args.lef, args.top)
+    rule_width, rule_keyword = read_min_width(args.tech_lef, args.rule_width_layer)
     layout = read_def(args.def_file)
     gds = read_gds(args.gds, args.layer_map)
 
@@ -488,6 +524,26 @@ def judge(args):
             f"{'' if lef['origin'] else ' (not given)'}, FOREIGN {foreign[0]} {micron(foreign[1][0])} "
             f"{micron(foreign[1][1])}; DEF DIEAREA {box_text(die)}; {gds_text}"
             f"{'; ' + '; '.join(problems) if problems else ''}")
+
+    # Design-rule width of the obstructions on the stripe layer
+    # The chip's detailed router spaces its wires from an obstruction as from
+    # metal of the obstruction's width unless the statement gives another.
+    layer = args.rule_width_layer
+    statements = [statement for statement in lef["obstructions"] if statement["layer"] == layer]
+    missing = [statement for statement in statements if statement["rule_width"] is None]
+    other = [statement for statement in statements
+             if statement["rule_width"] is not None and statement["rule_width"] != rule_width]
+    empty = [statement for statement in statements if not statement["shapes"]]
+    others = sorted({statement["layer"] for statement in lef["obstructions"]
+                     if statement["layer"] != layer and statement["rule_width"] is not None})
+    verdict("obstruction_width", bool(statements) and not (missing or other or empty),
+            f"{len(statements) - len(missing) - len(other)} of {len(statements)} OBS statements on {layer} carry "
+            f"DESIGNRULEWIDTH {micron(rule_width)}, the {layer} minimum width of the technology LEF "
+            f"({rule_keyword}), over {sum(statement['shapes'] for statement in statements)} rectangles; "
+            f"{len(missing)} without it, {len(other)} with another width"
+            f"{listed([micron(statement['rule_width']) for statement in other])}, {len(empty)} without a rectangle; "
+            f"other layers with a width: {', '.join(others) or 'none'}")
+
     if len(gds["tops"]) != 1:
         verdict("gds_supply", False, "no single top cell in the GDS")
         verdict("gds_signal", False, "no single top cell in the GDS")
@@ -659,6 +715,18 @@ def plant(args):
     copy[index] = f"        RECT  {' '.join(micron(value) for value in box[:3])} ;"
     write("cut", copy, f"{args.cut} rectangle without its last coordinate")
 
+    # Obstruction without its design-rule width
+    layer = args.no_rule_width
+    copy = list(lines)
+    marked = [index for index, line in enumerate(copy)
+              if line.split()[:3] == ["LAYER", layer, "DESIGNRULEWIDTH"]]
+    if not marked:
+        raise ValueError(f"{args.lef}: no {layer} statement with a DESIGNRULEWIDTH")
+    for index in marked:
+        indent = copy[index][:len(copy[index]) - len(copy[index].lstrip())]
+        copy[index] = f"{indent}LAYER {layer} ;"
+    write("no_width", copy, f"{len(marked)} {layer} obstruction statements without DESIGNRULEWIDTH")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -670,6 +738,9 @@ def main():
     check.add_argument("--gds", required=True)
     check.add_argument("--layer-map", required=True, help="KLayout technology file with the LEF/DEF layer map")
     check.add_argument("--supply-layer", required=True)
+    check.add_argument("--tech-lef", required=True)
+    check.add_argument("--rule-width-layer", required=True, metavar="LAYER",
+                       help="layer whose obstructions must carry its minimum width as their design-rule width")
     damage = commands.add_parser("damage", help="write bad copies of the abstract")
     damage.add_argument("--top", required=True)
     damage.add_argument("--lef", required=True)
@@ -680,6 +751,7 @@ def main():
     damage.add_argument("--shrink", required=True, metavar="PIN")
     damage.add_argument("--drop", required=True, metavar="PIN")
     damage.add_argument("--cut", required=True, metavar="PIN")
+    damage.add_argument("--no-rule-width", required=True, metavar="LAYER")
     args = parser.parse_args()
 
     if args.command == "damage":

@@ -9,7 +9,11 @@ if { $view ne "lef" } {
     read_liberty $lib
   }
 }
-read_db $::env(RESULTS_DIR)/7_eco.odb
+if { [info exists ::env(VIEWS_DB)] && $::env(VIEWS_DB) ne "" } {
+  read_db $::env(VIEWS_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/7_eco.odb
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -102,3 +106,32 @@ foreach net [$block getNets] {
 }
 
 write_abstract_lef $final/$top.lef
+
+# Design-rule width of the M7 obstructions
+# Without it the detailed router takes each 2.5 um M7 obstruction for wide
+# metal and keeps the 72 nm wide-metal spacing to it, which costs every stripe
+# its two edge tracks. The block's own M7 shapes beside the stripes are all of
+# the minimum width. The abstract writer does not pass on a design-rule width
+# set on an obstruction in the database, so it is added to the written LEF.
+set rule_width [expr { double([$m7 getMinWidth]) / [$tech getDbUnitsPerMicron] }]
+set file [open $final/$top.lef]
+fconfigure $file -translation binary
+set lines [split [read $file] "\n"]
+close $file
+set start [lsearch -regexp $lines {^\s*OBS\s*$}]
+set end [lsearch -start [expr { $start + 1 }] -regexp $lines {^\s*END\s*$}]
+set marked 0
+for { set index [expr { max($start, 0) }] } { $index < $end } { incr index } {
+  if { [regexp {^(\s*)LAYER M7 ;$} [lindex $lines $index] -> indent] } {
+    lset lines $index "${indent}LAYER M7 DESIGNRULEWIDTH $rule_width ;"
+    incr marked
+  }
+}
+if { $start < 0 || $marked == 0 } {
+  file delete $final/$top.lef
+  error "$final/$top.lef: no M7 obstruction statement in an OBS section, abstract removed"
+}
+set file [open $final/$top.lef w]
+fconfigure $file -translation binary
+puts -nonewline $file [join $lines "\n"]
+close $file

@@ -25,12 +25,13 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--open", required=True, help="abstract without routing obstructions")
-    parser.add_argument("--obstructions", required=True, help="the obstructions taken off, in microns")
+    parser.add_argument("--obstructions", required=True,
+                        help="the obstructions taken off, in microns, with the design-rule width where the abstract gives one")
     args = parser.parse_args()
 
     routing = routing_layers(args.tech)
     kept, moved = [], []
-    macros, in_obs, layer = 0, False, None
+    macros, in_obs, layer, width = 0, False, None, None
     for number, line in enumerate(open(args.lef), 1):
         words = line.replace(";", " ; ").split()
         if words[:1] == ["MACRO"]:
@@ -41,10 +42,12 @@ def main():
             in_obs = False
         elif in_obs:
             if words[:1] == ["LAYER"] and words[2:] == [";"]:
-                layer = words[1]
+                layer, width = words[1], None
+            elif words[:1] == ["LAYER"] and words[2:3] == ["DESIGNRULEWIDTH"] and words[4:] == [";"]:
+                layer, width = words[1], words[3]
             elif words[:1] == ["RECT"] and len(words) == 6 and words[5] == ";":
                 if layer in routing:
-                    moved.append((layer, *words[1:5]))
+                    moved.append((layer, *words[1:5]) + ((width,) if width else ()))
                     continue
             else:
                 # Spacing, masks and polygons would need more than a plain copy.
@@ -57,7 +60,7 @@ def main():
         sys.exit(f"abstract_split: no routing obstructions in {args.lef}")
 
     # Layer statements left without a rectangle are dropped
-    text = re.sub(r"^\s*LAYER \S+ ;\n(?=\s*(LAYER|END)\b)", "", "".join(kept), flags=re.M)
+    text = re.sub(r"^\s*LAYER \S+( DESIGNRULEWIDTH \S+)? ;\n(?=\s*(LAYER|END)\b)", "", "".join(kept), flags=re.M)
     with open(args.open, "w") as out:
         out.write(text)
     with open(args.obstructions, "w") as out:

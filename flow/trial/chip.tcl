@@ -34,14 +34,15 @@ $inst setPlacementStatus FIRM
 # the block's origin (it is placed unflipped). The M7 ones get the width of
 # the block's own M7 shapes as their design-rule width, or the router keeps
 # the wide-metal spacing of 72 nm to them and the stripes lose their edge
-# tracks.
+# tracks. A width that the abstract gives comes in a sixth column and is used
+# in place of TRIAL_RULE_WIDTH.
 set obstructions 0
 if { $::env(TRIAL_OBSTRUCTIONS) ne "" } {
   set file [open $::env(TRIAL_OBSTRUCTIONS)]
   while { [gets $file line] >= 0 } {
-    lassign $line name x1 y1 x2 y2
+    lassign $line name x1 y1 x2 y2 width
     set layer [$tech findLayer $name]
-    if { $layer eq "NULL" || [llength $line] != 5 } {
+    if { $layer eq "NULL" || [llength $line] ni {5 6} } {
       error "$::env(TRIAL_OBSTRUCTIONS): cannot read obstruction: $line"
     }
     set box {}
@@ -49,8 +50,11 @@ if { $::env(TRIAL_OBSTRUCTIONS) ne "" } {
       lappend box [expr { round($value * $units) + $margin }]
     }
     set obstruction [odb::dbObstruction_create $block $layer {*}$box]
-    if { $name eq "M7" && $::env(TRIAL_RULE_WIDTH) ne "" } {
-      $obstruction setEffectiveWidth [expr { round($::env(TRIAL_RULE_WIDTH) * $units) }]
+    if { $width eq "" && $name eq "M7" } {
+      set width $::env(TRIAL_RULE_WIDTH)
+    }
+    if { $width ne "" } {
+      $obstruction setEffectiveWidth [expr { round($width * $units) }]
     }
     incr obstructions
   }
