@@ -6,9 +6,11 @@ model must be at least as pessimistic as sign-off's own timing of the routed
 block. ``scripts/check_view_timing.py`` compares the two at the block's pins,
 with the same input transition and the same 5 fF output load on both sides,
 in both modes and at every corner. It fails on any arc that is optimistic by
-more than 2 ps. Beside that it reports the comparison with the mode SDC's
+more than 2 ps. It makes the same comparison with the mode SDC's
 ``BUFx4_ASAP7_75t_L`` driver on every input, which adds what a chip pays for
-driving the model's lumped pin capacitance instead of the real wire.
+driving the model's lumped pin capacitance instead of the real wire. The runs
+below only reported that comparison, and it now fails the check as well
+(section Judged with the driver, and outputs at other loads).
 
 We ran the check against sign-off's output of the release run of ``0670c5f``
 on three sets of models.
@@ -142,8 +144,9 @@ model's pins:
 
 Here d is the wrapper's driver delay on that input (arrival at the model pin
 less arrival at the port) and c the wrapper's rising clock arrival at the
-model's clock pin. This comparison decides the exit status only with
-``--bound-with-driver``.
+model's clock pin. In the runs of this and the next section, this
+comparison decided the exit status only with ``--bound-with-driver``, which
+is now the default.
 
 Verdict
 ~~~~~~~
@@ -425,3 +428,188 @@ What is not compared
   1.0 shift model.
 - No chip was timed on any set of models, and the causes above were read
   from the figures and the pin capacitances, not from the model writer.
+
+Judged with the driver, and outputs at other loads
+--------------------------------------------------
+
+The check now fails on the comparison with the driver just as it does at the
+pins, with the same 2 ps bar. ``--bound-with-driver`` is the default, and
+``VIEWS_TIMING`` in ``scripts/checks.mk`` passes it as well, so the target
+reads as it runs. ``--no-bound-with-driver`` brings back the earlier report,
+in which those arcs are marked OVER and do not fail. For every mode, corner
+and comparison that fails, the check prints how many arcs of each kind are
+over the bar with the worst of each, then the six worst arcs, and it ends
+with a table of the arcs over the bar. Every such arc is in the TSV with its
+figure and FAIL in its note, as before.
+
+The figures themselves are unchanged. On the release 1.0.1 sign-off
+(``9e29f95``) and its models, all 61,116 rows of the two comparisons in the
+TSV of the run below are identical, in reference, model and optimism, to
+those of the TSV that the release build's own ``make views-check`` wrote.
+
+The failing run on the 1.0.1 models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make views-check`` on the 1.0.1 build, with the anchored flat
+sessions taken from the run with other loads below. The model bound part
+printed, for functional mode (the shift lines are the same apart from the
+mode, and the lists of worst arcs at TT and FF are left out here):
+
+.. code-block:: text
+
+   make views-check PNR_DIR=<1.0.1 build>/pnr MODELS_DIR=<1.0.1 build>/models \
+     SIGNOFF_DIR=<1.0.1 build>/signoff/guadiana_ioc CHECK_DIR=build/drv11/final_make
+   PASS func SS at the pins arcs: 5076 compared, 0 optimistic by more than 2 ps; held: scan_en
+   FAIL func SS with the driver arcs: 5076 compared, 321 optimistic by more than 2 ps, worst 15.75 ps on sd_req_vpn[38] hold; held: scan_en
+     func SS with the driver, over 2 ps by arc: hold 260 (worst sd_req_vpn[38] +15.75), early 34 (worst csr_rdata[19] +4.83), insertion min 1 (worst reg_clk +4.70), setup 26 (worst csr_addr[1] +4.41)
+     func SS with the driver, worst arcs: sd_req_vpn[38] hold +15.75, sd_req_vpn[16] hold +15.50, sd_req_pasid[9] hold +14.77, sd_req_pasid[11] hold +14.26, sd_req_vpn[4] hold +14.18, scan_in[4] hold +14.00
+   FAIL func TT with the driver arcs: 5076 compared, 294 optimistic by more than 2 ps, worst 12.04 ps on sd_req_vpn[16] hold; held: scan_en
+     func TT with the driver, over 2 ps by arc: hold 233 (worst sd_req_vpn[16] +12.04), early 34 (worst csr_rdata[19] +4.26), insertion min 1 (worst reg_clk +4.16), setup 26 (worst csr_we +3.73)
+   FAIL func FF with the driver arcs: 5076 compared, 247 optimistic by more than 2 ps, worst 8.70 ps on sd_req_vpn[16] hold; held: scan_en
+     func FF with the driver, over 2 ps by arc: hold 186 (worst sd_req_vpn[16] +8.70), early 34 (worst csr_rdata[9] +3.63), insertion min 1 (worst reg_clk +3.51), setup 26 (worst csr_addr[1] +3.33)
+   Arcs optimistic by more than 2 ps, of those compared
+   comparison            func SS      func TT      func FF      shift SS     shift TT     shift FF
+   at the pins           0/5076       0/5076       0/5076       0/5076       0/5076       0/5076
+   with the driver       321/5076     294/5076     247/5076     321/5076     294/5076     247/5076
+   FAIL view timing against sign-off in 412 s: 6 failed (func FF with the driver arcs, func SS with the driver arcs, func TT with the driver arcs, shift FF with the driver arcs, shift SS with the driver arcs, shift TT with the driver arcs)
+
+The anchoring and the transition checks passed as in the earlier runs, and
+the arcs at the pins pass in both modes at every corner. The two groups with
+the driver are those described above: the hold of the long-wire
+``core_clk`` inputs, and every ``reg_clk`` arc through the 14.0 fF lumped on
+that pin. The next release's input buffers and clock root at the pin are
+meant to remove both.
+
+Outputs at other loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--output-loads`` the two sessions at the pins time every output again
+at each given load in place of the SDC's 5 fF, and the check compares the
+late and early clock-to-output of each output under the same rules and bar
+as at 5 fF. Each load is a comparison of its own and fails the check. The
+flat session reads the SPEF again after every ``set_load``, because the
+timer keeps the load that a net had when it was first reduced. Without that,
+an exploratory session at SS gave ``dev_rsp_data[501]`` the same arrival at
+20 fF as at 5 fF. To catch a load that did not take, the check also requires
+the late clock-to-output of every output to move the right way from its
+value at 5 fF, in both sessions. The flat session writes, for every output,
+its driving cell, the Manhattan distance from that cell's output pin to the
+centre of the port's pin shape, and the port net's wire capacitance as
+``report_net`` gives it from sign-off's SPEF. ``output_nets.tsv`` beside the
+report lists these with the worst optimism of the output at each load.
+
+Each output table of the model is indexed by the total capacitance on the
+pin, and the pin's own capacitance is the port net's wire, so an index runs
+from that wire to 92.16 fF, which is also every output's
+``max_capacitance``. The largest wire is 34.93 fF (``scan_out[3]``), so
+57 fF is the largest load that keeps every output inside its tables. We ran
+0.5, 20 and 57 fF in both modes at every corner:
+
+.. code-block:: text
+
+   python3 scripts/check_view_timing.py --signoff <1.0.1 build>/signoff/guadiana_ioc \
+     --models <1.0.1 build>/models --platform /opt/orfs/flow/platforms/asap7 \
+     --out build/drv11/final_loads --threads 4 --output-loads 0.5,20,57
+   PASS func SS flat output load: late clock-to-output later at 57 fF than at 5 fF on 1150 of 1150 outputs
+   PASS func SS at the pins, outputs at 20 fF arcs: 2300 compared, 0 optimistic by more than 2 ps; held: none
+   FAIL func SS at the pins, outputs at 57 fF arcs: 2300 compared, 7 optimistic by more than 2 ps, worst 2.81 ps on dev_rsp_data[336] late; held: none
+     func SS at the pins, outputs at 57 fF, worst arcs: dev_rsp_data[336] late +2.81, dev_rsp_data[381] late +2.79, dev_rsp_data[383] late +2.61, dev_rsp_data[280] late +2.48, dev_rsp_data[345] late +2.46, host_req_data[87] late +2.23
+   comparison            func SS      func TT      func FF      shift SS     shift TT     shift FF
+   outputs at 0.5 fF     0/2300       0/2300       0/2300       0/2300       0/2300       0/2300
+   outputs at 20 fF      0/2300       0/2300       0/2300       0/2300       0/2300       0/2300
+   outputs at 57 fF      7/2300       7/2300       7/2300       7/2300       7/2300       7/2300
+   FAIL view timing against sign-off in 1066 s: 12 failed (func FF at the pins, outputs at 57 fF arcs, ...)
+
+At 0.5 and 20 fF every output is within 2 ps in both modes at every corner.
+At 57 fF seven late arcs are over the bar in each mode and corner, the worst
++2.81 ps at SS, +2.95 ps at TT and +3.01 ps at FF. The shift figures are the
+functional ones. Worst optimism in ps by the distance from the driving cell
+to the pin, in functional mode (wire at SS):
+
+==================  =======  ============  ======  =====  =====  =====  ======  =====  =====
+driver to pin (µm)  outputs  wire (fF)     SS 0.5  SS 20  SS 57  TT 57  FF 0.5  FF 20  FF 57
+==================  =======  ============  ======  =====  =====  =====  ======  =====  =====
+0 to 25             402      0.2 to 5.5    +0.4    +0.4   +2.8   +3.0   +0.1    +0.1   +3.0
+25 to 50            384      2.0 to 9.8    +0.2    +0.3   +0.6   +0.6   +0.1    +0.2   +0.4
+50 to 100           186      4.3 to 23.7   +0.5    +0.5   +1.0   +0.7   +0.1    +0.2   +0.5
+100 to 150          152      10.4 to 29.1  +0.1    +0.6   +0.9   +0.6   +0.0    +0.1   +0.1
+150 to 231          26       16.4 to 34.9  +0.1    +0.5   +0.6   +0.1   -0.0    +0.1   +0.0
+==================  =======  ============  ======  =====  =====  =====  ======  =====  =====
+
+Where the driving cell is far from its pin, the model holds at other loads.
+The 178 outputs driven from 100 µm or more, with 10 to 35 fF of wire, are
+within +0.1 ps at 0.5 fF, +0.6 ps at 20 fF and +0.9 ps at 57 fF at SS, and
+less at FF. The model lumps the wire into its pin capacitance, but its
+writer read sign-off's SPEF (the model logs of the release), and the figures
+show the wire's delay carried correctly at every load we tried. By the 2 ps
+bar these outputs need no isolation.
+
+The misses are at the other end. All seven arcs over the bar are on outputs
+whose ``BUFx2_ASAP7_75t_R`` sits within 3.2 µm of the pin, with 0.2 to 0.4 fF
+of wire (``dev_rsp_data[280]``, ``[336]``, ``[345]``, ``[381]``, ``[383]``,
+``host_req_data[59]`` and ``[87]``). The other 77 outputs within 5 µm are
+within 0.2 ps at 57 fF. A second run in functional mode at SS, with the
+loads placed on the model's own index points for ``dev_rsp_data[336]``
+(``--output-loads 45.7926,91.8726``, that is 46.08 and 92.16 fF in total,
+``build/drv11/final_points``, 355 s), shows where it comes from. At 45.79 fF every
+output is within 2 ps, and ``dev_rsp_data[336]`` is pessimistic by 0.47 ps.
+At 91.87 fF, 51 outputs are over the bar, all driven by a ``BUFx2`` within
+5.6 µm of the pin, worst ``dev_rsp_data[312]`` at +6.72 ps and
+``dev_rsp_data[336]`` at +4.92 ps. The model's last load point is low on
+these outputs, and between its last two points it interpolates a straight
+line that runs below sign-off's delay. A chip that puts 57 fF on such an
+output sees up to 3.0 ps more than the model says, and up to 6.7 ps at the
+model's ``max_capacitance``. We did not find out why the model's 92.16 fF
+point is low on these drivers only.
+
+Worst optimism of each output bus in ps, in functional mode, with the
+longest distance from a driving cell to its pin and the largest port wire
+of the bus at SS:
+
+=======================  =======  ==================  =========  ======  =====  =====  ======  =====  =====
+bus                      outputs  driver to pin (µm)  wire (fF)  SS 0.5  SS 20  SS 57  FF 0.5  FF 20  FF 57
+=======================  =======  ==================  =========  ======  =====  =====  ======  =====  =====
+``csr_ack``              1        3                   0.3        +0.2    +0.3   +0.2   -0.1    -0.1   -0.1
+``csr_rdata``            32       73                  8.7        +0.5    +0.4   +0.8   +0.1    +0.2   +0.3
+``dev_req_ready``        1        32                  2.8        -0.4    -0.3   +0.2   -0.1    -0.2   +0.0
+``dev_rsp_data``         512      159                 29.1       +0.1    +0.6   +2.8   +0.0    +0.2   +3.0
+``dev_rsp_id``           8        230                 30.4       +0.0    +0.1   +0.2   -0.0    +0.0   +0.0
+``dev_rsp_status``       2        231                 26.1       -0.0    -0.1   -0.1   -0.1    -0.1   -0.0
+``dev_rsp_valid``        1        203                 20.2       -0.2    +0.0   -0.2   -0.1    +0.0   -0.0
+``host_req_addr``        46       99                  17.0       +0.0    +0.4   +0.8   +0.0    +0.1   +0.2
+``host_req_data``        512      161                 26.1       +0.1    +0.5   +2.2   +0.1    +0.2   +2.7
+``host_req_op``          2        8                   1.5        -0.2    -0.3   -0.2   -0.1    -0.0   -0.1
+``host_req_tag``         4        32                  5.3        -0.3    -0.2   +0.3   -0.1    -0.0   -0.0
+``host_req_valid``       1        3                   0.5        -0.4    -0.3   -0.3   -0.3    -0.3   -0.3
+``host_rsp_ready``       1        31                  5.3        -0.3    -0.0   +0.1   -0.1    +0.1   +0.2
+``host_snp_ready``       1        3                   0.3        -0.5    -0.5   -0.4   -0.2    -0.1   -0.2
+``host_snp_rsp_id``      4        74                  13.6       +0.0    +0.1   +0.8   +0.0    -0.0   +0.2
+``host_snp_rsp_status``  2        68                  13.8       -0.0    +0.5   +0.9   +0.1    +0.1   +0.1
+``host_snp_rsp_valid``   1        4                   0.6        -0.3    -0.3   -0.2   -0.2    -0.2   -0.2
+``scan_out``             17       207                 34.9       +0.1    +0.4   +0.7   -0.0    +0.1   +0.0
+``sd_ack_valid``         1        14                  1.4        -0.3    -0.2   -0.2   -0.2    -0.1   -0.2
+``sd_req_ready``         1        49                  6.6        -0.4    +0.1   -0.3   -0.3    -0.3   -0.2
+=======================  =======  ==================  =========  ======  =====  =====  ======  =====  =====
+
+The option is off in ``make views-check``. With its sessions reused it adds
+only the comparison, but a cold run pays about 65 s per load in each flat
+session at the pins (358 to 412 s with three loads, against 184 to 200 s
+without). The cold run above took 1,066 s, against 412 s for the default run
+with the anchored sessions reused, while other jobs shared the machine. The check with loads fails on bad input
+in two ways. On the 1.0.1 models it fails at 57 fF as above. The load check
+was fed the SS wrapper's 0.5 fF lines as if they were the 20 fF ones, by
+calling its function directly, and it failed (``FAIL func SS wrapper output
+load: late clock-to-output later at 20 fF than at 5 fF on 0 of 1150
+outputs``). A load missing from a session is an error of the reading step.
+
+Not compared in this part:
+
+- Rise and fall, and the output transition, separately. Each figure is the
+  worse of the rise and fall arrival.
+- Loads other than 0.5, 20 and 57 fF (and the two index points at SS), and
+  outputs at other loads with the driver on the inputs.
+- The distance is a straight Manhattan distance, not the routed length of
+  the port net. The wire capacitance is the one the flat session reads from
+  sign-off's SPEF.
+- We did not read the model writer's characterisation, so the low 92.16 fF
+  point is a finding from the figures, not an explained cause.

@@ -55,8 +55,8 @@ def model_path(folder, mode, corner):
     return os.path.join(folder, f"guadiana_ioc{middle}_{MODEL_CORNER[corner]}.lib")
 
 
-def digest(paths):
-    total = hashlib.sha256()
+def digest(paths, setting=""):
+    total = hashlib.sha256(setting.encode())
     for path in paths:
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 22), b""):
@@ -157,6 +157,19 @@ def write_wrapper(cell, pins, folder):
     return verilog, macro
 
 
+def load_list(text):
+    loads = []
+    for word in text.split(","):
+        try:
+            value = float(word)
+        except ValueError:
+            raise argparse.ArgumentTypeError(f"'{word}' is not a capacitance in fF")
+        if value <= 0:
+            raise argparse.ArgumentTypeError(f"an output load must be positive, not {word}")
+        loads.append(f"{value:g}")
+    return loads
+
+
 # Sessions
 
 def run_session(name, folder, env, timeout):
@@ -177,7 +190,8 @@ def run_session(name, folder, env, timeout):
 
 
 FIELDS = {"uncertainty": 3, "clock": 2, "reference": 2, "port": 2, "slew": 5, "held": 2, "clock_pin": 4,
-          "clock_arrival": 9, "input": 9, "input_pin": 9, "output": 9, "sink": 4, "slack": 5, "end": 0}
+          "clock_arrival": 9, "input": 9, "input_pin": 9, "output": 9, "sink": 4, "slack": 5, "loaded_output": 10,
+          "port_net": 6, "end": 0}
 NEEDED = {"flat": ("uncertainty", "clock", "reference", "port", "slew", "clock_pin", "clock_arrival", "input",
                    "output", "sink", "slack"),
           "flat_pins": ("uncertainty", "clock", "port", "slew", "clock_pin", "clock_arrival", "input", "output",
@@ -391,6 +405,35 @@ def check_pin_frame(label, frame, tolerance):
             f"clock arrivals and input delays at the model's pins within {largest:.4f} ps of the ports")
 
 
+# Outputs at other loads
+
+def loaded(data, load):
+    lines = [words[1:] for words in data["loaded_output"] if words[0] == load]
+    if not lines:
+        raise ValueError(f"no outputs timed at {load} fF")
+    return dict(data, input=[], output=lines)
+
+
+def check_load_effect(label, base, moved, load, mode_load, tolerance):
+    step = float(load) - float(mode_load)
+    wrong = []
+    for port, arcs in moved.items():
+        if "late" not in arcs or "late" not in base.get(port, {}):
+            continue
+        change = arcs["late"] - base[port]["late"]
+        if (step > 0 and change <= 0) or (step < 0 and change >= 0) or (step == 0 and abs(change) > tolerance):
+            wrong.append(port)
+    way = "later" if step > 0 else "earlier" if step < 0 else "the same"
+    verdict(f"{label} output load", not wrong,
+            f"late clock-to-output {way} at {load} fF than at {mode_load} fF on "
+            f"{len(moved) - len(wrong)} of {len(moved)} outputs" + (f", not on {sample(wrong, 3)}" if wrong else ""))
+
+
+def port_nets(data):
+    return {port: (driver, cell, float(distance), float(wire))
+            for port, driver, cell, distance, wire, total in data["port_net"]}
+
+
 # Report
 
 def compare(label, mode, corner, comparison, reference, model, reference_ports, model_ports, held, rows, limit,
@@ -436,14 +479,28 @@ def compare(label, mode, corner, comparison, reference, model, reference_ports, 
             + (f"; {len(lacking)} missing in the model: {sample(lacking, 3)}" if lacking else "")
             + f"; held: {', '.join(sorted(held)) or 'none'}", binding)
 
+    # Worst arcs over the bar
+    if optimistic:
+        kinds = {}
+        for optimism, port, arc in optimistic:
+            kinds.setdefault(arc, []).append((optimism, port))
+        by_arc = sorted(kinds.items(), key=lambda item: -item[1][0][0])
+        print(f"  {label}, over {limit:g} ps by arc: "
+              + ", ".join(f"{arc} {len(found)} (worst {found[0][1]} {found[0][0]:+.2f})" for arc, found in by_arc))
+        print(f"  {label}, worst arcs: "
+              + ", ".join(f"{port} {arc} {optimism:+.2f}" for optimism, port, arc in optimistic[:6]), flush=True)
+    return arcs, len(optimistic)
 
-def bus_table(rows, columns, comparison):
+
+def bus_table(rows, columns, column_of):
     worst = {}
-    for mode, corner, kind, port, arc, ours, theirs, optimism, note in rows:
-        if not optimism or kind != comparison:
+    for row in rows:
+        port, arc, optimism = row[3], row[4], row[7]
+        column = column_of(row)
+        if not optimism or column is None:
             continue
         group = bus(port)
-        key = (group, f"{mode} {corner}")
+        key = (group, column)
         if key not in worst or float(optimism) > worst[key][0]:
             worst[key] = (float(optimism), arc)
     groups = sorted({group for group, column in worst}, key=lambda name: (not name.endswith("clk"), name))
@@ -453,6 +510,32 @@ def bus_table(rows, columns, comparison):
                  else "" for column in columns]
         table.append([group] + cells)
     return table
+
+
+def add_distances(table, nets, column):
+    table[0][1:1] = ["driver to pin (um)", f"port wire {column} (fF)"]
+    for row in table[1:]:
+        found = [net for port, net in nets.items() if bus(port) == row[0]]
+        if found:
+            row[1:1] = [f"{max(net[2] for net in found):.1f}", f"{max(net[3] for net in found):.2f}"]
+        else:
+            row[1:1] = ["", ""]
+
+
+def write_port_nets(path, nets, rows, columns):
+    worst = {}
+    for mode, corner, kind, port, arc, ours, theirs, optimism, note in rows:
+        if optimism and kind.startswith("pins "):
+            key = (port, f"{mode} {corner} {kind[5:]}")
+            worst[key] = max(worst.get(key, -UNCONSTRAINED), float(optimism))
+    first = next(iter(nets))
+    header = ["port", "driver_pin", "driver_cell", "distance_um", f"wire_{first.replace(' ', '_')}_fF"]
+    with open(path, "w") as handle:
+        handle.write("\t".join(header + [f"optimism_{column.replace(' ', '_')}_ps" for column in columns]) + "\n")
+        for port, (driver, cell, distance, wire) in sorted(nets[first].items()):
+            handle.write("\t".join([port, driver, cell, f"{distance:.2f}", f"{wire:.3f}"]
+                                   + [f"{worst[(port, column)]:+.2f}" if (port, column) in worst else ""
+                                      for column in columns]) + "\n")
 
 
 def write_rst(table, path, caption):
@@ -480,8 +563,12 @@ def main():
     parser.add_argument("--driver", default="BUFx4_ASAP7_75t_L", help="driving cell of the mode SDCs")
     parser.add_argument("--load", default="5", help="output load of the mode SDCs (fF)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session may take")
-    parser.add_argument("--bound-with-driver", action="store_true",
-                        help="fail also on the arcs measured with the driver on every input")
+    parser.add_argument("--bound-with-driver", action=argparse.BooleanOptionalAction, default=True,
+                        help="fail on the arcs measured with the driver on every input, as on those at the pins "
+                             "(the default); with --no-bound-with-driver they are only reported")
+    parser.add_argument("--output-loads", type=load_list, default=[], metavar="FF,FF",
+                        help="also compare clock-to-output at the pins with every output loaded by each of these "
+                             "capacitances (fF) instead of the mode's load, in both sessions")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.out, exist_ok=True)
@@ -539,9 +626,10 @@ def main():
                    "VIEW_MACRO_LEF": macro, "VIEW_MODEL": model, "VIEW_WRAPPER": verilog, "VIEW_TOP": "chip",
                    "VIEW_SDC": integration, "VIEW_LOAD": args.load}
         slews = os.path.join(folder, "pin_slews.tcl")
+        loads = {"VIEW_OUTPUT_LOADS": " ".join(args.output_loads)} if args.output_loads else {}
         settings[(mode, corner)] = {"flat": flat, "model": dict(wrapper, VIEW_DRIVER=args.driver),
-                                    "flat_pins": dict(flat, VIEW_SLEWS=slews),
-                                    "model_pins": dict(wrapper, VIEW_SLEWS=slews)}
+                                    "flat_pins": dict(flat, VIEW_SLEWS=slews, **loads),
+                                    "model_pins": dict(wrapper, VIEW_SLEWS=slews, **loads)}
 
     # Sessions
     # The sessions at the pins wait for the transitions of their flat session with the driver. A flat session
@@ -555,7 +643,8 @@ def main():
         folder, env = os.path.join(args.out, mode, corner), settings[(mode, corner)][name]
         if name.startswith("flat"):
             files = [SESSION, env["VIEW_SDC"], env["VIEW_ODB"], env["VIEW_SPEF"]] + libraries[(mode, corner)]
-            sums[(name, mode, corner)] = digest(files + ([env["VIEW_SLEWS"]] if "VIEW_SLEWS" in env else []))
+            sums[(name, mode, corner)] = digest(files + ([env["VIEW_SLEWS"]] if "VIEW_SLEWS" in env else []),
+                                                env.get("VIEW_OUTPUT_LOADS", ""))
             tsv, stamp = os.path.join(folder, f"{name}.tsv"), os.path.join(folder, f"{name}.sum")
             if (os.path.exists(stamp) and open(stamp).read().strip() == sums[(name, mode, corner)]
                     and os.path.exists(tsv) and open(tsv).read().endswith("end\n")):
@@ -607,6 +696,8 @@ def main():
     # pins are zero and every figure counts from the clock pin. With the driver, both sides are read in the
     # wrapper's frame as before.
     rows = []
+    counts = {}
+    nets = {}
     comparisons = (("pins", "at the pins", "flat_pins", "model_pins", True),
                    ("driver", "with the driver", "flat", "model", args.bound_with_driver))
     for mode, corner in sessions:
@@ -651,15 +742,35 @@ def main():
                 model_held = {port: value for port, value in wrapped["held"]}
                 sides.append((comparison, f"{label} {name}", reference, model, reference_ports, model_ports, held,
                               model_held, binding))
+                if comparison == "pins":
+                    at_pins = (flat, wrapped, frame, reference, model)
+
+            # Outputs at other loads, at the pins. The load-effect check makes sure both sessions took the load.
+            if args.output_loads:
+                flat, wrapped, frame, reference, model = at_pins
+                nets[label] = port_nets(flat)
+                outputs = [port for port, direction in flat["port"] if direction == "output"]
+                model_outputs = [port for port, direction in wrapped["port"] if direction == "output"]
+                unplaced = sorted(set(outputs) - set(nets[label]))
+                if unplaced:
+                    raise ValueError(f"no port net line for {sample(unplaced, 3)}")
+            for load in args.output_loads:
+                loaded_reference = port_figures(loaded(flat, load), frame, set())
+                loaded_model = port_figures(loaded(wrapped, load), frame, set())
+                check_load_effect(f"{label} flat", reference, loaded_reference, load, args.load, args.tolerance)
+                check_load_effect(f"{label} wrapper", model, loaded_model, load, args.load, args.tolerance)
+                sides.append((f"pins {load} fF", f"{label} at the pins, outputs at {load} fF", loaded_reference,
+                              loaded_model, outputs, model_outputs, {}, {}, True))
         except (OSError, ValueError, KeyError) as error:
             verdict(f"{label} reading", False, str(error))
             continue
 
         for comparison, name, reference, model, reference_ports, model_ports, held, model_held, binding in sides:
-            verdict(f"{name} held ports", held == model_held,
-                    f"reference {held or 'none'}, wrapper {model_held or 'none'}")
-            compare(name, mode, corner, comparison, reference, model, reference_ports, model_ports, held, rows,
-                    args.limit, binding)
+            if comparison in ("pins", "driver"):
+                verdict(f"{name} held ports", held == model_held,
+                        f"reference {held or 'none'}, wrapper {model_held or 'none'}")
+            counts[(comparison, label)] = compare(name, mode, corner, comparison, reference, model,
+                                                  reference_ports, model_ports, held, rows, args.limit, binding)
 
     report = os.path.join(args.out, "view_timing.tsv")
     with open(report, "w") as handle:
@@ -668,10 +779,18 @@ def main():
             handle.write("\t".join(row) + "\n")
 
     columns = [f"{mode} {corner}" for mode, corner in sessions]
-    tables = (("pins", "view_timing.rst", "at the pins, the same transition and load on both sides"),
-              ("driver", "view_timing_driver.rst", f"with the {args.driver} driver on every input"))
-    for comparison, file_name, name in tables:
-        table = bus_table(rows, columns, comparison)
+    tables = [("view_timing.rst", "at the pins, the same transition and load on both sides",
+               bus_table(rows, columns, lambda row: f"{row[0]} {row[1]}" if row[2] == "pins" else None)),
+              ("view_timing_driver.rst", f"with the {args.driver} driver on every input",
+               bus_table(rows, columns, lambda row: f"{row[0]} {row[1]}" if row[2] == "driver" else None))]
+    if args.output_loads:
+        load_columns = [f"{column} {load} fF" for column in columns for load in args.output_loads]
+        table = bus_table(rows, load_columns,
+                          lambda row: f"{row[0]} {row[1]} {row[2][5:]}" if row[2].startswith("pins ") else None)
+        add_distances(table, nets[columns[0]], columns[0])
+        tables.append(("view_timing_loads.rst", "at the pins with other loads on every output", table))
+        write_port_nets(os.path.join(args.out, "output_nets.tsv"), nets, rows, load_columns)
+    for file_name, name, table in tables:
         widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
         print(f"\nWorst optimism of each bus in ps {name}, with its arc (negative where every arc is pessimistic)")
         for row in table:
@@ -680,9 +799,19 @@ def main():
                   f"Worst optimism of each bus against sign-off {name} (ps, negative where every arc is "
                   f"pessimistic).")
 
+    # Arcs over the bar
+    kinds = sorted({kind for kind, label in counts}, key=lambda kind: (kind != "pins", kind != "driver",
+                                                                     float(kind.split()[1]) if " " in kind else 0))
+    print(f"\nArcs optimistic by more than {args.limit:g} ps, of those compared")
+    print("comparison".ljust(22) + "".join(column.ljust(13) for column in columns))
+    for kind in kinds:
+        name = {"pins": "at the pins", "driver": "with the driver"}.get(kind, f"outputs at {kind[5:]}")
+        print(name.ljust(22) + "".join((f"{counts[(kind, column)][1]}/{counts[(kind, column)][0]}"
+                                        if (kind, column) in counts else "-").ljust(13) for column in columns))
+
     total = time.time() - started
-    print(f"\nreport {report}, tables {os.path.join(args.out, 'view_timing.rst')} (at the pins) and "
-          f"{os.path.join(args.out, 'view_timing_driver.rst')} (with the driver)")
+    print(f"\nreport {report}, tables " + ", ".join(os.path.join(args.out, file_name) for file_name, name, table
+                                                      in tables))
     print("session times: " + ", ".join(f"{name} {mode} {corner} {spent:.0f} s"
                                           for (name, mode, corner), spent in sorted(seconds.items())))
     print(f"{'FAIL' if failures else 'PASS'} view timing against sign-off in {total:.0f} s"

@@ -79,17 +79,18 @@ views-check:
 	exit $$status
 
 # Every port arc of the models against sign-off's timing of the same layout,
-# at the pins, in both modes and at every corner. The flat sessions on
+# in both modes and at every corner, at the pins and with the mode's driving
+# cell on every input. Both comparisons fail over 2 ps. The flat sessions on
 # sign-off's database are kept in the output folder and reused while their
 # inputs are the same.
 VIEWS_TIMING = python3 scripts/check_view_timing.py --signoff $(VIEWS_SIGNOFF) --models $(VIEWS_MODELS) \
-  --platform $(ASAP7_PLATFORM) --out $(CHECK_DIR)/view_timing --threads 4
+  --platform $(ASAP7_PLATFORM) --out $(CHECK_DIR)/view_timing --threads 4 --bound-with-driver
 
 # Ten worst setup paths at SS and hold paths at FF on sign-off's extraction
 # The router can't read the database that sign-off writes (an older schema),
 # so OpenROAD reads it here.
 PATHS_DIR   ?= build/checks/paths
-SIGNOFF_DIR ?= build/signoff/guadiana_ioc
+SIGNOFF_DIR ?= $(ECO_SIGNOFF_DIR)
 PATHS_RUN = ASAP7_PLATFORM=$(ASAP7_PLATFORM) PATHS_SIGNOFF_DIR=$(SIGNOFF_DIR) PATHS_SDC=constraints/func.sdc \
   PATHS_COUNT=10 openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
 

@@ -102,7 +102,7 @@ if {$side eq "flat"} {
 # The timer puts an input's driving cell on the net from the port, lumped with the wire, so the times at the
 # port count from the driving cell's input and the times at the pins it drives include both. The slew at the
 # port is the driving cell's output slew, at the near end of the wire.
-proc arrivals {pin kind port} {
+proc arrivals {pin kind port args} {
   set vertex [lindex [$pin vertices] 0]
   foreach edge {rise fall} {
     foreach limit {max min} {
@@ -116,8 +116,8 @@ proc arrivals {pin kind port} {
         if {$bound ne ""} {
           set bound [format %.4f [expr {$bound * 1000}]]
         }
-        emit $kind $port [get_full_name $pin] $edge $limit $clock [expr {$launch eq "v" ? "fall" : "rise"}] \
-          [ps [$path arrival]] [ps [$path required]] $bound
+        emit $kind {*}$args $port [get_full_name $pin] $edge $limit $clock \
+          [expr {$launch eq "v" ? "fall" : "rise"}] [ps [$path arrival]] [ps [$path required]] $bound
       }
     }
   }
@@ -201,6 +201,62 @@ if {$side eq "flat" && !$at_pins} {
     foreach end [sta::find_timing_paths -path_delay $limit -group_path_count 10000000] {
       emit slack $limit [$end check_role] [ps [$end slack]] [get_full_name [$end pin]] \
         [get_full_name [get_property $end startpoint]]
+    }
+  }
+}
+
+# Outputs at other loads
+# Each load goes on before the SPEF is read again, because a net that the timer has already reduced keeps the
+# load it had then.
+if {[info exists ::env(VIEW_OUTPUT_LOADS)]} {
+  set outputs [lmap port $ports {
+    if {[sta::pin_direction $port] ne "output" || [sta::pin_sim_logic_value $port] in {0 1}} continue
+    set port
+  }]
+
+  # Driving cell and wire of each output
+  if {$side eq "flat"} {
+    set block [ord::get_db_block]
+    foreach port $outputs {
+      set name [get_full_name $port]
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+      }]
+      if {[llength $drivers] != 1} {
+        error "$name has [llength $drivers] driving cells"
+      }
+      set driver [lindex $drivers 0]
+      lassign [$driver getAvgXY] found x y
+      if {!$found} {
+        error "no position for the driver of $name"
+      }
+      set box [$bterm getBBox]
+      set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0)
+                           + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / [$block getDefUnits]}]
+      sta::redirect_string_begin
+      report_net -digits 4 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Wire capacitance: (\S+)} $text -> wire] || ![regexp {Total capacitance: (\S+)} $text -> total]} {
+        error "no capacitance of $name in report_net"
+      }
+      emit port_net $name [[$driver getInst] getName]/[[$driver getMTerm] getName] \
+        [[[$driver getInst] getMaster] getName] [format %.3f $distance] $wire $total
+    }
+  }
+
+  foreach load $::env(VIEW_OUTPUT_LOADS) {
+    set_load $load [all_outputs]
+    if {$side eq "flat"} {
+      read_spef $::env(VIEW_SPEF)
+    }
+    sta::worst_slack_cmd max
+    foreach port $outputs {
+      get_property $port slack_max
+      get_property $port slack_min
+      arrivals $port loaded_output [get_full_name $port] $load
     }
   }
 }
