@@ -26,8 +26,9 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make pnr-views   the LEF abstract and the flow's first Liberty models in build/pnr/final"
 	@echo "make handoff-models  the Liberty models of both modes on sign-off's parasitics in build/models"
-	@echo "make signoff     every level from a clean checkout to GDS and the hand-off views, then the whole"
-	@echo "                 sign-off and the own checks"
+	@echo "make eco-ports   the port isolation ECO on the routed 1.0 block into build/eco"
+	@echo "make signoff     the 1.0 block from a clean checkout, checked against its manifest, the ECO on it, its"
+	@echo "                 abstract, then the whole sign-off of the ECO level and the own checks"
 	@echo "make handoff     the hand-off package with its manifest in build/handoff; make handoff-check checks it"
 
 # Protocol models
@@ -60,20 +61,21 @@ ci-early: pnr-place
 ci: tech-check ci-signoff pnr-ci ci-eq ci-early
 
 # Whole sign-off
-# Every level is rebuilt from the committed files, up to the abstract in FINAL_DIR, then sign-off, the timing
-# models on sign-off's parasitics, and the project's own checks on the final layout. All of them run even when
-# one fails, and the target fails if any did.
-FINAL_DIR := $(PNR_DIR)/final
+# The 1.0 block is rebuilt from the committed files and must match the 1.0
+# manifest, then the port isolation ECO runs on it, and sign-off, the timing
+# models on sign-off's parasitics and the project's own checks judge the ECO
+# level. All of them run even when one fails, and the target fails if any did.
 OWN_CHECKS = reset-x-check scan-check slvt-check pnr-check pnr-margins rc-correlate views-check
 SIGNOFF_ARGS ?=
 
-signoff: tech-check synth pnr-eco pnr-views
+signoff: tech-check synth eco-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory handoff-models || { echo "signoff: handoff-models failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/guadiana_ioc.v \
-	    SCAN_REPORT=$(PNR_REPORTS)/4_cts_scan_chains.rpt SLVT_LAYOUT=$(FINAL_DIR)/guadiana_ioc.def \
-	    CHECK_DEF=$(FINAL_DIR)/guadiana_ioc.def VIEWS_DIR=$(FINAL_DIR) || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(ECO_FINAL)/guadiana_ioc.v \
+	    SCAN_REPORT=$(PNR_REPORTS)/4_cts_scan_chains.rpt SLVT_LAYOUT=$(ECO_FINAL)/guadiana_ioc.def \
+	    CHECK_DEF=$(ECO_FINAL)/guadiana_ioc.def VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+	    || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,6 +10,9 @@ ECO_REPORTS   = $(ECO_DIR)/reports/asap7/guadiana_ioc/base
 ECO_FINAL     = $(ECO_DIR)/final
 ECO_START     = runs/handoff_manifest_1.0.tsv
 
+ECO_SIGNOFF_CONFIG = signoff/guadiana_ioc_eco.toml
+ECO_SIGNOFF_DIR    = build/signoff/guadiana_ioc_eco
+
 # Rule and cells (doc/integration.rst, Port isolation)
 export ECO_PIN_CAP_LIMIT      = 3.0
 export ECO_PIN_DISTANCE_LIMIT = 25

@@ -1,8 +1,8 @@
 # Hand-off package of the routed block; include after flow/flow.mk and scripts/checks.mk
 
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_FINAL   ?= $(PNR_DIR)/final
-HANDOFF_SIGNOFF ?= build/signoff/guadiana_ioc
+HANDOFF_FINAL   ?= $(ECO_FINAL)
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_DIR)
 HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 
@@ -12,22 +12,23 @@ HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 # that sign-off read. Sign-off extracts the routed block once and times each
 # corner on that file, so all three corners take their own copy of it.
 MODELS_DIR  ?= build/models
+MODELS_DB   ?= $(ECO_RESULTS)/8_ports.odb
 MODELS_SPEF  = $(HANDOFF_SIGNOFF)/parasitics
 MODELS_MAKE  = $(PNR_MAKE) -f $(CURDIR)/flow/models.mk
 
-handoff-models: pnr-eco
+handoff-models: eco-ports
 	$(PNR_STAGE) $(MODELS_DIR)/models.sum \
-	  $(PNR_RESULTS)/7_eco.odb $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
+	  $(MODELS_DB) $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
 	  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/config.mk flow/models.mk \
 	  $(PNR_SCRIPTS)/models.tcl $(PNR_SCRIPTS)/liberty_splice.py $(PNR_SCRIPTS)/liberty_derate.py -- \
-	  $(MODELS_MAKE) guadiana-models MODELS_DIR=$(abspath $(MODELS_DIR)) \
+	  $(MODELS_MAKE) guadiana-models MODELS_DIR=$(abspath $(MODELS_DIR)) MODEL_DB=$(abspath $(MODELS_DB)) \
 	    MODEL_SPEF_SLOW=$(abspath $(MODELS_SPEF)/SS.spef) MODEL_SPEF_TYP=$(abspath $(MODELS_SPEF)/TT.spef) \
 	    MODEL_SPEF_FAST=$(abspath $(MODELS_SPEF)/FF.spef)
 
 # Package from the flow's final folder, sign-off's parasitics and the models
 # on them, through the same stages as make signoff
 # The folder is emptied first, so no file of an earlier package stays behind.
-handoff: tech-check synth pnr-eco pnr-views handoff-models
+handoff: tech-check synth eco-views handoff-models
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
@@ -36,7 +37,7 @@ handoff: tech-check synth pnr-eco pnr-views handoff-models
 	done
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(MODELS_DIR) \
 	  --tech $(TECH_DIR) \
-	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(SIGNOFF_CONFIG) \
+	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(ECO_SIGNOFF_CONFIG) \
 	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)"
 
 # Package against its manifest, its SDC read in OpenROAD, then the views check

@@ -3,7 +3,7 @@
 foreach lib $::env(MODEL_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(MODEL_DB)
 
 # The second model of a corner keeps the clocks ideal, for the pins whose
 # bound ignores clock latency
