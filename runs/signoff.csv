@@ -15,3 +15,19 @@ guadiana_ioc,setup_slack_ns,0.052194
 guadiana_ioc,synth_cells,50300
 guadiana_ioc,timed_endpoints,55388
 guadiana_ioc,wire_length_um,966904
+guadiana_ioc_eco,bench_drain_walk_cycles,128
+guadiana_ioc_eco,bench_hit_lines_per_kcycle,1000
+guadiana_ioc_eco,bench_load_hit_cycles,5
+guadiana_ioc_eco,cell_area_um2,10195.8
+guadiana_ioc_eco,core_area_um2,41537.8
+guadiana_ioc_eco,die_area_um2,43350
+guadiana_ioc_eco,excepted_endpoints,1536
+guadiana_ioc_eco,exceptions,14
+guadiana_ioc_eco,hold_slack_ns,0.008092
+guadiana_ioc_eco,max_delays_ns,1
+guadiana_ioc_eco,period_ns,1.14286
+guadiana_ioc_eco,power_mw,79.2017
+guadiana_ioc_eco,setup_slack_ns,0.024187
+guadiana_ioc_eco,synth_cells,50300
+guadiana_ioc_eco,timed_endpoints,55388
+guadiana_ioc_eco,wire_length_um,967329

@@ -19,10 +19,12 @@ gds = "build/eco/final/guadiana_ioc.gds"
 
 # Port isolation on the routed 1.0 block
 # The reg_clk root buffer of 1.0 stays where it is and is now driven by the
-# new clock buffer at the pin.
+# new clock buffer at the pin. Signals stop at M7, so everything above it is
+# the grid.
 [frozen]
 start = "build/pnr/final/guadiana_ioc.def"
 keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["clkbuf_0_reg_clk", "port_buffer_reg_clk"]
 reason = "the reg_clk tree gets a clock buffer at its pin in front of its 1.0 root"
 
