@@ -133,9 +133,11 @@ PICTURE_SIZE = python3 -c 'import sys, os; size = os.path.getsize(sys.argv[1]); 
 .PHONY: pnr-pictures pnr-picture-units pnr-picture-congestion
 pnr-pictures: pnr-picture pnr-picture-units pnr-picture-congestion
 
-# Routed block after the ECO round: SRAMs, cells and clock wires
+# Released layout, the port isolation ECO on the routed block: SRAMs, cells
+# and clock wires
+PICTURE_DEF ?= $(ECO_FINAL)/guadiana_ioc.def
 pnr-picture:
-	$(PICTURE_MAKE) guadiana-picture IMAGE_DEF=$(abspath $(PNR_DIR)/final/guadiana_ioc.def) \
+	$(PICTURE_MAKE) guadiana-picture IMAGE_DEF=$(abspath $(PICTURE_DEF)) \
 	  IMAGE_FILE=$(abspath $(PNR_REPORTS)/layout.png) PICTURE_WIDTH=$(LAYOUT_WIDTH)
 	$(PICTURE_SIZE) $(PNR_REPORTS)/layout.png $(PICTURE_MAX_BYTES)
 	cp $(PNR_REPORTS)/layout.png doc/layout.png
