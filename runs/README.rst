@@ -211,6 +211,17 @@ marked ideal.
      - 0 beyond a stock block's, router 0
      - cells 10,126
 
+   * - ``port_isolation`` (working tree of ``a9b67fb`` to ``506b3bc``, on the
+       1.0 layout)
+     - port isolation ECO on the routed 1.0 block, whole sign-off of the ECO
+       level, SIGNOFF PASS
+     - +24.2 (sign-off, func SS), flow's extraction +17.9
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,196 (685 added)
+
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
