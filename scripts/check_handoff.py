@@ -122,13 +122,15 @@ def check_files(package, header, rows):
     except (OSError, ValueError) as error:
         verdict("signoff", False, f"cannot read {report_name}: {error}")
         return
+    # An ECO level's report also lists the frozen table's start DEF, so the
+    # layout is looked up by the path that the package copied it from.
     inputs = report.get("inputs", {})
     mismatched = []
-    for kind, suffix in (("def", f"{TOP}.def"), ("gds", f"{TOP}.gds")):
-        ours = next(row["sha256"] for row in rows.values() if row["kind"] == kind)
-        read = [digest for path, digest in inputs.items() if path.endswith(suffix)]
-        if read != [ours]:
-            mismatched.append(f"{kind.upper()} ({'not in the report' if not read else 'sha256 ' + read[0][:12]})")
+    for kind in ("def", "gds"):
+        row = next(row for row in rows.values() if row["kind"] == kind)
+        read = inputs.get(row["source"])
+        if read != row["sha256"]:
+            mismatched.append(f"{kind.upper()} ({'not in the report' if read is None else 'sha256 ' + read[:12]})")
     verdict("signoff", not mismatched,
             f"SIGNOFF {report.get('verdict')}; the report read "
             f"{'this DEF and GDS' if not mismatched else 'another ' + ', '.join(mismatched)}")
