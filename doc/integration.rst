@@ -9,16 +9,33 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
-The figures below come from the release run of ``0670c5f`` (``make signoff
+This is release 1.1. Its layout is the routed block of release 1.0 with a
+port isolation ECO on it, which puts a buffer beside the pin of every input
+with a long pin wire and a clock buffer at the ``reg_clk`` pin (see Port
+isolation). ``make signoff`` rebuilds the 1.0 block from the committed files,
+checks its DEF, GDS and netlists against the 1.0 package's manifest, runs the
+ECO (``make eco-ports``) and signs off the result, which is the layout that
+is handed off. Every cell of 1.0 keeps its place, and the pins, the supply
+grid and every wire outside the 1,370 nets of the ECO are those of 1.0.
+
+The timing, power and drop figures, the timing models and the tables read
+from them are those of the release run of ``e3bfecb`` (``make signoff`` from
+a clean checkout beside the lock, run record Release 1.1), which signed off
+the ECO level with ``signoff/guadiana_ioc_eco.toml``, or of the layout,
+models and reports that it wrote. The ECO level's sign-off of the working
+tree before it (run record Port isolation ECO) read a byte-identical layout,
+gave the same figures and wrote the same models, and some readings below
+were made on that run's files. The figures of the
+parts that the ECO left alone (pins, grid, the flow's stage margins and its RC
+correlation) come from the release run of ``0670c5f`` (``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout beside the lock, run record
-Release run), or from the layout and reports that run wrote, unless another
-run is named. Release 1.0.1 (``9e29f95``) rebuilt that layout byte for byte
-and sign-off matched every recorded figure (run record Release 1.0.1), and
-the timing models and the tables read from them are that run's. A few
-figures were read in OpenSTA from the models, or from sign-off's database
-and SPEF, rather than taken from sign-off's report. The text says so where
-it uses them, and those readings put 20 ps edges on every input and clock pin
-and 5 fF on every output unless they name the ``BUFx4_ASAP7_75t_L`` driver.
+Release run) and the layout it wrote, which release 1.0.1 (``9e29f95``)
+rebuilt byte for byte (run record Release 1.0.1). Figures of 1.0.1 are named
+as such where they are compared with the ECO level. A few figures were read in
+OpenSTA from the models, or from sign-off's database and SPEF, rather than
+taken from sign-off's report. The text says so where it uses them, and those
+readings put 20 ps edges on every input and clock pin and 5 fF on every output
+unless they name the ``BUFx4_ASAP7_75t_L`` driver.
 
 Clocks
 ------
@@ -53,13 +70,12 @@ the block's registers. The earliest and latest arrivals below are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional
 timing models at a 20 ps edge, with the block's 5% derates on them, and the
 minimum period is their ``minimum_period`` arc. The shift models give the same
-figures. The models are those of release 1.0.1 (``9e29f95``, on the 1.0
-layout, see Hand-off). The mean is taken over sign-off's clock
-arrivals at the registers in its timing facts of the run, with the block's
-``BUFx4_ASAP7_75t_L`` driving the clock pin, and the constraints take the
-register nearest it as their reference. ``make port-timing``
-(``scripts/port_timing.py``) writes this table and those under Port timing
-from the models and sign-off's facts.
+figures. The models are those of the ECO level (see Hand-off). The mean is
+taken over sign-off's clock arrivals at the registers in its timing facts of
+the ECO level, with the block's ``BUFx4_ASAP7_75t_L`` driving the clock pin,
+and the constraints take the register nearest it as their reference.
+``make port-timing`` (``scripts/port_timing.py``) writes this table and those
+under Port timing from the models and sign-off's facts.
 
 .. Written by make port-timing (scripts/port_timing.py), not by hand.
 
@@ -73,58 +89,62 @@ from the models and sign-off's facts.
      - FF, 0.77 V, 0 C
    * - ``core_clk``
      - insertion, earliest to latest
-     - 274.4 to 426.9
-     - 204.6 to 320.2
-     - 163.3 to 258.1
+     - 274.8 to 427.1
+     - 204.8 to 320.3
+     - 164.2 to 258.1
    * - ``core_clk``
      - mean at the registers
-     - 318.7
-     - 237.3
-     - 191.6
+     - 319.9
+     - 238.3
+     - 192.4
    * - ``core_clk``
      - minimum period
-     - 1,090.7
-     - 861.4
-     - 759.6
+     - 1,098.8
+     - 861.9
+     - 760.0
    * - ``reg_clk``
      - insertion, earliest to latest
-     - 94.9 to 122.5
-     - 74.2 to 94.1
-     - 61.6 to 77.6
+     - 129.6 to 161.9
+     - 97.8 to 122.3
+     - 79.3 to 99.6
    * - ``reg_clk``
      - mean at the registers
-     - 125.7
-     - 92.9
-     - 74.5
+     - 142.4
+     - 105.9
+     - 85.5
    * - ``reg_clk``
      - minimum period
-     - 692.2
-     - 472.2
-     - 346.1
+     - 697.1
+     - 475.3
+     - 348.1
 
-The ``reg_clk`` pin drives a long wire to its tree, so its mean depends on the
-chip's driver. With a 20 ps edge at the pin instead of the ``BUFx4``, read with
-sign-off's ``mean_clock_arrival`` in the flat session that ``make port-timing``
-runs on sign-off's database and parasitics of the run (see Port timing), it is
-104.8, 81.4 and 67.4 ps, while ``core_clk`` moves by 3.3 ps at most. Sign-off's
-clock check holds every port register within 28.8 ps of the ``core_clk`` mean
-at SS (5,248 registers, the latest ``u_drain_seq.range_pasid[0]`` at 347.4 ps)
-and within 15.3 ps at FF, and the 60 port registers of ``reg_clk`` within
-1.6 ps.
+The ``reg_clk`` pin now drives only the clock buffer that the ECO placed
+2.5 µm from it (``port_buffer_reg_clk``, a ``BUFx4f_ASAP7_75t_L``), which
+drives the 1.0 tree's root. The buffer adds its delay to the tree, so the
+``reg_clk`` mean at SS is 142.4 ps where 1.0.1 read 125.7 ps, but
+the mean hardly depends on the chip's driver any more. With a 20 ps edge at
+the pin instead of the ``BUFx4``, read with sign-off's ``mean_clock_arrival``
+in the flat session that ``make port-timing`` runs on sign-off's database and
+parasitics (see Port timing), it is 142.9, 107.4 and 87.1 ps, within 1.6 ps
+of the table, while ``core_clk`` moves by 3.2 ps at most. In 1.0.1 the same
+reading put ``reg_clk`` 21 ps below its mean with the driver. Sign-off's
+clock check holds every port register within 27.6 ps of the ``core_clk`` mean
+at SS (5,248 registers, the latest ``u_drain_seq.range_pasid[0]`` at
+347.5 ps) and within 15.3 ps at FF, and the 60 port registers of ``reg_clk``
+within 1.5 ps.
 
 The chip's clock tree must balance its own port flops against that mean, not
-against the ``core_clk`` pin. Every port budget below is counted from the clock
-at the block's registers, so the chip's flops that launch into the block or
-capture from it should see their edge when the block's registers do. For
-``core_clk`` that is about 319 ps after the pin at SS, 237 ps at TT and 192 ps
-at FF, and for ``reg_clk`` 105 to 126 ps at SS, depending on the driver. The
-chip's tree builder should therefore be told that each pin has that much
-insertion delay of its own, so that it reaches the pin ahead of the chip's
-flops. A tree that balances the pin as an ordinary sink clocks the chip's flops
-a whole mean early. That takes the mean off every output's setup budget and
-adds it to every input's hold requirement, so that at FF each core input would
-need its whole hold time (94 to 163 ps, see Port timing) as minimum delay on
-the chip's side.
+against the ``core_clk`` pin. Every port budget below is counted from the
+clock at the block's registers, so the chip's flops that launch into the block
+or capture from it should see their edge when the block's registers do. For
+``core_clk`` that is about 320 ps after the pin at SS, 238 ps at TT and 192 ps
+at FF, and for ``reg_clk`` about 142 ps at SS. The chip's tree builder should
+therefore be told that each pin has that much insertion delay of its own, so
+that it reaches the pin ahead of the chip's flops. A tree that balances the
+pin as an ordinary sink clocks the chip's flops a whole mean early. That takes
+the mean off every output's setup budget and adds it to every input's hold
+requirement, so that at FF each core input would need its whole hold time
+(75 to 152 ps, see Port timing) as minimum delay on the chip's side.
 
 Resets
 ------
@@ -285,20 +305,20 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF, with 5%
 derates on cells and wires and 10% on the SRAMs. What the block does inside
 each budget is derived in Guadiana-IOC specification, Timing budget.
 
-The tables below give each bus's worst arc as the functional models of
-release 1.0.1 (``9e29f95``, on the 1.0 layout) state it. For an input
-that is the setup time at SS and the hold time at FF, both against the rising
-edge at the clock pin. For an output it is the latest clock-to-output at SS and
-the earliest at FF, which include the insertion delay. The margins set the arcs
-against the budget, with the chip's flops clocked when the reference register
-is. That register's arrivals, with the block's 5% derates, were read in a flat
-OpenROAD session on sign-off's database and parasitics of the run, with
-``constraints/func.sdc`` and with 20 ps edges at the pins in place of its
-``BUFx4_ASAP7_75t_L`` drivers, as the models are read. The register is the one
-that sign-off's facts name for each clock and corner (for ``core_clk``
-``u_host_tracker.host_req_addr[8]`` at SS and
-``u_xlat_table.g_entry[14].pasid_q[5]`` at FF). ``make port-timing`` runs that
-session as well.
+The tables below give each bus's worst arc as the functional models of the ECO
+level state it. For an input that is the setup time at SS and the hold time at
+FF, both against the rising edge at the clock pin. For an output it is the
+latest clock-to-output at SS and the earliest at FF, which include the
+insertion delay. The margins set the arcs against the budget, with the chip's
+flops clocked when the reference register is. That register's arrivals, with
+the block's 5% derates, were read in a flat OpenROAD session on sign-off's
+database and parasitics of the ECO level, with ``constraints/func.sdc`` and
+with 20 ps edges at the pins in place of its ``BUFx4_ASAP7_75t_L`` drivers, as
+the models are read. The register is the one that sign-off's facts name for
+each clock and corner (for ``core_clk``
+``u_xlat_table.g_entry[21].pasid_q[9]`` at SS and
+``u_host_tracker.g_entry[5].mask_q[62]`` at FF). ``make port-timing`` runs
+that session as well.
 
 .. Written by make port-timing (scripts/port_timing.py), not by hand.
 
@@ -312,34 +332,34 @@ session as well.
      - FF
    * - ``core_clk``
      - late
-     - 340.1
-     - 253.7
-     - 206.3
+     - 343.8
+     - 255.0
+     - 205.9
    * - ``core_clk``
      - early
-     - 290.6
-     - 218.9
-     - 176.3
+     - 289.6
+     - 219.5
+     - 178.3
    * - ``reg_clk``
      - late
-     - 112.1
-     - 86.8
-     - 71.8
+     - 152.2
+     - 114.4
+     - 93.0
    * - ``reg_clk``
      - early
-     - 97.6
-     - 76.1
-     - 63.0
+     - 133.5
+     - 100.4
+     - 81.8
 
 The margins are then:
 
-- input setup: 1,142.857 − 35 − 340.1 − budget − setup at SS,
-- input hold: 176.3 − 10 − hold at FF,
-- output setup: 1,142.857 + 340.1 − 35 − budget − clock-to-output at SS,
-- output hold: clock-to-output at FF − 176.3 − 10.
+- input setup: 1,142.857 − 35 − 343.8 − budget − setup at SS,
+- input hold: 178.3 − 10 − hold at FF,
+- output setup: 1,142.857 + 343.8 − 35 − budget − clock-to-output at SS,
+- output hold: clock-to-output at FF − 178.3 − 10.
 
-For example, ``dev_req_vpn[38]`` needs 238.01 ps of setup at SS, which leaves
-1,142.857 − 35 − 340.14 − 460 − 238.01 = 69.7 ps beyond the device budget. A
+For example, ``dev_req_vpn[27]`` needs 280.07 ps of setup at SS, which leaves
+1,142.857 − 35 − 343.75 − 460 − 280.07 = 24.0 ps beyond the device budget. A
 negative setup time means that the input may arrive after the edge at the
 pin, because the block's own tree delays the capture. All values are in ps.
 
@@ -358,82 +378,82 @@ Device fabric (460 ps):
      - hold margin, FF
    * - ``dev_req_valid``
      - 1 in
-     - 184.1
-     - 112.8
-     - 123.6
-     - 53.6
+     - 217.2
+     - 96.4
+     - 86.9
+     - 71.9
    * - ``dev_req_id``
      - 8 in
-     - 69.9
-     - 94.4
-     - 237.8
-     - 72.0
+     - 112.8
+     - 75.3
+     - 191.3
+     - 92.9
    * - ``dev_req_op``
      - 2 in
-     - 58.0
-     - 128.3
-     - 249.7
-     - 38.0
+     - 53.7
+     - 131.8
+     - 250.4
+     - 36.5
    * - ``dev_req_addr``
      - 46 in
-     - 123.0
-     - 133.1
-     - 184.7
-     - 33.3
+     - 157.7
+     - 117.7
+     - 146.4
+     - 50.6
    * - ``dev_req_pasid``
      - 20 in
-     - 215.6
-     - 145.8
-     - 92.1
-     - 20.5
+     - 215.5
+     - 145.9
+     - 88.6
+     - 22.4
    * - ``dev_req_vpn``
      - 45 in
-     - 238.0
-     - 155.9
-     - 69.7
-     - 10.5
+     - 280.1
+     - 135.3
+     - 24.0
+     - 33.0
    * - ``dev_req_data``
      - 512 in
-     - 98.7
-     - 153.4
-     - 209.0
-     - 13.0
+     - 97.4
+     - 152.4
+     - 206.7
+     - 15.8
    * - ``dev_req_mask``
      - 64 in
-     - 234.4
-     - 156.6
-     - 73.3
-     - 9.7
+     - 263.9
+     - 149.7
+     - 40.2
+     - 18.6
    * - ``dev_req_ready``
      - 1 out
-     - 646.2
-     - 315.3
-     - 341.8
-     - 129.0
+     - 651.2
+     - 318.6
+     - 340.4
+     - 130.3
    * - ``dev_rsp_valid``
      - 1 out
-     - 627.2
-     - 317.9
-     - 360.8
-     - 131.6
+     - 637.4
+     - 323.5
+     - 354.2
+     - 135.2
    * - ``dev_rsp_id``
      - 8 out
-     - 628.8
-     - 299.3
-     - 359.2
-     - 113.0
+     - 629.4
+     - 298.5
+     - 362.2
+     - 110.2
    * - ``dev_rsp_status``
      - 2 out
-     - 681.5
-     - 306.4
-     - 306.5
-     - 120.0
+     - 681.4
+     - 304.7
+     - 310.2
+     - 116.5
    * - ``dev_rsp_data``
      - 512 out
-     - 791.9
+     - 791.8
      - 238.6
-     - 196.1
-     - 52.3
+     - 199.8
+     - 50.3
 
 Host link (570 ps):
 
@@ -450,124 +470,124 @@ Host link (570 ps):
      - hold margin, FF
    * - ``host_req_ready``
      - 1 in
-     - 87.1
-     - 147.0
-     - 110.7
-     - 19.4
+     - 136.6
+     - 125.6
+     - 57.5
+     - 42.7
    * - ``host_rsp_valid``
      - 1 in
-     - 86.2
-     - 145.3
-     - 111.5
-     - 21.1
+     - 134.2
+     - 125.2
+     - 59.9
+     - 43.0
    * - ``host_rsp_op``
      - 1 in
-     - 79.9
-     - 127.4
-     - 117.8
-     - 39.0
+     - 140.3
+     - 103.3
+     - 53.8
+     - 65.0
    * - ``host_rsp_tag``
      - 4 in
-     - 80.0
-     - 147.1
-     - 117.8
-     - 19.2
+     - 92.5
+     - 138.7
+     - 101.6
+     - 29.6
    * - ``host_rsp_error``
      - 1 in
-     - −127.2
-     - 146.2
-     - 325.0
-     - 20.2
+     - −85.1
+     - 131.8
+     - 279.2
+     - 36.5
    * - ``host_rsp_data``
      - 512 in
-     - −19.5
-     - 163.3
-     - 217.2
-     - 3.0
+     - 17.9
+     - 150.5
+     - 176.2
+     - 17.8
    * - ``host_snp_valid``
      - 1 in
-     - 49.1
-     - 145.0
-     - 148.6
-     - 21.3
+     - 44.0
+     - 148.9
+     - 150.1
+     - 19.4
    * - ``host_snp_id``
      - 4 in
-     - −83.0
-     - 145.9
-     - 280.7
-     - 20.5
+     - −59.2
+     - 149.6
+     - 253.3
+     - 18.7
    * - ``host_snp_addr``
      - 46 in
-     - −70.0
-     - 145.9
-     - 267.7
-     - 20.5
+     - −46.9
+     - 150.1
+     - 241.0
+     - 18.1
    * - ``host_snp_rsp_ready``
      - 1 in
-     - 5.8
-     - 148.3
-     - 191.9
-     - 18.1
+     - 54.4
+     - 127.0
+     - 139.7
+     - 41.2
    * - ``host_req_valid``
      - 1 out
-     - 669.0
-     - 322.2
-     - 209.0
-     - 135.9
+     - 665.5
+     - 321.3
+     - 216.1
+     - 133.0
    * - ``host_req_op``
      - 2 out
-     - 695.6
-     - 296.9
-     - 182.4
-     - 110.5
+     - 699.7
+     - 296.6
+     - 181.9
+     - 108.3
    * - ``host_req_tag``
      - 4 out
-     - 646.2
-     - 268.0
-     - 231.8
-     - 81.6
+     - 645.5
+     - 271.8
+     - 236.1
+     - 83.6
    * - ``host_req_addr``
      - 46 out
-     - 675.3
-     - 261.1
-     - 202.7
-     - 74.7
+     - 677.4
+     - 263.0
+     - 204.2
+     - 74.8
    * - ``host_req_data``
      - 512 out
-     - 687.1
+     - 688.8
      - 237.9
-     - 190.9
-     - 51.6
+     - 192.8
+     - 49.7
    * - ``host_rsp_ready``
      - 1 out
-     - 660.0
-     - 304.8
+     - 663.6
+     - 306.9
      - 218.0
-     - 118.5
+     - 118.6
    * - ``host_snp_ready``
      - 1 out
-     - 666.3
-     - 313.6
-     - 211.7
-     - 127.3
+     - 670.1
+     - 316.6
+     - 211.5
+     - 128.3
    * - ``host_snp_rsp_valid``
      - 1 out
-     - 603.0
-     - 287.9
-     - 275.0
-     - 101.5
+     - 607.1
+     - 290.3
+     - 274.5
+     - 102.0
    * - ``host_snp_rsp_id``
      - 4 out
-     - 646.7
-     - 285.4
-     - 231.3
-     - 99.0
+     - 655.7
+     - 288.0
+     - 225.9
+     - 99.8
    * - ``host_snp_rsp_status``
      - 2 out
-     - 637.7
-     - 280.5
-     - 240.3
-     - 94.1
+     - 636.2
+     - 284.6
+     - 245.4
+     - 96.3
 
 Shootdown port (515 ps):
 
@@ -584,43 +604,43 @@ Shootdown port (515 ps):
      - hold margin, FF
    * - ``sd_req_valid``
      - 1 in
-     - 158.0
-     - 126.8
-     - 94.7
-     - 39.5
+     - 217.1
+     - 99.3
+     - 32.0
+     - 69.0
    * - ``sd_req_pasid``
      - 20 in
-     - −2.8
-     - 134.0
-     - 255.5
-     - 32.3
+     - 47.3
+     - 102.1
+     - 201.8
+     - 66.2
    * - ``sd_req_vpn``
      - 45 in
-     - 56.0
-     - 118.3
-     - 196.7
-     - 48.0
+     - 117.6
+     - 92.8
+     - 131.6
+     - 75.4
    * - ``sd_req_size``
      - 6 in
-     - 158.0
-     - 117.3
-     - 94.7
-     - 49.1
+     - 204.8
+     - 85.5
+     - 44.3
+     - 82.8
    * - ``sd_req_ready``
      - 1 out
-     - 643.1
-     - 301.8
-     - 289.9
-     - 115.5
+     - 648.0
+     - 305.2
+     - 288.6
+     - 116.9
    * - ``sd_ack_valid``
      - 1 out
-     - 624.2
-     - 297.8
-     - 308.8
-     - 111.5
+     - 629.4
+     - 301.3
+     - 307.2
+     - 113.0
 
 Register port (4 ns on ``reg_clk``, with a 10 ns period and the reference
-register at 112.1 ps late at SS and 63.0 ps early at FF). Only the 16 bits of
+register at 152.2 ps late at SS and 81.8 ps early at FF). Only the 16 bits of
 ``csr_wdata`` that CONTROL uses have arcs, because no register reads the
 other 16.
 
@@ -637,385 +657,451 @@ other 16.
      - hold margin, FF
    * - ``csr_req``
      - 1 in
-     - 280.7
-     - 31.9
-     - 5,572.2
-     - 21.1
+     - 286.3
+     - 32.8
+     - 5,526.6
+     - 39.0
    * - ``csr_we``
      - 1 in
-     - 35.4
-     - 30.2
-     - 5,817.5
-     - 22.8
+     - 32.8
+     - 35.8
+     - 5,780.1
+     - 36.0
    * - ``csr_addr``
      - 8 in
-     - 54.3
-     - 32.2
-     - 5,798.7
-     - 20.8
+     - 44.9
+     - 46.5
+     - 5,767.9
+     - 25.3
    * - ``csr_wdata``
      - 16 in
-     - 56.3
-     - 34.7
-     - 5,796.6
-     - 18.3
+     - 59.1
+     - 55.0
+     - 5,753.8
+     - 16.7
    * - ``csr_ack``
      - 1 out
-     - 301.1
-     - 136.8
-     - 5,776.0
-     - 63.8
+     - 342.8
+     - 155.8
+     - 5,774.4
+     - 64.0
    * - ``csr_rdata``
      - 32 out
-     - 527.4
-     - 166.4
-     - 5,549.7
-     - 93.4
+     - 570.3
+     - 185.0
+     - 5,546.9
+     - 93.2
 
 Every interface meets its budget in these models, setup at SS and hold at FF.
-The tight side is input hold at FF, where ``host_rsp_data`` keeps 3.0 ps (the
-worst bit is ``host_rsp_data[76]``) and ``dev_req_mask``, ``dev_req_vpn`` and
-``dev_req_data`` 10 to 13 ps. A chip whose launching flops see the clock
-earlier than the block's registers must add that difference as delay on its
-side of these pins.
+The least margins are input hold at FF on ``dev_req_data`` (15.8 ps, at
+``dev_req_data[5]``), ``csr_wdata`` (16.7 ps) and ``host_rsp_data``
+(17.8 ps), and input setup at SS on ``dev_req_vpn`` (24.0 ps, at
+``dev_req_vpn[27]``), whose path now starts with its port buffer (see Port
+isolation). A chip whose launching flops see the clock earlier than the
+block's registers must add that difference as delay on its side of these
+pins.
 
 The models carry the constraints' derates on every arc. The model writer puts
 them on the input arcs, and ``flow/scripts/liberty_derate.py`` scales the
 clock-to-output and clock-tree arcs by 1.05 late and 0.95 early after it (run
 record Views against flat timing). The models are written on the routed
-database and on sign-off's own extraction, the one file that sign-off times at
-every corner, so they rest on the same parasitics as sign-off's timing. Sign-off's flat
-timing of the block, with the ``BUFx4_ASAP7_75t_L`` driver at each input,
-finds every port within its budget, and its worst setup slack at SS is
-+52.2 ps, inside the register block.
+database of the ECO level and on sign-off's own extraction, the one file that
+sign-off times at every corner, so they rest on the same parasitics as
+sign-off's timing. Sign-off's flat timing of the block, with the
+``BUFx4_ASAP7_75t_L`` driver at each input, finds every port within its
+budget. Its worst setup slack at SS is +24.2 ps,
+from ``dev_req_vpn[27]`` through its port buffer (+52.2 ps in 1.0, inside the
+register block), and its worst hold slack at FF is +8.1 ps (+7.6 ps in 1.0).
 
 Each port arc of the models was set against sign-off's own timing of the same
-port on the routed block, measured from the clock pin with the same input
+port on the routed block in two ways (run record Timing models against
+sign-off), and ``make views-check`` fails when either comparison finds an arc
+optimistic by more than 2 ps. At the pins, both sides see the same input
 transition (the one that the ``BUFx4_ASAP7_75t_L`` makes at the pin) and the
-same 5 fF load (run record Timing models against sign-off). No arc is
-optimistic by more than 2 ps in either mode at any corner. The table gives the
-worst optimism of each bus in ps, negative where every arc of the bus is
-pessimistic, with the arc that sets it. The shift models give the same
-figures to 0.01 ps apart from the reset pins, which stay pessimistic.
+same 5 fF load, and the clock counts from the clock pin. With the driver, both
+sides have the ``BUFx4_ASAP7_75t_L`` on every input, so the chip's timer
+drives the model's pin capacitance as one lumped load, while in the block the
+pin's wire shields part of it from the driver. In the check of the ECO level
+(run record Port isolation ECO, Sign-off) every arc is within 2 ps in both
+comparisons, in both modes and at every corner. The worst is the late
+clock-to-output of ``dev_rsp_data[501]`` at SS, +1.14 ps at the pins and
++0.93 ps with the driver. The table gives the worst optimism of each bus in
+functional mode, in ps, negative where every arc of the bus is pessimistic,
+with the arc that sets it. The shift models give the same figures to 0.01 ps
+apart from the reset pins, which stay pessimistic.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
-     - SS
-     - TT
-     - FF
+     - at the pins, SS
+     - at the pins, TT
+     - at the pins, FF
+     - with the driver, SS
+     - with the driver, TT
+     - with the driver, FF
    * - ``core_clk``
      - -0.1 insertion min
      - +0.0 insertion min
-     - +0.1 insertion min
+     - +0.0 insertion min
+     - +0.5 insertion min
+     - +0.4 insertion min
+     - +0.4 insertion min
    * - ``reg_clk``
-     - +0.5 insertion max
+     - +0.1 insertion min
      - +0.0 insertion max
-     - +0.0 insertion max
+     - -0.0 insertion max
+     - +0.2 insertion min
+     - +0.1 insertion min
+     - +0.1 insertion min
    * - ``core_rst_n``
-     - -8.1 setup
-     - -12.5 setup
+     - -7.9 setup
+     - -12.4 setup
      - -3.6 setup
+     - -8.1 setup
+     - -12.6 setup
+     - -3.7 setup
    * - ``csr_ack``
-     - +0.2 late
+     - +0.1 early
      - -0.1 early
-     - -0.1 early
+     - -0.0 early
+     - +0.2 early
+     - +0.0 early
+     - +0.1 early
    * - ``csr_addr``
-     - -0.2 hold
+     - +0.1 setup
      - -0.3 setup
      - +0.0 setup
-   * - ``csr_rdata``
-     - +0.6 late
-     - +0.2 late
-     - +0.2 late
-   * - ``csr_req``
-     - +0.1 hold
-     - -0.2 hold
-     - -0.1 setup
-   * - ``csr_wdata``
-     - +0.4 hold
+     - +0.2 setup
      - -0.1 hold
+     - +0.1 hold
+   * - ``csr_rdata``
+     - +0.3 late
+     - +0.1 late
+     - +0.1 late
+     - +0.4 early
+     - +0.2 early
+     - +0.2 early
+   * - ``csr_req``
+     - -0.3 hold
+     - -0.2 hold
+     - -0.1 hold
+     - -0.2 setup
+     - -0.2 hold
+     - -0.1 hold
+   * - ``csr_wdata``
      - +0.1 setup
-   * - ``csr_we``
-     - +0.0 hold
-     - -0.1 setup
-     - -0.1 setup
-   * - ``dev_req_addr``
+     - -0.0 hold
+     - +0.0 setup
      - +0.3 setup
      - +0.2 hold
+     - +0.3 hold
+   * - ``csr_we``
      - +0.1 setup
-   * - ``dev_req_data``
+     - -0.1 setup
+     - -0.1 setup
+     - +0.2 setup
+     - +0.0 setup
+     - +0.0 setup
+   * - ``dev_req_addr``
+     - +0.3 hold
+     - +0.2 hold
+     - +0.1 hold
      - +0.6 setup
-     - +0.3 setup
-     - +0.3 setup
-   * - ``dev_req_id``
      - +0.5 setup
-     - +0.1 setup
-     - +0.1 setup
+     - +0.3 setup
+   * - ``dev_req_data``
+     - +0.3 setup
+     - +0.2 setup
+     - +0.2 setup
+     - +0.8 setup
+     - +0.6 hold
+     - +0.6 hold
+   * - ``dev_req_id``
+     - +0.2 hold
+     - +0.1 hold
+     - +0.1 hold
+     - +0.7 setup
+     - +0.5 setup
+     - +0.4 setup
    * - ``dev_req_mask``
+     - +0.2 hold
+     - +0.2 hold
      - +0.1 hold
-     - +0.1 hold
-     - +0.1 hold
+     - +0.6 hold
+     - +0.4 hold
+     - +0.2 hold
    * - ``dev_req_op``
      - +0.1 hold
      - +0.0 hold
      - -0.0 hold
+     - +0.1 hold
+     - -0.1 hold
+     - -0.1 hold
    * - ``dev_req_pasid``
      - +0.2 hold
-     - +0.1 hold
+     - +0.3 hold
      - +0.1 setup
+     - +0.6 setup
+     - +0.5 setup
+     - +0.4 setup
    * - ``dev_req_ready``
      - -0.2 late
      - -0.2 late
      - -0.1 late
+     - +0.1 early
+     - +0.1 early
+     - -0.1 early
    * - ``dev_req_valid``
-     - +0.3 setup
      - +0.1 setup
-     - -0.1 hold
+     - +0.1 setup
+     - +0.0 setup
+     - +0.6 setup
+     - +0.5 setup
+     - +0.4 setup
    * - ``dev_req_vpn``
-     - +0.3 setup
+     - +0.2 hold
      - +0.3 hold
-     - +0.1 setup
+     - +0.1 hold
+     - +0.4 hold
+     - +0.4 hold
+     - +0.4 setup
    * - ``dev_rsp_data``
      - +1.1 late
      - +0.5 late
      - +0.3 late
+     - +0.9 late
+     - +0.6 early
+     - +0.2 early
    * - ``dev_rsp_id``
-     - +0.3 late
-     - +0.2 late
+     - +0.4 late
      - +0.1 late
+     - +0.1 late
+     - +0.2 late
+     - +0.5 early
+     - +0.2 early
    * - ``dev_rsp_status``
      - +0.1 late
-     - +0.0 late
-     - +0.0 late
+     - +0.1 late
+     - +0.1 late
+     - +0.0 early
+     - +0.2 early
+     - +0.0 early
    * - ``dev_rsp_valid``
      - +0.1 late
      - +0.1 late
      - +0.0 late
+     - +0.1 early
+     - +0.1 early
+     - -0.1 early
    * - ``host_req_addr``
      - +0.1 late
      - +0.1 late
      - +0.0 late
+     - +0.4 early
+     - +0.4 early
+     - +0.1 early
    * - ``host_req_data``
      - +0.6 late
      - +0.3 late
      - +0.2 late
+     - +0.6 early
+     - +0.5 early
+     - +0.3 early
    * - ``host_req_op``
+     - -0.2 early
+     - -0.0 early
      - -0.1 late
+     - +0.3 early
+     - +0.4 early
      - +0.0 early
-     - -0.1 late
    * - ``host_req_ready``
-     - -0.2 hold
-     - +0.0 hold
+     - +0.1 hold
+     - +0.1 hold
      - -0.0 hold
+     - -0.0 hold
+     - -0.0 hold
+     - -0.1 setup
    * - ``host_req_tag``
+     - -0.2 late
+     - -0.0 late
      - -0.1 late
-     - -0.0 late
-     - -0.0 late
+     - +0.2 early
+     - +0.2 early
+     - +0.1 early
    * - ``host_req_valid``
-     - -0.5 late
-     - -0.3 late
      - -0.1 late
+     - +0.0 late
+     - -0.1 late
+     - -0.2 early
+     - +0.0 early
+     - +0.1 early
    * - ``host_rsp_data``
-     - +1.1 setup
+     - +0.3 hold
+     - +0.2 setup
+     - +0.1 setup
+     - +0.7 hold
+     - +0.6 setup
      - +0.5 setup
-     - +0.3 setup
    * - ``host_rsp_error``
      - +0.0 setup
-     - -0.0 setup
-     - -0.1 setup
+     - -0.2 hold
+     - -0.2 setup
+     - +0.6 setup
+     - +0.2 setup
+     - +0.2 setup
    * - ``host_rsp_op``
+     - -0.0 hold
      - +0.1 setup
-     - +0.1 setup
-     - +0.0 hold
+     - -0.0 hold
+     - +0.5 setup
+     - +0.5 setup
+     - +0.3 setup
    * - ``host_rsp_ready``
      - -0.4 late
      - -0.2 early
      - -0.1 late
+     - +0.1 early
+     - +0.2 early
+     - +0.0 early
    * - ``host_rsp_tag``
-     - +0.3 setup
      - +0.1 hold
-     - +0.0 hold
-   * - ``host_rsp_valid``
+     - +0.1 hold
+     - +0.1 hold
+     - +0.5 setup
      - +0.3 setup
+     - +0.2 setup
+   * - ``host_rsp_valid``
+     - +0.1 setup
      - +0.0 setup
-     - -0.2 setup
+     - -0.0 setup
+     - +0.6 setup
+     - +0.5 setup
+     - +0.3 setup
    * - ``host_snp_addr``
-     - +0.0 setup
+     - +0.1 setup
      - +0.0 hold
      - -0.0 setup
+     - +0.6 setup
+     - +0.4 setup
+     - +0.3 setup
    * - ``host_snp_id``
      - +0.0 setup
+     - +0.0 setup
      - -0.0 setup
-     - -0.0 setup
+     - +0.6 setup
+     - +0.4 setup
+     - +0.2 setup
    * - ``host_snp_ready``
-     - -0.0 late
+     - -0.1 late
      - +0.0 late
-     - -0.2 late
+     - -0.3 late
+     - +0.1 early
+     - +0.2 early
+     - -0.0 early
    * - ``host_snp_rsp_id``
-     - -0.0 late
+     - -0.1 late
      - +0.1 late
      - +0.1 late
+     - +0.3 early
+     - +0.4 early
+     - -0.0 early
    * - ``host_snp_rsp_ready``
      - -0.1 setup
-     - -0.0 setup
      - -0.1 setup
+     - -0.1 setup
+     - +0.5 setup
+     - +0.3 setup
+     - +0.2 setup
    * - ``host_snp_rsp_status``
      - +0.3 late
      - +0.2 late
      - +0.2 late
+     - +0.2 early
+     - +0.2 early
+     - +0.1 late
    * - ``host_snp_rsp_valid``
      - -0.1 late
      - +0.1 early
      - -0.2 late
+     - +0.3 early
+     - +0.5 early
+     - -0.1 early
    * - ``host_snp_valid``
      - -0.4 setup
      - -0.3 setup
      - -0.2 setup
+     - +0.1 setup
+     - +0.0 setup
+     - +0.1 setup
    * - ``reg_rst_n``
      - -2.9 setup
      - -5.7 setup
      - -1.1 setup
+     - -2.9 setup
+     - -5.7 setup
+     - -1.2 setup
    * - ``scan_in``
+     - +0.2 hold
+     - +0.2 hold
+     - +0.1 hold
+     - +0.7 setup
+     - +0.5 setup
+     - +0.4 setup
+   * - ``scan_out``
+     - +0.6 late
+     - +0.3 late
+     - +0.1 late
+     - +0.3 late
+     - +0.4 early
+     - +0.2 early
+   * - ``sd_ack_valid``
+     - -0.4 late
+     - -0.3 early
+     - -0.2 early
+     - +0.1 early
+     - +0.1 early
+     - +0.1 early
+   * - ``sd_req_pasid``
+     - +0.3 hold
+     - +0.1 hold
+     - +0.1 setup
+     - +0.6 setup
+     - +0.5 setup
+     - +0.5 setup
+   * - ``sd_req_ready``
+     - -0.3 early
+     - -0.0 late
+     - -0.2 early
+     - +0.2 early
+     - +0.3 early
+     - +0.2 early
+   * - ``sd_req_size``
+     - +0.1 hold
+     - +0.1 hold
+     - -0.0 hold
      - +0.4 setup
      - +0.3 setup
      - +0.3 setup
-   * - ``scan_out``
-     - +0.6 late
-     - +0.2 late
-     - +0.1 late
-   * - ``sd_ack_valid``
-     - -0.4 late
-     - -0.3 late
-     - -0.3 early
-   * - ``sd_req_pasid``
-     - +0.5 setup
-     - +0.2 setup
-     - +0.2 setup
-   * - ``sd_req_ready``
-     - -0.4 early
-     - -0.0 late
-     - -0.2 early
-   * - ``sd_req_size``
-     - -0.0 hold
-     - +0.1 hold
-     - -0.0 setup
    * - ``sd_req_valid``
-     - -4.9 setup
-     - -3.0 setup
-     - -2.5 setup
+     - -5.0 setup
+     - -3.3 setup
+     - -2.6 hold
+     - -4.4 setup
+     - -2.9 setup
+     - -2.4 setup
    * - ``sd_req_vpn``
+     - +0.3 hold
+     - +0.1 setup
+     - +0.1 setup
      - +0.5 setup
-     - +0.3 setup
-     - +0.2 setup
+     - +0.6 setup
+     - +0.4 setup
 
-A chip's timer drives the model's pin capacitance as one lumped load, while
-the block's real pin wire shields part of it from the driver. On the pins
-with a long wire before the first cell (5.4 to 27.6 fF in the slow model), and
-on ``reg_clk`` (14.0 fF), a ``BUFx4_ASAP7_75t_L`` driver is therefore read
-slower into the model than into the block. That makes the chip's reading of
-input hold, and of everything timed from ``reg_clk``, optimistic. The buses
-below were more than 2 ps optimistic with that driver on every input (same
-record, second comparison), in ps. A chip should keep this much margin on
-them, or time them with a driver model that sees the wire. The other buses
-stay within 2 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - SS
-     - TT
-     - FF
-   * - ``reg_clk``
-     - +4.7 insertion min
-     - +4.2 insertion min
-     - +3.5 insertion min
-   * - ``csr_ack``
-     - +4.7 early
-     - +4.1 early
-     - +3.4 early
-   * - ``csr_addr``
-     - +4.4 setup
-     - +3.6 setup
-     - +3.3 setup
-   * - ``csr_rdata``
-     - +4.8 early
-     - +4.3 early
-     - +3.6 early
-   * - ``csr_req``
-     - +3.0 setup
-     - +2.4 setup
-     - +2.3 setup
-   * - ``csr_wdata``
-     - +4.4 setup
-     - +3.6 setup
-     - +3.3 setup
-   * - ``csr_we``
-     - +4.2 setup
-     - +3.7 setup
-     - +3.1 setup
-   * - ``dev_req_addr``
-     - +3.1 hold
-     - +3.0 hold
-     - +2.7 hold
-   * - ``dev_req_data``
-     - +13.0 hold
-     - +10.2 hold
-     - +7.8 hold
-   * - ``dev_req_id``
-     - +2.5 hold
-     - +2.2 hold
-     - +1.7 hold
-   * - ``dev_req_mask``
-     - +3.9 hold
-     - +3.8 hold
-     - +3.4 hold
-   * - ``dev_req_vpn``
-     - +8.0 hold
-     - +6.7 hold
-     - +5.4 hold
-   * - ``host_rsp_data``
-     - +10.9 hold
-     - +8.9 hold
-     - +7.1 hold
-   * - ``host_rsp_error``
-     - +6.2 hold
-     - +5.3 hold
-     - +4.4 hold
-   * - ``host_rsp_op``
-     - +5.6 hold
-     - +4.8 hold
-     - +4.0 hold
-   * - ``host_rsp_tag``
-     - +4.3 hold
-     - +3.8 hold
-     - +3.0 hold
-   * - ``host_snp_rsp_ready``
-     - +5.3 hold
-     - +5.1 hold
-     - +4.2 hold
-   * - ``scan_in``
-     - +14.0 hold
-     - +10.6 hold
-     - +8.2 hold
-   * - ``scan_out``
-     - +4.3 early
-     - +3.8 early
-     - +3.4 early
-   * - ``sd_req_pasid``
-     - +14.8 hold
-     - +11.1 hold
-     - +8.1 hold
-   * - ``sd_req_size``
-     - +7.0 hold
-     - +7.3 hold
-     - +5.3 hold
-   * - ``sd_req_vpn``
-     - +15.8 hold
-     - +12.0 hold
-     - +8.7 hold
+The port buffers took the long wires off the input pins (see Port isolation).
+With the driver, the ``reg_clk`` arcs are now within 0.36 ps and input hold
+within 0.74 ps, where the 1.0.1 models were up to 4.8 and 15.8 ps optimistic,
+so no bus needs a margin of its own for the chip's driver.
 
 ``scan_en`` is held by case analysis in both sign-off modes and in both sets
 of models, so its own transitions are not timed there. The chip must change it
@@ -1029,17 +1115,16 @@ Shift mode
 ~~~~~~~~~~
 
 In scan shift both clocks run at 100 MHz and every port has a 4 ns budget (see
-the first table). The shift models of release 1.0.1 (``9e29f95``, on the 1.0
-layout) give the same port arcs as the functional models, so only
-the period, the budgets and the corner change in the margins. The table below
-applies the formulas above at each corner, with that corner's reference
-arrivals, to the scan ports and to the functional buses that leave the least
-setup or the least hold margin at some corner. Setup has more than 5 ns to
-spare everywhere. Hold does not depend on the period, and the thinnest are
-``host_rsp_data`` at 3.0 ps and the core scan inputs at 7.5 ps, both at FF. A
-chip that drives ``scan_in[15:0]`` straight from its own scan flops must
-therefore clock them no earlier than the block's reference register, as in
-functional operation.
+the first table). The shift models of the ECO level give the same port arcs
+as the functional models, so only the period, the budgets and the corner
+change in the margins. The table below applies the formulas above at each
+corner, with that corner's reference arrivals, to the scan ports and to the
+functional buses that leave the least setup or the least hold margin at some
+corner. Setup has more than 5 ns to spare everywhere. Hold does not depend on
+the period, and the thinnest are ``dev_req_data`` at 15.8 ps, ``csr_wdata``
+at 16.7 ps and the core scan inputs at 24.4 ps, all at FF. A chip that drives
+``scan_in[15:0]`` straight from its own scan flops must therefore clock them
+no earlier than the block's reference register, as in functional operation.
 
 .. Written by make port-timing (scripts/port_timing.py), not by hand.
 
@@ -1055,39 +1140,45 @@ functional operation.
    * - ``scan_in[15:0]``
      - 16 in
      - ``core_clk``
-     - 5,616.2 / 13.6
-     - 5,708.5 / 13.6
-     - 5,762.3 / 7.5
+     - 5,545.1 / 62.8
+     - 5,666.2 / 40.3
+     - 5,733.3 / 24.4
    * - ``scan_out[15:0]``
      - 16 out
      - ``core_clk``
-     - 5,552.2 / 174.1
-     - 5,685.2 / 115.6
-     - 5,754.6 / 83.7
+     - 5,555.4 / 175.1
+     - 5,685.6 / 114.9
+     - 5,753.0 / 81.7
    * - ``scan_in[16]``
      - 1 in
      - ``reg_clk``
-     - 5,781.2 / 83.7
-     - 5,831.0 / 61.5
-     - 5,863.0 / 45.4
+     - 5,723.3 / 126.0
+     - 5,793.7 / 88.5
+     - 5,835.5 / 65.5
    * - ``scan_out[16]``
      - 1 out
      - ``reg_clk``
-     - 5,554.8 / 333.6
-     - 5,690.0 / 223.9
-     - 5,767.0 / 160.6
+     - 5,552.0 / 335.6
+     - 5,688.9 / 225.4
+     - 5,766.6 / 161.2
    * - ``dev_req_vpn``
      - 45 in
      - ``core_clk``
-     - 5,386.8 / 10.0
-     - 5,555.9 / 14.2
-     - 5,647.4 / 10.5
-   * - ``host_rsp_data``
+     - 5,341.2 / 41.1
+     - 5,527.2 / 39.7
+     - 5,626.3 / 33.0
+   * - ``dev_req_data``
      - 512 in
      - ``core_clk``
-     - 5,644.4 / 8.4
-     - 5,738.8 / 11.4
-     - 5,791.8 / 3.0
+     - 5,523.8 / 33.0
+     - 5,670.7 / 25.3
+     - 5,748.5 / 15.8
+   * - ``csr_wdata``
+     - 16 in
+     - ``reg_clk``
+     - 5,753.8 / 40.8
+     - 5,819.7 / 23.9
+     - 5,855.5 / 16.7
 
 Pins
 ----
@@ -1332,6 +1423,396 @@ The 16 ``csr_wdata`` bits at the two corners are the ones that no register
 reads. On the east edge ``scan_in`` spans y = 4.764 to 166.236,
 ``scan_out`` y = 13.404 to 166.620, and ``scan_en`` sits at y = 74.652.
 
+Port isolation
+--------------
+
+In release 1.0 many inputs ran a long wire from the pin to their first cell,
+up to 27.6 fF in the slow model of 1.0.1. A chip's timer drives the model's
+pin capacitance as one lumped load at the pin, while in the block the wire's
+resistance shields part of it from the driver. The chip's driver is then read
+slower into the model than into the block, and on these pins that made the
+chip's reading of input hold optimistic. With a ``BUFx4_ASAP7_75t_L`` on every
+input, the 1.0.1 models were up to 15.8 ps optimistic on input hold, and up
+to 4.8 ps on the ``reg_clk`` arcs through the 14.0 fF on that pin. Release
+1.1 puts a buffer beside each such pin, so the chip drives a short wire and
+one buffer input, and the long wire is driven by the buffer inside the block,
+where sign-off and the models time it.
+
+Every data input whose pin net is over 3 fF at the slow corner, in the
+flow's extraction of 1.0, gets a ``BUFx4_ASAP7_75t_L`` on a free site next to
+its pin (``ECO_PIN_CAP_LIMIT`` in ``eco/eco.mk``, applied by
+``eco/port_isolation.tcl``, run record Port isolation ECO). The limit comes
+from the 1.0.1 models checked with the driver (run record Timing models
+against sign-off), grouped by each input's pin capacitance in the slow model
+with ``scripts/pin_capacitance.py`` (same record, Rule).
+A data input's worst arc stayed within 0.85 ps of sign-off at SS as long as
+its pin capacitance was 3 fF or less, and the error grew with the capacitance
+above that. The ``csr_*`` inputs and ``reg_clk`` are left out, because their
+error came from the lumped ``reg_clk`` pin. Optimism in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin capacitance, slow model (fF)
+     - inputs
+     - over 1 ps at SS
+     - worst, SS
+     - worst, TT
+     - worst, FF
+   * - 0 to 3
+     - 713
+     - 0
+     - 0.85
+     - 0.56
+     - 0.44
+   * - 3 to 4
+     - 120
+     - 12
+     - 1.32
+     - 1.03
+     - 0.83
+   * - 4 to 5
+     - 84
+     - 48
+     - 1.84
+     - 1.51
+     - 1.30
+   * - 5 to 6
+     - 81
+     - 75
+     - 2.47
+     - 2.19
+     - 1.74
+   * - 6 to 10
+     - 207
+     - 201
+     - 6.39
+     - 5.09
+     - 3.69
+   * - 10 to 30
+     - 157
+     - 144
+     - 15.75
+     - 12.04
+     - 8.70
+
+``reg_clk`` gets a ``BUFx4f_ASAP7_75t_L`` clock buffer at its pin, in front of
+the root of its 1.0 tree (``clkbuf_0_reg_clk``, which stays). ``core_clk``
+keeps its tree as it is, because its root buffer already sits 12 µm from the
+pin and the pin carries 3.04 fF. Outputs get no buffer (see below). On the
+1.0 layout the rule takes 684 data inputs and ``reg_clk``, 685 cells: 137 on
+the device port, 437 on the host link, 71 on the shootdown port, 22 on the
+register port, 17 on the scan inputs (``scan_en`` included) and the
+``reg_clk`` clock buffer.
+
+No cell of 1.0 moves. The ECO takes out 532 fill cells under the buffers and
+places 805 new ones around them, and it routes only the 1,370 changed nets
+(each pin's net, now ending at its buffer, and the buffer's new net to the
+old loads) while every other wire is held as it was. The grid is unchanged.
+682 of the 685 buffers are within 5.8 µm of their pin (cell centre to pin
+centre, Manhattan), the ``reg_clk`` buffer at 2.5 µm. The other three serve
+``scan_en``, ``scan_in[0]`` and ``scan_in[14]`` on the east edge, where the
+data SRAM and its halo lie between the pins and the nearest free site, and are
+16.8 to 21.9 µm away (same record, Cells added). Sign-off's frozen check
+compares the ECO level with the
+1.0 DEF, and its goals hold the ECO to exactly 685 added cells, no cell
+moved, removed or resized and at most 1,370 nets routed again
+(``signoff/guadiana_ioc_eco.toml``). The ECO level's sign-off passed them all.
+
+The table gives the pin capacitance that a chip sees on each input bus, as
+the slow models of 1.0.1 and of the ECO level state it (read with
+``scripts/pin_capacitance.py``). The buffered column counts the inputs that
+the rule took by the flow's extraction, which is close to the model's figure
+but not the same. The 16 ``csr_wdata`` bits that no register reads have no
+load and are not buffered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - pins
+     - buffered
+     - 1.0.1 (fF)
+     - 1.1 (fF)
+   * - ``core_clk``
+     - 1
+     - 0
+     - 3.04
+     - 3.04
+   * - ``reg_clk``
+     - 1
+     - 1
+     - 14.03
+     - 1.23
+   * - ``core_rst_n``
+     - 1
+     - 0
+     - 1.93
+     - 1.88
+   * - ``reg_rst_n``
+     - 1
+     - 0
+     - 0.80
+     - 0.80
+   * - ``dev_req_valid``
+     - 1
+     - 1
+     - 7.50
+     - 0.70
+   * - ``dev_req_id``
+     - 8
+     - 8
+     - 4.87 to 7.57
+     - 0.70 to 0.87
+   * - ``dev_req_op``
+     - 2
+     - 0
+     - 0.92 to 0.93
+     - 0.91 to 0.93
+   * - ``dev_req_addr``
+     - 46
+     - 45
+     - 2.65 to 9.18
+     - 0.69 to 2.75
+   * - ``dev_req_pasid``
+     - 20
+     - 1
+     - 0.80 to 5.42
+     - 0.78 to 2.87
+   * - ``dev_req_vpn``
+     - 45
+     - 31
+     - 0.78 to 19.86
+     - 0.78 to 4.66
+   * - ``dev_req_data``
+     - 512
+     - 40
+     - 0.72 to 27.59
+     - 0.70 to 4.01
+   * - ``dev_req_mask``
+     - 64
+     - 11
+     - 0.69 to 12.19
+     - 0.68 to 3.34
+   * - ``host_req_ready``
+     - 1
+     - 1
+     - 8.38
+     - 0.82
+   * - ``host_rsp_valid``
+     - 1
+     - 1
+     - 7.64
+     - 0.82
+   * - ``host_rsp_op``
+     - 1
+     - 1
+     - 19.29
+     - 0.86
+   * - ``host_rsp_tag``
+     - 4
+     - 2
+     - 1.02 to 14.56
+     - 0.88 to 1.24
+   * - ``host_rsp_error``
+     - 1
+     - 1
+     - 12.34
+     - 0.94
+   * - ``host_rsp_data``
+     - 512
+     - 413
+     - 0.75 to 23.47
+     - 0.68 to 3.29
+   * - ``host_snp_valid``
+     - 1
+     - 0
+     - 2.35
+     - 2.20
+   * - ``host_snp_id``
+     - 4
+     - 2
+     - 2.39 to 3.34
+     - 0.95 to 4.05
+   * - ``host_snp_addr``
+     - 46
+     - 15
+     - 1.31 to 4.29
+     - 0.78 to 4.20
+   * - ``host_snp_rsp_ready``
+     - 1
+     - 1
+     - 18.41
+     - 0.91
+   * - ``sd_req_valid``
+     - 1
+     - 1
+     - 11.87
+     - 0.96
+   * - ``sd_req_pasid``
+     - 20
+     - 20
+     - 7.04 to 24.93
+     - 0.68 to 0.82
+   * - ``sd_req_vpn``
+     - 45
+     - 44
+     - 2.75 to 26.35
+     - 0.68 to 2.76
+   * - ``sd_req_size``
+     - 6
+     - 6
+     - 13.33 to 20.01
+     - 0.74 to 0.94
+   * - ``csr_req``
+     - 1
+     - 1
+     - 5.57
+     - 0.71
+   * - ``csr_we``
+     - 1
+     - 1
+     - 3.11
+     - 0.69
+   * - ``csr_addr``
+     - 8
+     - 7
+     - 2.95 to 3.73
+     - 0.69 to 2.99
+   * - ``csr_wdata``
+     - 32
+     - 13
+     - 0.00 to 5.21
+     - 0.00 to 2.97
+   * - ``scan_in``
+     - 17
+     - 16
+     - 2.38 to 22.99
+     - 0.73 to 2.95
+   * - ``scan_en``
+     - 1
+     - 1
+     - 11.34
+     - 2.89
+
+Every buffered input is now between 0.68 and 2.95 fF. Some inputs without a
+buffer rose, from coupling to the new routes beside them, and 12 data inputs
+are now over 3 fF, the largest ``dev_req_vpn[42]`` at 4.66 fF,
+``host_snp_addr[46]`` at 4.20 fF and ``host_snp_id[2]`` at 4.05 fF (read from
+the ECO level's slow model). With the driver their arcs are within 0.72 ps of
+sign-off, and every arc of the models within 0.93 ps (see Port timing).
+
+The buffer adds its delay to every buffered input. The table gives the worst
+input slack of each interface in sign-off, setup at SS and hold at FF, in
+release 1.0.1 and at the ECO level (``scripts/interface_paths.py`` on the two
+sign-off runs, run record Port isolation ECO, Timing), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup at SS, 1.0.1
+     - setup at SS, 1.1
+     - hold at FF, 1.0.1
+     - hold at FF, 1.1
+   * - device (``dev_*``)
+     - 61.6
+     - 24.2
+     - 10.1
+     - 11.6
+   * - host (``host_*``)
+     - 91.2
+     - 52.8
+     - 7.6
+     - 13.8
+   * - shootdown (``sd_*``)
+     - 79.4
+     - 35.8
+     - 42.1
+     - 62.4
+   * - register (``csr_*``)
+     - 5,560.4
+     - 5,527.8
+     - 15.6
+     - 15.3
+   * - scan (``scan_in``)
+     - 261.1
+     - 230.4
+     - 9.9
+     - 21.3
+   * - resets
+     - 900.1
+     - 899.4
+     - no hold check
+     - no hold check
+
+Setup lost 30.7 to 43.6 ps on every interface with buffered inputs, and the
+worst path of the block is now ``dev_req_vpn[27]`` through its port buffer, at
++24.2 ps. Hold gained on every interface except the register port, which lost
+0.3 ps. The output paths moved by 3.6 ps at most. What this leaves to the chip
+on each bus is in the tables of Port timing.
+
+Outputs are not isolated, because the models already carry their wires. An
+output's wire is driven by the block's own cell, and the model writer reads
+it from sign-off's SPEF into the clock-to-output tables, to which the chip's
+load is added at the pin. Every output of the ECO level's functional models
+was timed against sign-off at 0.5, 20, 46 and 57 fF on the pin
+(``scripts/check_view_timing.py --output-loads 0.5,20,46,57``, run record
+Port isolation ECO, Outputs). Up to 20 fF every output is within 0.7 ps at
+SS, TT and FF. The 178 outputs driven from 100 µm or more, with 10 to 35 fF
+of wire, stay within 1.0 ps up to 57 fF, so the wire is carried correctly.
+The misses are on outputs whose driving cell already sits at the pin, where
+a port buffer would change nothing. The nine below are driven by a
+``BUFx2_ASAP7_75t_R`` within 3.2 µm of the pin, and their late
+clock-to-output reads low by up to the figures given (worst of SS, TT and
+FF, in ps). Every other output stays within 2 ps up to 57 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - at 46 fF
+     - at 57 fF
+   * - ``dev_rsp_data[280]``
+     - -0.01
+     - +2.75
+   * - ``dev_rsp_data[336]``
+     - -0.01
+     - +3.00
+   * - ``dev_rsp_data[345]``
+     - -0.02
+     - +2.72
+   * - ``dev_rsp_data[381]``
+     - +0.03
+     - +2.96
+   * - ``dev_rsp_data[383]``
+     - +2.23
+     - +2.85
+   * - ``host_req_data[59]``
+     - +1.91
+     - +2.46
+   * - ``host_req_data[62]``
+     - -0.01
+     - +2.82
+   * - ``host_req_data[87]``
+     - 0.00
+     - +2.69
+   * - ``host_req_data[112]``
+     - +0.03
+     - +2.74
+
+The models' table points are at 46.08 and 92.16 fF, and ``dev_rsp_data[383]``
+carries 46.36 fF in all at a 46 fF load with its own wire. In the 1.0.1
+models, 51 outputs of this kind read up to 6.72 ps low at 92.16 fF, which is
+also their ``max_capacitance``, while at 46.08 fF every output was within
+2 ps (at SS, run record Timing models against sign-off, Outputs at other
+loads). That was not repeated on the ECO level's models.
+
+The output models therefore hold within 2 ps up to 20 fF on every output,
+and up to 46 fF on all but ``dev_rsp_data[383]``. A chip that loads one of
+the nine outputs above beyond 20 fF should keep the margin of the table on
+it, and beyond 57 fF 6.7 ps, or take the output's timing from a flat run.
+
 M7 reservation
 --------------
 
@@ -1345,8 +1826,9 @@ x = 3.84n to 3.84n + 1.248 µm. On the 255 µm die that gives 67 stripes over
 tracks of every 60, and its grid climbs from M5 to M8 only beside the
 stripes. The floorplan check (``make pnr-check``, which ``make signoff`` runs
 on the final DEF) confirms the share and that no grid shape lies in a stripe.
-On the routed layout of the run it found none of the block's 36,137 M7 signal
-wires and vias inside a stripe.
+On the routed 1.0 layout of the release run it found none of the block's
+36,137 M7 signal wires and vias inside a stripe, and on the ECO level it
+found none either (run record Port isolation ECO, Sign-off).
 
 In the LEF abstract M1 to M6 are obstructed over the whole die, pins included,
 so the chip reaches every pin from outside the die edge. M7 is obstructed
@@ -1355,26 +1837,40 @@ on either side, 67 openings from x = 3.84n − 0.032 to 3.84n + 1.28 µm (the
 first from the die edge). M8 is obstructed over the block's M8 straps, and M9
 carries only the supply pins.
 
-Two settings on the chip's side are needed before its router can use all 20
-tracks of every stripe. First, OpenROAD's global router adds obstructions of
-its own to a block: the top routing layer takes every obstruction of the layer
-below, and a layer between two obstructed layers takes their overlap. M7 then
+From release 1.1 the abstract's M7 obstructions carry the M7 minimum width as
+their design-rule width (``LAYER M7 DESIGNRULEWIDTH 0.032 ;``), which is the
+real width of every M7 shape of the block beside the stripes (its wires under
+both routing rules and the M7 layer of its grid vias). Without it the
+detailed router takes each M7 obstruction, 2.528 µm wide, for wide metal and
+keeps the 72 nm wide-metal spacing to it, which costs each stripe its two
+edge tracks. With it the router keeps the 32 nm M7 spacing instead, so a chip
+that keeps the obstructions on the master can use all 20 tracks of every
+stripe, 1,340 tracks in all, and no longer needs to give them a width of its
+own. In the trial chip (``make m7-trial``, run record Detailed routing
+through the M7 stripes, Obstructions on the master with a design-rule width)
+the team's router routed 36 of 36 and 217 of 217 nets without violations
+with the obstructions on the master. The 217 nets used tracks 0 and 19 of
+every stripe, and fixed wires on tracks 0, 1, 18 and 19 routed clean, where
+the 1.0 abstract gave two M7 spacing markers. The same three runs on the ECO
+level's abstract gave the same results. OpenROAD's detailed router has not
+read the new abstract, so whether it honours the width on a master's
+obstruction is still open.
+
+A chip whose global router adds obstructions of its own to a block, as
+OpenROAD's FastRoute does, must still place the routing obstructions at chip
+level. FastRoute gives the top routing layer every obstruction of the layer
+below, and a layer between two obstructed layers their overlap, so M7
 inherits the whole-die M6 obstruction, or with M8 in the range the M8 straps,
 and has no capacity inside the stripes (run record Hand-off views of the
 routed block, Routing to the abstract, cause). The abstract's routing
-obstructions must therefore be placed as chip-level obstructions at the
-block's position instead of on the master. Second, the detailed router takes
-each M7 obstruction, 2.528 µm wide, for wide metal and keeps the 72 nm
-wide-metal spacing to it, which costs each stripe its two edge tracks. The
-block's own M7 shapes beside the stripes are all 32 nm wide (its wires under
-both routing rules and the M7 layer of its grid vias), so the chip-level M7
-obstructions should get a design-rule width of 32 nm. The abstract itself
-carries no design-rule width, so a chip that keeps the obstructions on the
-master can use only tracks 1 to 18 of a stripe, 1,207 tracks in all.
+obstructions are then placed at the block's position instead of on the
+master, and the M7 ones keep the design-rule width.
 
 ``flow/trial/abstract_split.py`` (also in the hand-off package) writes the
 abstract without its routing obstructions and lists them in µm from the
-block's origin. In OpenROAD, for a block placed unflipped as ``u_ioc``:
+block's origin, with the design-rule width as a sixth column where the
+abstract gives one, for ``setEffectiveWidth``. In OpenROAD, for a block
+placed unflipped as ``u_ioc``:
 
 .. code-block:: tcl
 
@@ -1389,12 +1885,12 @@ block's origin. In OpenROAD, for a block placed unflipped as ``u_ioc``:
    lassign [[$block findInst u_ioc] getOrigin] x0 y0
    set file [open guadiana_ioc_obs.txt]
    while { [gets $file line] >= 0 } {
-     lassign $line layer x1 y1 x2 y2
+     lassign $line layer x1 y1 x2 y2 width
      set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] \
        [expr { $x0 + round($x1 * $units) }] [expr { $y0 + round($y1 * $units) }] \
        [expr { $x0 + round($x2 * $units) }] [expr { $y0 + round($y2 * $units) }]]
-     if { $layer eq "M7" } {
-       $obstruction setEffectiveWidth [expr { round(0.032 * $units) }]
+     if { $width ne "" } {
+       $obstruction setEffectiveWidth [expr { round($width * $units) }]
      }
    }
    close $file
@@ -1403,8 +1899,9 @@ block's origin. In OpenROAD, for a block placed unflipped as ``u_ioc``:
    detailed_route -output_drc chip_drc.rpt
 
 In the trial chip of run record Detailed routing through the M7 stripes
-(``make m7-trial``), the team's router ran these commands on the release
-abstract and routed every net without violations: 36 nets with 20
+(``make m7-trial``), the team's router ran these commands on the 1.0
+abstract, with the 32 nm width set by the script, and routed every net
+without violations: 36 nets with 20
 feed-throughs meant for one stripe, and 217 nets with three feed-throughs on
 every stripe, edge tracks included. Every feed-through crossed the block on M7
 inside the stripes, and with M2 to M7 each one stayed on a single track. Its
@@ -1472,18 +1969,19 @@ its own part above the block's 2%.
    * - figure
      - value
    * - power at TT, bench workload activity
-     - 79.1 mW, of which 67.9 mW in the SRAMs
+     - 79.2 mW, of which 67.9 mW in the SRAMs
    * - SRAM power assumed
      - 32 mW for the eight data macros (4 mW each) and 6 mW for the four tag
        macros (1.5 mW each), on top of the 29.9 mW that their Liberty gives
    * - static IR drop, VDD
      - 1.10% (7.67 mV)
    * - static IR drop, VSS
-     - 1.22% (8.51 mV)
+     - 1.21% (8.50 mV)
 
-These are sign-off's figures for the run, with each rail fed over its M9
-pins. They are estimates, because the SRAMs have only typical views and their
-power is stated per macro in the requirements, not measured. In sign-off's
+These are sign-off's figures for the ECO level, with each rail fed over its
+M9 pins (79.1 mW and 1.22% on VSS in 1.0). They are estimates, because the
+SRAMs have only typical views and their power is stated per macro in the
+requirements, not measured. In sign-off's
 voltage maps the worst node of both rails is the ``core_clk`` root buffer at
 the west edge (x = 2.86 µm, y = 92.1 µm), with the tag SRAMs next (6.93 mV
 on VDD at way 3).
@@ -1543,10 +2041,9 @@ Known limitations
   timing of paths through them, the IR drop and the power are estimates. The
   platform ships no GDS for them, so they are empty cells in the block's GDS,
   and sign-off's layout checks took them as black boxes with their LEF pins.
-- The abstract keeps the 1.0 obstructions, which carry no design-rule width.
-  The chip reaches all 20 tracks of a stripe only with the obstructions
-  placed at chip level as M7 reservation shows, and OpenROAD's FastRoute and
-  detailed router have not been run on such a chip.
+- OpenROAD's own routers have not been run through detailed routing on a
+  chip over the block, so whether its detailed router honours the design-rule
+  width on the master's obstructions is open (see M7 reservation).
 - ``constraints/func.sdc`` and ``constraints/shift.sdc`` source sign-off's SDC
   procedures to find the reference register, so they do not stand alone. The
   hand-off SDC of each mode does, with each delay given against the clock
@@ -1561,22 +2058,26 @@ Known limitations
 - The platform has one set of extraction rules, so sign-off extracts the block
   once and times every corner on that file, and the models of all three
   corners, the typical ones included, are written on it.
-- Input hold at FF is thin on the wide host and device inputs (see Port
-  timing).
-- The models lump each pin's wire into its capacitance, so a chip's driver is
-  read slower into them than into the block. With a ``BUFx4_ASAP7_75t_L`` on
-  every input that makes input hold up to 15.8 ps optimistic at SS and
-  8.7 ps at FF on 259 inputs with long pin wires, and the ``reg_clk`` arcs
-  up to 4.8 ps. Port timing lists the margin to keep on each bus.
+- The models still lump each pin's wire into its capacitance. After the
+  port isolation the largest input without a buffer carries 4.66 fF
+  (``dev_req_vpn[42]``), and with a ``BUFx4_ASAP7_75t_L`` on every input
+  every arc stays within 0.93 ps of sign-off (see Port isolation).
+- The output models hold within 2 ps up to 20 fF on every output and up to
+  46 fF on all but one. Nine outputs whose driving cell sits next to the pin
+  read low above that, by up to 3.0 ps at 57 fF and, in the 1.0.1 models,
+  6.72 ps at 92.16 fF (see Port isolation).
 - Nothing is pending in sign-off's pending list.
 
 Hand-off
 --------
 
 ``make handoff`` rebuilds the block through the same stages as
-``make signoff`` (technology set-up, synthesis, the flow to the ECO round and
-the abstract), writes the timing models (``make handoff-models``) and copies
-what the chip needs into ``build/handoff``, with a manifest
+``make signoff`` (technology set-up, synthesis, the flow to the ECO round, the
+check of the 1.0 layout files against ``runs/handoff_manifest_1.0.tsv``, the
+port isolation ECO and its abstract), writes the timing models on the ECO
+level's database (``make handoff-models``) and copies what the chip needs
+from ``build/eco/final`` and from the ECO level's sign-off in
+``build/signoff/guadiana_ioc_eco`` into ``build/handoff``, with a manifest
 (``manifest.tsv``) of every file's size in bytes and SHA-256 sum, the commit
 and command that built it, and sign-off's report and summary. The SPEF is
 sign-off's extraction and the models rest on it, so the package needs a
@@ -1587,13 +2088,15 @@ then ``make handoff``, then ``make handoff-check``. ``make handoff-check``
 checks a package against its own ``manifest.tsv``, reads both SDC files in
 OpenROAD and runs the views check on the package's own copies, with the
 models of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>``
-compares two packages file by file. The manifest of release 1.0.1's package
-is committed as ``runs/handoff_manifest.tsv`` (``make handoff-record`` copies
-it there after the check) and that of 1.0 as
-``runs/handoff_manifest_1.0.tsv``, so the sums of a package built later can be
-set against them. The two share the sums of the GDS, DEF, netlists and
-abstract. ``build/`` is never committed, and ``tools/README.rst`` says which
-tool runs each step.
+compares two packages file by file. ``make handoff-record`` copies a checked
+package's manifest to ``runs/handoff_manifest.tsv``, which holds that of
+release 1.1. The 1.0.1 manifest is kept as
+``runs/handoff_manifest_1.0.1.tsv``, and the 1.0 manifest as
+``runs/handoff_manifest_1.0.tsv``, because the ECO starts from the layout it
+lists. Release 1.0.1 shared the
+sums of the GDS, DEF, netlists and abstract with 1.0, and release 1.1
+changes all of them. ``build/`` is never committed, and ``tools/README.rst``
+says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -1603,23 +2106,23 @@ tool runs each step.
      - built in and by
    * - GDS
      - ``guadiana_ioc.gds``, merged in KLayout, with the SRAMs as empty cells
-     - ``build/pnr/final``, ``make pnr-eco``
+     - ``build/eco/final``, ``make eco-ports``
    * - netlist
-     - ``guadiana_ioc.v``, the routed netlist with its scan chains and
-       without filler and tap cells, and ``guadiana_ioc.pg.v``, the same with
-       supply connections
-     - ``build/pnr/final``, ``make pnr-eco``
+     - ``guadiana_ioc.v``, the routed netlist with its scan chains and port
+       buffers and without filler and tap cells, and ``guadiana_ioc.pg.v``,
+       the same with supply connections
+     - ``build/eco/final``, ``make eco-ports``
    * - DEF
      - ``guadiana_ioc.def``, the routed and filled block
-     - ``build/pnr/final``, ``make pnr-eco``
+     - ``build/eco/final``, ``make eco-ports``
    * - SPEF
      - ``guadiana_ioc.spef``, sign-off's extraction of the routed block, which
        sign-off times at SS, TT and FF alike and which serves every corner
-     - ``build/signoff/guadiana_ioc/parasitics``, ``make signoff``
+     - ``build/signoff/guadiana_ioc_eco/parasitics``, ``make signoff``
    * - LEF abstract
      - ``guadiana_ioc.lef``, the outline, the pins and the obstructions
-       described above
-     - ``build/pnr/final``, ``make pnr-views``
+       described above, with the M7 design-rule width
+     - ``build/eco/final``, ``make eco-views``
    * - Liberty, functional mode
      - ``guadiana_ioc_slow.lib`` (SS, 0.63 V, 100 C), ``guadiana_ioc_typ.lib``
        (TT, 0.70 V, 25 C) and ``guadiana_ioc_fast.lib`` (FF, 0.77 V, 0 C)
@@ -1636,20 +2139,21 @@ tool runs each step.
      - ``build/handoff``, ``make handoff``
    * - chip-side route over the stripes
      - ``flow/trial/abstract_split.py``, which moves the abstract's routing
-       obstructions to a list for chip-level obstructions (see M7
-       reservation)
+       obstructions, with their design-rule width, to a list for chip-level
+       obstructions (see M7 reservation)
      - the repository
    * - sign-off
      - ``signoff/report.json``, sign-off's report of the same DEF and GDS, and
        ``signoff/summary.txt``, its summary
-     - ``build/signoff/guadiana_ioc``, ``make signoff``, the summary by
+     - ``build/signoff/guadiana_ioc_eco``, ``make signoff``, the summary by
        ``make handoff``
 
-The router writes each model in a session of its own, from the routed
-database, sign-off's SPEF (the package's copy), only its corner's libraries
-and the mode's SDC without ``set_driving_cell``. The clock gates' ``when`` conditions are taken
-out of the flop libraries first, as sign-off does, because OpenSTA passes no
-clock edge through a gate whose test enable is held at 1. The typical models
+The router writes each model in a session of its own, from the ECO level's
+routed database, sign-off's SPEF (the package's copy), only its corner's
+libraries and the mode's SDC without ``set_driving_cell``. The clock gates'
+``when`` conditions are taken out of the flop libraries first, as sign-off
+does, because OpenSTA passes no clock edge through a gate whose test enable
+is held at 1. The typical models
 read the same SPEF as the others. A second model of each mode and corner is
 written with ideal clocks, and ``flow/scripts/liberty_splice.py`` takes the
 reset pins' arcs from it: their only bound is the 1 ns ``set_max_delay`` that
@@ -1661,12 +2165,17 @@ models, written on its own SPEF, stay in ``build/pnr/final`` (``make
 pnr-views``) and are not packaged.
 
 ``make signoff`` writes the models after sign-off and runs the same views
-check (``make views-check``) on the final folder and the models of both modes.
-In the run of release 1.0.1 (``9e29f95``, on the 1.0 layout),
-``scripts/check_views.py`` passed all 12 of its checks in each mode, the
-abstract check all 5 and the model timing check every mode and corner, both
-on the final folder and on the package's own copies (run record Release
-1.0.1).
+check (``make views-check``) on the ECO level's final folder and the models
+of both modes. The model timing check now fails on either comparison, at the
+pins or with the driver (see Port timing). In the release run of
+``e3bfecb`` (run record Release 1.1) ``scripts/check_views.py`` passed all 12
+of its checks in each mode, the abstract check all 6 of its parts, the width
+of the M7 obstructions among them, and the model timing check both
+comparisons in both modes at SS, TT and FF, on the final folder and again on
+the package's copies, and ``make handoff-check`` passed 8 of 8 on the
+package. In release 1.0.1 the
+same checks passed on the 1.0 layout, with 5 parts of the abstract check, on
+the final folder and on the package's copies (run record Release 1.0.1).
 
 The flow deliverables travel in the package's ``flow`` folder, with the
 committed records of the stage margins and the correlation. The technology
@@ -1743,12 +2252,17 @@ Stage margins).
    * - after detailed route
      - ``6_final_timing.rpt``
      - 0 ps
-     - +46.8 ps (sign-off +52.2 ps)
+     - +46.8 ps (sign-off of 1.0 +52.2 ps)
+
+These checkpoints belong to the 1.0 flow, which ``make signoff`` rebuilds
+unchanged. The port isolation ECO comes after them, and sign-off reads
++24.2 ps on its result (see Port isolation).
 
 The correlation record holds the global-route estimate to extraction.
 ``make rc-correlate`` times the 1,000 worst setup endpoints of the extracted
 block again on the global routes with the fitted table, and requires 95% of
 them within 5% of their extracted path delay and the two worst slacks within
-15 ps. On the run 994 of the 1,000 endpoints (99.4%) were within 5%, and
+15 ps. On the 1.0 layout of the run 994 of the 1,000 endpoints (99.4%) were
+within 5%, and
 the worst slack read +52.2 ps extracted against +39.4 ps estimated, 12.7 ps
 apart (run record RC fit and global-route correlation).

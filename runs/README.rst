@@ -222,6 +222,18 @@ marked ideal.
      - 0 beyond a stock block's, router 0
      - cells 10,196 (685 added)
 
+   * - ``release_1_1`` (``e3bfecb``, the ECO on the layout of ``0670c5f``;
+       first attempt ``3c939a4``)
+     - whole sign-off of the ECO level with ``make signoff`` beside the lock,
+       SIGNOFF PASS with the record check, then the hand-off package and its
+       check (the first attempt failed the package check, see the record)
+     - +24.2 (sign-off, func SS); placement +115.8 against 80
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,196
+
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,

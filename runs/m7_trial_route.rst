@@ -476,6 +476,16 @@ fixed edge wires (``build/abs11/edge_chip``) routed with no marker, to the
 same DEF as ``build/m7_route2/edge_w``. A copy with ``SPACING 0.1`` in
 place of the width still stops ``abstract_split.py`` with exit 1.
 
+The abstract of the port isolation ECO (``make eco-views``, the abstract of
+release 1.1) differs from this one only in the implant and cell obstruction
+shapes under the new buffers, and its M7 statement is the same. We ran the
+three settings of set A, set B and the fixed edge tracks on it with the
+obstructions on the master (``make m7-trial
+TRIAL_LEF=build/lead/eco_test/final/guadiana_ioc.lef TRIAL_OBSTRUCTIONS=block
+TRIAL_DIR=build/lead/m7eco/...``). They routed 36 of 36, 217 of 217 and 36
+of 36 nets with no violations, and used the same stripes and track positions
+as the rows ``stripe_block``, ``spread_block`` and ``edge_block`` above.
+
 Not checked in this part:
 
 - OpenROAD's own routers did not read the new abstract. Whether TritonRoute

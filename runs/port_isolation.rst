@@ -29,20 +29,20 @@ the worst arc with the driver grows with the capacitance (``pin_capacitance.py
 bins`` on that run's models and report, leaving out ``csr_*`` and
 ``reg_clk``, whose error came from the ``reg_clk`` pin):
 
-=============  ======  ======  ======  ======
-pin (fF)       inputs  SS (ps) TT (ps) FF (ps)
-=============  ======  ======  ======  ======
-0 to 1         177     0.85    0.56    0.43
-1 to 2         384     0.71    0.53    0.44
-2 to 3         152     0.80    0.56    0.44
-3 to 4         120     1.32    1.03    0.83
-4 to 5         84      1.84    1.51    1.30
-5 to 6         81      2.47    2.19    1.74
-6 to 8         134     3.30    3.22    2.68
-8 to 10        73      6.39    5.09    3.69
-10 to 15       66      8.85    7.49    5.87
-15 to 30       91      15.75   12.04   8.70
-=============  ======  ======  ======  ======
+=========  ======  =======  =======  =======
+pin (fF)   inputs  SS (ps)  TT (ps)  FF (ps)
+=========  ======  =======  =======  =======
+0 to 1     177     0.85     0.56     0.43
+1 to 2     384     0.71     0.53     0.44
+2 to 3     152     0.80     0.56     0.44
+3 to 4     120     1.32     1.03     0.83
+4 to 5     84      1.84     1.51     1.30
+5 to 6     81      2.47     2.19     1.74
+6 to 8     134     3.30     3.22     2.68
+8 to 10    73      6.39     5.09     3.69
+10 to 15   66      8.85     7.49     5.87
+15 to 30   91      15.75    12.04    8.70
+=========  ======  =======  =======  =======
 
 Up to 3 fF no input was more than 0.85 ps off, half the 2 ps bar, and above
 it the error rises by roughly 0.5 ps per fF. So every data input whose pin net
@@ -192,11 +192,28 @@ so we asked whether the models hold at other loads than 5 fF. On the 1.0.1
 models (run record Timing models against sign-off, last section) the outputs
 whose driving cell is 25 µm or more from the pin stay within 0.9 ps of
 sign-off up to 57 fF: the model's tables are written with the wire in place,
-so a far driver costs nothing. Isolating them would not help the only misses,
-seven outputs whose driver sits within 3.2 µm of the pin and which read up to
-3.0 ps low at 57 fF, from the model's top table point. So no output gets a
-buffer, and the integration notes give the load range in which the models
-hold.
+so a far driver costs nothing. The only misses are outputs whose driver sits
+within a few µm of the pin, at the model's top table point. Isolating the
+outputs would not help those, so no output gets a buffer.
+
+We repeated the measurement on the ECO level's functional models
+(``check_view_timing.py --modes func --output-loads 0.5,20,46,57`` into
+``build/lead/vt_loads``, with the flat sessions of the views check). Late
+and early clock-to-output of every output, arcs more than 2 ps optimistic
+out of 2,300:
+
+=====  ======  ========  ========  ========================================
+load   SS      TT        FF        worst
+=====  ======  ========  ========  ========================================
+0.5    0       0         0
+20     0       0         0
+46     1       1         1         ``dev_rsp_data[383]`` late, +2.04 to +2.23
+57     9       9         9         ``dev_rsp_data[336]`` late, +2.86 to +3.00
+=====  ======  ========  ========  ========================================
+
+So the models hold within 2 ps up to 20 fF on every output. Above that, a
+few outputs next to their pin read up to 3.0 ps early, and the integration
+notes list them with the margin to keep. They stay open.
 
 What went wrong on the way
 --------------------------
@@ -217,7 +234,7 @@ Not checked
 - The rule was derived on the 1.0.1 models and applied with the flow's
   extraction. Pin nets that were just under 3 fF and gained coupling from the
   new routes were not isolated in a second pass.
-- Outputs at other loads were measured on the 1.0.1 models, not on the ECO
-  models.
+- Outputs at other loads were measured in functional mode only, at four
+  loads, and with the input transitions of the comparison at the pins.
 - No chip was timed on the new models, and the flat timing of a chip with
   its own driver was not compared with them beyond the check's wrapper.

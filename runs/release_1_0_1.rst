@@ -72,8 +72,9 @@ The package
 ``make handoff`` packed 27 files, 444,296,802 bytes, and ``make
 handoff-check`` passed 8 of 8 on it, then the views check on the package's
 own copies (12 and 12, the abstract check 5 of 5, the model timing check in
-both modes at every corner). Its manifest is committed as
-``runs/handoff_manifest.tsv``, and the 1.0 manifest stays as
+both modes at every corner). Its manifest was committed as
+``runs/handoff_manifest.tsv`` and, since release 1.1, is kept as
+``runs/handoff_manifest_1.0.1.tsv``. The 1.0 manifest stays as
 ``runs/handoff_manifest_1.0.tsv``.
 
 ``make handoff-compare`` against the 1.0 package of the release run of
