@@ -9,16 +9,24 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
-This is release 1.1. Its layout is the routed block of release 1.0 with a
-port isolation ECO on it, which puts a buffer beside the pin of every input
-with a long pin wire and a clock buffer at the ``reg_clk`` pin (see Port
-isolation). ``make signoff`` rebuilds the 1.0 block from the committed files,
-checks its DEF, GDS and netlists against the 1.0 package's manifest, runs the
-ECO (``make eco-ports``) and signs off the result, which is the layout that
-is handed off. Every cell of 1.0 keeps its place, and the pins, the supply
-grid and every wire outside the 1,370 nets of the ECO are those of 1.0.
+This is release 1.2. It adds the WAY_DISABLE register, which takes chosen
+ways out of allocation, so a part with a failed SRAM macro can run on the
+ways that remain (see Way disable). The RTL stays frozen, and the change is
+applied to it as patches. The layout of 1.2 is an ECO on the routed block of
+release 1.1, and the register adds no port.
 
-The timing, power and drop figures, the timing models and the tables read
+Release 1.1 is the routed block of release 1.0 with a port isolation ECO on
+it, which puts a buffer beside the pin of every input with a long pin wire
+and a clock buffer at the ``reg_clk`` pin (see Port isolation). Its
+``make signoff`` rebuilt the 1.0 block from the committed files, checked its
+DEF, GDS and netlists against the 1.0 package's manifest, ran the ECO
+(``make eco-ports``) and signed off the result. Every cell of 1.0 kept its
+place, and the pins, the supply grid and every wire outside the 1,370 nets of
+that ECO are those of 1.0.
+
+These notes give no figures of the way disable ECO, and the ECO level below
+means the port isolation level of 1.1. The timing, power and drop figures,
+the timing models and the tables read
 from them are those of the release run of ``e3bfecb`` (``make signoff`` from
 a clean checkout beside the lock, run record Release 1.1), which signed off
 the ECO level with ``signoff/guadiana_ioc_eco.toml``, or of the layout,
@@ -165,8 +173,10 @@ Resets
 Each reset pin goes through a two-flop synchroniser on its own clock, and
 every flop is reset synchronously, so both clocks must keep running while a
 reset is low. Each pin must stay low for at least four ``reg_clk`` periods
-(40 ns), and the block needs no other initialisation. The pins reach only
-their synchronisers. The constraints bound the path from each pin to its
+(40 ns), and the block needs no other initialisation, apart from the
+WAY_DISABLE write on a part that needs ways disabled (see Way disable). The
+pins reach only their synchronisers. The constraints bound the path from
+each pin to its
 synchroniser at 1 ns and check no hold on it, so the chip may drive the pins
 from either clock domain or from a reset controller. In the timing models a
 reset pin has only a setup arc, which states the delay from the pin to its
@@ -2032,6 +2042,61 @@ Register port, and the registers in Guadiana-IOC interface, Registers.
 The acknowledge of an access is held back while the core is in reset and for
 31 core cycles after it. Software that polls ``csr_ack`` should not treat that
 delay as a failure.
+
+Way disable
+-----------
+
+WAY_DISABLE (0x34) takes ways out of allocation, one bit per way in [11:8],
+with bit 8 for way 0. No miss places a new line in a disabled way, while
+lookups, snoops and drains treat the lines already there as before
+(Guadiana-IOC interface, Registers). A part whose SRAM macro failed at chip
+test can then run on the other ways. The tag banks are one macro per way. The
+data banks are two groups of four macros, group 0 holding ways 0 and 1 and
+group 1 ways 2 and 3, and each macro of a group holds its 16-byte segment of
+both ways (Guadiana-IOC specification, Addresses and memories). A failed data
+macro therefore takes out both ways of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failed macro
+     - instance
+     - ways to disable
+     - WAY_DISABLE value
+   * - tag macro of way k
+     - ``u_tag_path.g_way[k].u_bank.u_sram``
+     - way k
+     - 0x100, 0x200, 0x400 or 0x800 for way 0 to 3
+   * - data macro of group 0 (any segment k)
+     - ``g_slice[k].u_data_slice.g_group[0].u_bank.u_sram``
+     - ways 0 and 1
+     - 0x300
+   * - data macro of group 1 (any segment k)
+     - ``g_slice[k].u_data_slice.g_group[1].u_bank.u_sram``
+     - ways 2 and 3
+     - 0xC00
+
+A part with several failed macros writes the OR of their values. A write that
+would disable all four ways is ignored, so a part whose failures cover every
+way can't be used. Software may also disable ways on a good part, for
+example to run with a smaller cache.
+
+The core reset clears WAY_DISABLE. The device port accepts a request in the
+first cycle after the reset, while the register port performs no access until
+31 core cycles after it, so a miss can allocate into a failed way before
+software can write the register, and its line may then be read back wrong.
+After every core reset, a part that needs ways disabled must therefore get no
+device request until its WAY_DISABLE write has been acknowledged (``csr_ack``
+high). The cache is empty after the reset, so no flush is needed then. Snoops
+and shootdowns need no such hold, because they never allocate a line.
+
+To disable ways while the block is running, software writes WAY_DISABLE and
+then writes CONTROL with FLUSH set, and waits until FLUSH reads 0. From the
+FLUSH write no device request issues until the flush ends, so the disabled
+ways then hold no line and stay empty. Without the flush, a line already in a
+disabled way stays valid and keeps hitting, because no miss evicts it. A
+request accepted before the WAY_DISABLE write is acknowledged may still
+allocate under the old value.
 
 Known limitations
 -----------------

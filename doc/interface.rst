@@ -297,10 +297,31 @@ Hits and misses
 
 A load or store hits when its line is valid in the cache at its last issue.
 Otherwise it misses and allocates the line (write allocate for both). The
-victim is the lowest-numbered invalid way of the set. When all four ways are
-valid it is the pseudo-LRU way, or the lowest-numbered way that is not
-pending when the pseudo-LRU way is. A pending way is never a victim. A dirty
-victim is written back with one WRITE_LINE.
+victim is chosen among the ways of the set that WAY_DISABLE leaves enabled
+(see Registers), in this order:
+
+1. the lowest-numbered enabled way that is invalid,
+2. else the pseudo-LRU way among the enabled ways, when it is not pending,
+3. else the lowest-numbered enabled way that is not pending,
+4. else none, and the miss waits (see below).
+
+A pending way is never a victim, and a line in a disabled way is never one,
+whatever its state. A dirty victim is written back with one WRITE_LINE.
+
+Each set keeps a three-bit pseudo-LRU tree, all zero after reset. Bit 0 picks
+ways 2 and 3 when set and ways 0 and 1 when clear, bit 1 picks way 1 over way
+0 and bit 2 picks way 3 over way 2. A load or store that hits or allocates a
+way sets the bits on its path to point away from that way. The pseudo-LRU way
+among the enabled ways is found by walking the tree with two exceptions. Bit 0
+is overruled when both ways of the half it picks are disabled, and the bit of
+the half is overruled when the way it picks is disabled.
+
+For example, with ways 0 and 2 disabled (WAY_DISABLE = 0x500) a miss takes
+way 1 when it is invalid, else way 3 when that one is. With both valid the
+victim is way 1 when bit 0 is clear and way 3 when it is set, whatever bits 1
+and 2 hold. When that way is pending the miss takes the other enabled way, and
+when both are pending it waits. A line that way 0 held before the write still
+hits and is never evicted by a miss.
 
 A store writes the bytes whose mask bit is set. A full-line store (all 64 mask
 bits set) is written in one cycle. Any other store, including one with an
@@ -329,7 +350,8 @@ these holds:
 - it needs a tracker entry (a READ_LINE, or a dirty victim's write-back) and
   all eight are in use,
 - it has a dirty victim and both write-back buffers are full,
-- all four ways of its set are pending,
+- every enabled way of its set is pending (all four when no way is
+  disabled),
 - the block holds a write-back of its line, or a snoop of its line has taken
   a tracker entry and its answer has not transferred (see "Where requests
   meet").
@@ -651,6 +673,11 @@ order is free, within the rules below.
        that starts at the edge after the shootdown's acceptance. The second
        walk starts only after the first drain has ended. Device requests are
        held as each rule says
+   * - WAY_DISABLE write and device requests
+     - a request accepted before ``csr_ack`` rises for the write may allocate
+       under the old or the new value (order free). One accepted after that
+       allocates under the new value. Lines already in a way that the write
+       disables stay there (see Registers)
    * - reallocation drain and a shootdown or flush
      - a request that needs a reallocation while a shootdown is in progress
        issues again only after ``sd_ack_valid``, as a request inside its
@@ -671,7 +698,8 @@ order is free, within the rules below.
        accepted after the store's response finds no dirty byte of the line
        in the block
    * - two misses to one set
-     - each takes its own way. A fifth miss while four ways are pending waits
+     - each takes its own way. A miss while every enabled way of the set is
+       pending waits
    * - stale host response after a core reset
      - dropped and counted, unless the tag has been reused (see Integration
        rules)
@@ -711,8 +739,8 @@ Every register is reset by the core reset, and none by the register reset.
    * - 0x00
      - ID
      - RO
-     - 0x494F4301
-     - 0x494F4301
+     - 0x494F4302
+     - 0x494F4302, [7:0] is the revision (0x02)
    * - 0x04
      - CONTROL
      - RW
@@ -776,6 +804,12 @@ Every register is reset by the core reset, and none by the register reset.
      - RO
      - 0
      - fills with error whose line held merged store bytes
+   * - 0x34
+     - WAY_DISABLE
+     - RW
+     - 0x00000000
+     - [11:8] one bit per way, bit 8 for way 0 (1 takes the way out of
+       allocation), other bits read 0
 
 CONTROL is written as a whole. FLUSH, COUNTER_CLEAR and INJECT_ARM act when
 written 1 and do nothing when written 0, so an armed injection stays armed
@@ -832,6 +866,18 @@ An error logged in the same core cycle as the clearing write is kept, so no
 error is lost between reading the log and clearing it. For the counters the
 clear wins over an event in the same cycle.
 
+WAY_DISABLE takes ways out of allocation, so that no miss chooses them as its
+victim (see Hits and misses). Nothing else treats a disabled way differently.
+A line that it already holds stays valid, hits, is snooped, written back and
+invalidated as usual, but no miss evicts it. A write with [11:8] all ones is
+ignored and leaves the register as it was, so at least one way always takes
+new lines.
+
+To empty the disabled ways, software writes WAY_DISABLE and then writes
+CONTROL with FLUSH set. From the FLUSH write no device request issues until
+the flush ends, so once FLUSH reads 0 the disabled ways hold no line, and
+they stay empty while their bits stay set.
+
 Resets
 ------
 
@@ -853,8 +899,8 @@ A core reset alone:
 - empties the cache, the tracker, the fill and write-back buffers, the request
   queue and the translation table, without any write-back, so dirty data is
   lost,
-- clears every register (CONTROL, STATUS, TAG_ERROR_LOG and the counters) and
-  ends any flush, shootdown or armed injection,
+- clears every register (CONTROL, STATUS, TAG_ERROR_LOG, WAY_DISABLE and the
+  counters) and ends any flush, shootdown or armed injection,
 - abandons every outstanding request. No device response, snoop answer or
   shootdown acknowledge is ever sent for work accepted before it,
 - holds ``dev_req_ready``, ``host_rsp_ready``, ``host_snp_ready`` and
@@ -873,8 +919,9 @@ A core reset alone:
 In the first cycle after a core reset, ``dev_req_ready``, ``host_rsp_ready``,
 ``host_snp_ready`` and ``sd_req_ready`` are high. The block needs no
 initialisation, so a request offered then is accepted at edge m+3 and served
-at once, as a miss because the cache is empty. The tag and data banks keep
-whatever they held, and nothing reads them as valid.
+at once, as a miss because the cache is empty. WAY_DISABLE is 0 by then, so
+such a miss can allocate into any way. The tag and data banks keep whatever
+they held, and nothing reads them as valid.
 
 A register reset alone:
 
@@ -957,4 +1004,20 @@ explain them for the chip.
   any later message of the same line.
 - The host link delivers FILL and WRITE_ACK, and accepts host request
   messages, without waiting for ``host_snp_ready`` or for any snoop answer.
+- On a part that needs ways disabled, no device request is offered after a
+  core reset until the WAY_DISABLE write has been acknowledged. The reset
+  clears the register, and a request accepted in the first cycle after it
+  can allocate into any way before software can write it.
 - ``scan_en`` is 0 in functional mode.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 adds WAY_DISABLE at 0x34, and ID reads 0x494F4302, the revision
+0x02 in its low byte. While WAY_DISABLE holds zero, its reset value, the ports
+and registers behave as in release 1.1 apart from the ID, and every miss
+takes the victim that 1.1 gives it. With ways disabled the victim rules under
+Hits and misses apply, a miss waits when every enabled way of its set is
+pending, and a WAY_DISABLE write meets device requests as "Where requests
+meet" says. Integration rules has one new rule, for the core reset of a part
+that needs ways disabled.

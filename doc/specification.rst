@@ -249,10 +249,13 @@ Misses and the host side
 ------------------------
 
 A miss is decided at P2 and carried out at P3 of the op itself. The victim is
-the lowest-numbered invalid way. When every way is valid it is the pseudo-LRU
-way, and when that way is pending it is the lowest-numbered way that is not. A
-pending way is never a victim. The new tag word is written with the pending
-bit set and the request's translation pointer. A dirty victim is read at P3
+chosen among the ways that WAY_DISABLE leaves enabled, which after a core
+reset is all four. It is the lowest-numbered enabled way that is invalid. When
+every enabled way is valid it is the pseudo-LRU way among the enabled ways,
+and when that way is pending it is the lowest-numbered enabled way that is
+not. A pending way is never a victim, and neither is a disabled one (see
+Disabled ways). The new tag word is written with the pending bit set and the
+request's translation pointer. A dirty victim is read at P3
 into one of two write-back buffers, whose 128-bit segments sit in the data
 slices. A load miss leaves its request ID in its tracker entry and leaves the
 queue. A store miss writes its bytes into the new line at P3 (or at P4 after
@@ -261,8 +264,8 @@ P2 decision. A full-line store miss needs nothing from the host, so its line
 is complete and dirty at once.
 
 A miss is cancelled and waits in the queue when it finds no free tracker
-entry, no free write-back buffer for a dirty victim, four pending ways in its
-set, a write-back of its line in the tracker (buffered or waiting for
+entry, no free write-back buffer for a dirty victim, every enabled way of its
+set pending, a write-back of its line in the tracker (buffered or waiting for
 WRITE_ACK), or a snoop of its line in the tracker. A snoop counts from the
 edge at which it takes its entry until its answer (snoop response or
 SNOOP_WRITE) has been sent. The last two rules keep a READ_LINE behind every
@@ -315,6 +318,49 @@ snoop answers and request-channel messages in the order in which they leave
 the block, and never holding a fill or a WRITE_ACK behind a snoop answer
 (Guadiana-IOC interface, Integration rules). A host write takes its place in
 its line's order when the block sends the snoop's answer.
+
+Disabled ways
+~~~~~~~~~~~~~
+
+WAY_DISABLE holds a 4-bit mask in the register block, one bit per way. A
+disabled way is taken out of the victim choice and out of nothing else.
+Lookups, snoops, the walk and the hand-over see its lines as before, so a line
+that it already holds stays valid, hits, is snooped, written back and
+invalidated as usual. No miss evicts it. It leaves the way only by a drain
+walk (a flush, a shootdown or a reallocation), a snoop, a hand-over, a fill
+error or an uncorrectable tag error, and no new line takes its place.
+
+Two small changes make the choice. The victim logic in the pipeline control
+sees a disabled way as valid and pending, so the search for an invalid way
+skips it and the search for a way that is not pending never picks it, while
+the hit, pending and hand-over checks still read the real state. The
+pseudo-LRU walk in the tag path is steered before it reaches the victim logic.
+Bit 0 of the tree picks the half (ways 0 and 1, or ways 2 and 3) unless both
+ways of that half are disabled, and the bit of the half picks the way unless
+that way is disabled. In either case the walk takes the other one. The stored
+bits are not changed, and a hit or an allocation updates them as before. With
+every way enabled the steering passes the tree through and nothing is forced,
+so every miss gets the victim that release 1.1 gives it.
+
+For example, with ways 0 and 2 disabled (mask 0x5) only ways 1 and 3 take new
+lines. A miss takes way 1 when it is invalid, else way 3 when that one is.
+With both valid, bit 0 alone decides, because each half holds one enabled
+way. When it picks ways 0 and 1 the victim is way 1, and when it picks ways 2
+and 3 the victim is way 3. When that way is pending the miss takes the other,
+and when both are pending it waits, as a miss does with four pending ways. A
+valid line in way 0 from before the write keeps hitting until a flush removes
+it. With ways 0 and 1 disabled (mask 0x3) bit 0 is taken as 1, and the bit of
+ways 2 and 3 picks the way.
+
+The register block drops a write that sets all four bits. With every way
+disabled no miss could find a victim, and every miss would wait in the queue
+with nothing to release it.
+
+The field sits at bits [11:8] because of the layout. The routed 1.1 block
+keeps a core-domain flop in the register port only for the write-data bits
+that some register reads. Bits [11:8] already reach the core domain for
+CONTROL (INJECT_BIT0), while bits [7:3] have no flop, so a field at [11:8]
+needs nothing new in the register port.
 
 Translation table and drains
 ----------------------------
@@ -770,6 +816,13 @@ levels and 60 ps of wire that is 240 + 1.05 × 435 ≈ 700 ps, which leaves abou
 reach the cancel gating at the end of the stage. Both are estimates until the
 first synthesis.
 
+The victim choice sits in P2 beside the tag compare. Counted from the patched
+logic rather than from a timing report, the way mask adds about one gate level
+on the paths from the valid and pending state into the choice, and none on
+the tag compare. The mask changes only on
+a register write, but it is timed as ordinary ``core_clk`` logic, with no
+multicycle or false path on it.
+
 Each interface has an external delay on each side, and the part left inside
 the block is the period less that delay and the uncertainty, divided by the
 5% derate.
@@ -1100,6 +1153,8 @@ built into the models where the plan was silent are written in as well: the
 victim when the pseudo-LRU way is pending, which ops take a translation entry,
 what a snoop that takes over a buffered write-back frees, the empty slot
 behind every partial store, and the stages the fill issue check looks at.
+The models have no way mask, so the disabled ways of release 1.2 are not in
+them.
 
 RTL freeze
 ----------
@@ -1161,3 +1216,29 @@ named in its commit. The outline stays as frozen.
        in ``pipe_ctrl`` (the synthesised netlist is unchanged by it)
      - the hand-over's pointer compare rests on that invariant, and no run
        checked it
+
+Release 1.2 changes no frozen file. Its RTL change is applied as patches
+(see Changes from release 1.1).
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 adds one register, WAY_DISABLE, and the revision in ID becomes
+0x02 (Guadiana-IOC interface, Registers). A disabled way takes no new lines
+(see Disabled ways). A part whose tag macro failed at chip test can therefore
+run without that way, and one whose data macro failed without the two ways of
+its group (Guadiana-IOC integration notes, Way disable). Software can also run
+a good part with fewer ways. While the register holds zero, which is its reset
+value, the block behaves as release 1.1 apart from the ID.
+
+The frozen RTL stays as it is. The change is kept as patches in
+``eco/way_disable/``, and the build applies them with no fuzz to a copy of the
+sources under ``build/``, after checking the frozen files they start from
+against recorded SHA-256 sums. They touch the package (the register's address
+and the ID), the register block (the register, its write guard and its read),
+the tag path (the steered walk), the pipeline control (the victim logic) and
+the top level that connects them.
+
+The layout is an ECO on the routed 1.1 block. The register's four flops are
+scan flops on an ungated ``core_clk`` leaf beside the register block, and each
+holds its value through a multiplexer rather than a clock gate.
