@@ -121,7 +121,8 @@ final folder, its sign-off and the models on its SPEF:
 
 The views check on the package's own copies passed as on the final folder
 (12 and 12, the abstract check 6 of 6, both model comparisons in both modes
-at every corner). The manifest is committed as ``runs/handoff_manifest.tsv``,
+at every corner). The manifest was committed as ``runs/handoff_manifest.tsv`` and, since release
+1.2, is kept as ``runs/handoff_manifest_1.1.tsv``,
 and those of 1.0.1 and 1.0 stay as ``runs/handoff_manifest_1.0.1.tsv`` and
 ``runs/handoff_manifest_1.0.tsv``.
 
