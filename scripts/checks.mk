@@ -90,7 +90,7 @@ VIEWS_TIMING = python3 scripts/check_view_timing.py --signoff $(VIEWS_SIGNOFF) -
 # The router can't read the database that sign-off writes (an older schema),
 # so OpenROAD reads it here.
 PATHS_DIR   ?= build/checks/paths
-SIGNOFF_DIR ?= $(ECO_SIGNOFF_DIR)
+SIGNOFF_DIR ?= $(WAY_SIGNOFF_DIR)
 PATHS_RUN = ASAP7_PLATFORM=$(ASAP7_PLATFORM) PATHS_SIGNOFF_DIR=$(SIGNOFF_DIR) PATHS_SDC=constraints/func.sdc \
   PATHS_COUNT=10 openroad -no_init -no_splash -threads 2 -exit scripts/worst_paths.tcl
 

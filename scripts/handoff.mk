@@ -1,8 +1,8 @@
 # Hand-off package of the routed block; include after flow/flow.mk and scripts/checks.mk
 
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_FINAL   ?= $(ECO_FINAL)
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_DIR)
+HANDOFF_FINAL   ?= $(WAY_FINAL)
+HANDOFF_SIGNOFF ?= $(WAY_SIGNOFF_DIR)
 HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 
@@ -12,11 +12,11 @@ HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 # that sign-off read. Sign-off extracts the routed block once and times each
 # corner on that file, so all three corners take their own copy of it.
 MODELS_DIR  ?= build/models
-MODELS_DB   ?= $(ECO_RESULTS)/8_ports.odb
+MODELS_DB   ?= $(WAY_RESULTS)/9_way_disable.odb
 MODELS_SPEF  = $(HANDOFF_SIGNOFF)/parasitics
 MODELS_MAKE  = $(PNR_MAKE) -f $(CURDIR)/flow/models.mk
 
-handoff-models: eco-ports
+handoff-models: way-eco
 	$(PNR_STAGE) $(MODELS_DIR)/models.sum \
 	  $(MODELS_DB) $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
 	  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/config.mk flow/models.mk \
@@ -28,7 +28,7 @@ handoff-models: eco-ports
 # Package from the flow's final folder, sign-off's parasitics and the models
 # on them, through the same stages as make signoff
 # The folder is emptied first, so no file of an earlier package stays behind.
-handoff: tech-check synth eco-views handoff-models
+handoff: tech-check synth way-synth way-views handoff-models
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
@@ -37,7 +37,7 @@ handoff: tech-check synth eco-views handoff-models
 	done
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(MODELS_DIR) \
 	  --tech $(TECH_DIR) \
-	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(ECO_SIGNOFF_CONFIG) \
+	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(WAY_SIGNOFF_CONFIG) \
 	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)"
 
 # Package against its manifest, its SDC read in OpenROAD, then the views check

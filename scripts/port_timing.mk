@@ -1,7 +1,7 @@
 # Clock and port timing tables of the integration notes; include after scripts/handoff.mk
 
 PORT_TIMING_MODELS  ?= $(MODELS_DIR)
-PORT_TIMING_SIGNOFF ?= $(ECO_SIGNOFF_DIR)
+PORT_TIMING_SIGNOFF ?= $(WAY_SIGNOFF_DIR)
 PORT_TIMING_DIR     ?= build/checks/port_timing
 
 .PHONY: port-timing

@@ -69,16 +69,19 @@ foreach name $cells {
     continue
   }
   if {[string match {SDF*} [get_property $inst ref_name]]} {
-    set result [worst -to [get_pins -of_objects $inst -filter "direction == input"]]
+    foreach pin {D SI} {
+      puts [format "%-50s %s" $name/$pin [worst -to [get_pins $name/$pin]]]
+    }
   } else {
-    set result [worst -through [get_pins -of_objects $inst -filter "direction == output"]]
+    puts [format "%-50s %s" $name [worst -through [get_pins -of_objects $inst -filter "direction == output"]]]
   }
-  puts [format "%-50s %s" $name $result]
 }
 
 # The new flops, where the layout has them
 set flops [get_cells -quiet {u_csr_block.way_disable*}]
 if {$flops ne ""} {
   puts [format "%-50s %s" "from WAY_DISABLE" [worst -from $flops]]
-  puts [format "%-50s %s" "to WAY_DISABLE" [worst -to $flops]]
+  foreach pin {D SI} {
+    puts [format "%-50s %s" "to WAY_DISABLE $pin" [worst -to [get_pins -of_objects $flops -filter "name == $pin"]]]
+  }
 }
