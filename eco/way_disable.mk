@@ -89,3 +89,12 @@ way-paths:
 	    echo "== $$name $$mode $$corner $$side"; cat $$out; \
 	  done; \
 	done
+
+# The patch record in runs/: every added cell, moved pin, removed cell and
+# changed net with its reason
+.PHONY: way-record
+
+way-record: way-eco
+	python3 eco/way_disable/record.py --patch $(WAY_REPORTS)/netlist_patch.rpt \
+	  --nets $(WAY_REPORTS)/changed_nets.txt --netlist $(WAY_FINAL)/guadiana_ioc.v \
+	  --start-netlist $(ECO_FINAL)/guadiana_ioc.v runs/way_disable_patch.tsv
