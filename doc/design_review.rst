@@ -294,6 +294,91 @@ hand-over (Guadiana-IOC protocol models). The review found two more cases.
        store's wait for it to transfer. The RTL already did this.
      - pipeline model, bench run test=review_cases (case 5)
 
+Way disable (release 1.2)
+-------------------------
+
+The change plan for the WAY_DISABLE register was read by one reviewer who had
+only the requirements, the original plan, the change plan and the block as
+released in 1.1. The victim rules, the all-ones rule and the write-then-FLUSH
+procedure held in every case worked (one to three ways disabled, back-to-back
+misses in one set, pending ways, writes during a flush, a shootdown or a
+reallocation drain, tag errors on a disabled way). The four findings below
+are in the ECO mechanics and in the use of the register. The bench cases are
+cases of bench run test=way_disable on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The patched RTL resynthesizes flat and shares only register names
+       with the routed 1.1 netlist. The victim way and its found flag reach
+       the valid, dirty and pseudo-LRU vectors, the translation counters, the
+       tracker and the queue, so a difference taken at the registers is
+       thousands of flops whose cones run back to the tag SRAMs, and most of
+       P2 would be placed again.
+     - high
+     - The layout change is a netlist patch inside the register block and
+       the victim cone: the new flops, the decode and read-back, and mask
+       gates on the four invalid terms, the four open terms and the
+       pseudo-LRU select. It is proved equal to the resynthesized netlist and
+       to the patched RTL, and the cells added are held by a sign-off goal.
+     - ``make way-eq-netlist``, ``make way-eq``, sign-off of
+       guadiana_ioc_way_disable (frozen, goals, equiv, rtl), run record Way
+       disable ECO
+   * - W2
+     - A field at [3:0] needs ``csr_wdata[3]``, which 1.1 never reads. It has
+       no flop and no port buffer and enters at the south-west corner, 100 um
+       from the register port: a new reg_clk flop, about 20 fF of new pin net
+       (a model error up to 15.8 ps against the 2 ps bar), and a scan hop from
+       a reg_clk flop into a core chain that misses hold by about 120 ps at
+       FF.
+     - high
+     - The field sits at [11:8], which the register port already captures
+       for CONTROL. No port, port buffer or register-port flop changes.
+     - bench run test=way_disable (wd_register), sign-off of
+       guadiana_ioc_way_disable (frozen pins), ``make views-check`` on the
+       level
+   * - W3
+     - Placed by distance, the new flops land among clock-gated tracker
+       entries. On a leaf behind another register's clock gate, a write
+       outside that gate's enable is lost. A splice into the nearest chain
+       beside flops of another leaf makes a cross-leaf hop that needs hold
+       buffers, with FF hold at +8.1 ps.
+     - medium
+     - The flops are scan flops on an ungated core-clock leaf of the register
+       block, each holding its value through a multiplexer, and the chain is
+       spliced between two flops of that leaf. Hold is judged at FF in both
+       modes in the ECO script and repaired there.
+     - ``make scan-check`` on the level, bench run test=way_disable
+       (wd_register, wd_core_reset), sign-off of guadiana_ioc_way_disable
+       (slack, clocks)
+   * - W4
+     - A core reset clears the mask. A full-line store in the first cycle
+       after reset misses into way 0, the failed tag macro, before a register
+       access is possible. Its double-bit error later drops an acknowledged
+       store, and with a failed data macro a later FLUSH writes the corrupt
+       line to the host.
+     - medium
+     - An integration rule: after every core reset, a part that needs ways
+       disabled gets no device request until its WAY_DISABLE write is
+       acknowledged (Guadiana-IOC integration notes, Way disable).
+     - bench run test=way_disable (wd_reset_integration, wd_core_reset)
+
+Writing the bench showed one more property of the rules, which needs no fix.
+Steering the tree past a disabled way of ways 0 and 1 never changes a
+victim: the walk would land on the disabled way, which counts as pending,
+and rule 3 then takes the lowest enabled way that is not pending, which is
+the other way of that pair whenever the steered walk would have taken it. A
+copy of the RTL without that steering passes every run, so a mutant there
+can't be caught (runs/way_disable_bench). Steering within ways 2 and 3 and
+between the pairs does change victims, and the bench checks it.
+
 Results
 -------
 

@@ -233,10 +233,41 @@ marked ideal.
      - none
      - 0 beyond a stock block's, router 0
      - cells 10,196
+   * - ``way_disable`` (first placement trial, on the 1.1 layout)
+     - way-disable ECO with the flops on ``clknet_leaf_124_core_clk``, routed,
+       the script's own timing only
+     - -156.9 (router's extraction, paths through the changed nets, func SS)
+     - -143,200 (2,457 endpoints)
+     - +9.1 (block, FF)
+     - none
+     - router 0
+     - 60 cells added, 7 removed
+   * - ``way_disable`` (working tree of ``4d9dfc7`` to ``8837eed``, on the
+       1.1 layout)
+     - way-disable ECO on the routed 1.1 block, whole sign-off of the level:
+       every check passed but mutants, which lost a source file to a
+       concurrent rebuild of the patched copy; bench, coverage and mutants
+       then passed on their own
+     - +28.9 (sign-off, func SS), router's extraction +18.4
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,202 (60 added, 7 removed)
+   * - ``release_1_2`` (``8837eed``, the ECO on the layout of ``e3bfecb``)
+     - whole sign-off of the way-disable level with ``make signoff`` beside
+       the lock, SIGNOFF PASS with the record check, then the hand-off
+       package and its check
+     - +28.9 (sign-off, func SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,202 (60 added, 7 removed)
 
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
 ``rc_correlation``, ``handoff_views``, ``handoff_package``,
 ``views_flat_compare``, ``timing_margins``, ``views_signoff_bound``,
-``abstract_check`` and ``m7_trial_route``.
+``abstract_check``, ``m7_trial_route`` and ``way_disable_bench``.
