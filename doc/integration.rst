@@ -9,41 +9,47 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
-This is release 1.2. It adds the WAY_DISABLE register, which takes chosen
-ways out of allocation, so a part with a failed SRAM macro can run on the
-ways that remain (see Way disable). The RTL stays frozen, and the change is
-applied to it as patches. The layout of 1.2 is an ECO on the routed block of
-release 1.1, and the register adds no port.
+This is release 1.2. It adds the WAY_DISABLE register, which takes chosen ways
+out of allocation, so a part with a failed SRAM macro can run on the ways that
+remain (see Way disable). The RTL stays frozen, and the change is applied to
+it as patches. The layout of 1.2 is an ECO on the routed block of release 1.1,
+and the register adds no port. The ECO adds 60 cells, removes 7 inverters that
+were left without a load, moves no cell, and routes again or removes 107 nets
+(run record Way disable ECO), which sign-off's goals held in the release run.
+The pins, the supply grid, the M7 reservation, the port buffers of 1.1 and
+every wire outside those nets are therefore those of 1.1.
 
 Release 1.1 is the routed block of release 1.0 with a port isolation ECO on
 it, which puts a buffer beside the pin of every input with a long pin wire
-and a clock buffer at the ``reg_clk`` pin (see Port isolation). Its
-``make signoff`` rebuilt the 1.0 block from the committed files, checked its
-DEF, GDS and netlists against the 1.0 package's manifest, ran the ECO
-(``make eco-ports``) and signed off the result. Every cell of 1.0 kept its
-place, and the pins, the supply grid and every wire outside the 1,370 nets of
-that ECO are those of 1.0.
+and a clock buffer at the ``reg_clk`` pin (see Port isolation, which
+describes that change as the 1.2 layout still contains it). Every cell of
+1.0 kept its place, and the pins, the supply grid and every wire outside the
+1,370 nets of that ECO are those of 1.0. The ``make signoff`` of 1.2 rebuilds
+the 1.0 block from the committed files and checks its DEF, GDS and netlists
+against the 1.0 package's manifest, runs the port isolation ECO and checks
+its result against the 1.1 manifest, then runs the way disable ECO
+(``make way-eco``) and signs off the result.
 
-These notes give no figures of the way disable ECO, and the ECO level below
-means the port isolation level of 1.1. The timing, power and drop figures,
-the timing models and the tables read
-from them are those of the release run of ``e3bfecb`` (``make signoff`` from
-a clean checkout beside the lock, run record Release 1.1), which signed off
-the ECO level with ``signoff/guadiana_ioc_eco.toml``, or of the layout,
-models and reports that it wrote. The ECO level's sign-off of the working
-tree before it (run record Port isolation ECO) read a byte-identical layout,
-gave the same figures and wrote the same models, and some readings below
-were made on that run's files. The figures of the
-parts that the ECO left alone (pins, grid, the flow's stage margins and its RC
-correlation) come from the release run of ``0670c5f`` (``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout beside the lock, run record
-Release run) and the layout it wrote, which release 1.0.1 (``9e29f95``)
-rebuilt byte for byte (run record Release 1.0.1). Figures of 1.0.1 are named
-as such where they are compared with the ECO level. A few figures were read in
-OpenSTA from the models, or from sign-off's database and SPEF, rather than
-taken from sign-off's report. The text says so where it uses them, and those
-readings put 20 ps edges on every input and clock pin and 5 fF on every output
-unless they name the ``BUFx4_ASAP7_75t_L`` driver.
+Below, the way-disable level means the layout of 1.2 and the port isolation
+level that of 1.1. The timing, power and drop figures, the timing models and
+the tables read from them are those of the release run of ``8837eed``
+(``make signoff THREADS=3 PNR_THREADS=6`` from a clean checkout beside the
+lock, run record Release 1.2), which signed off the way-disable level with
+``signoff/guadiana_ioc_way_disable.toml``, or of the layout, models and
+reports that it wrote. Its DEF is byte for byte the one of the working-tree
+run in run record Way disable ECO. Figures of the port isolation level come
+from the release run of ``e3bfecb`` (run record Release 1.1) and are named
+as 1.1 figures. The figures of the parts that neither ECO touched (pins,
+grid, the flow's stage margins and its RC correlation) come from the release
+run of ``0670c5f`` (``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout beside the lock, run record Release run) and the layout it wrote,
+which release 1.0.1 (``9e29f95``) rebuilt byte for byte (run record Release
+1.0.1). Figures of 1.0.1 are named as such where they are compared with a
+later level. A few figures were read in OpenSTA from the models, or from
+sign-off's database and SPEF, rather than taken from sign-off's report. The
+text says so where it uses them, and those readings put 20 ps edges on every
+input and clock pin and 5 fF on every output unless they name the
+``BUFx4_ASAP7_75t_L`` driver.
 
 Clocks
 ------
@@ -78,12 +84,13 @@ the block's registers. The earliest and latest arrivals below are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional
 timing models at a 20 ps edge, with the block's 5% derates on them, and the
 minimum period is their ``minimum_period`` arc. The shift models give the same
-figures. The models are those of the ECO level (see Hand-off). The mean is
-taken over sign-off's clock arrivals at the registers in its timing facts of
-the ECO level, with the block's ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-and the constraints take the register nearest it as their reference.
+figures. The models are those of the way-disable level (see Hand-off). The
+mean is taken over sign-off's clock arrivals at the registers in its timing
+facts of that level, with the block's ``BUFx4_ASAP7_75t_L`` driving the clock
+pin, and the constraints take the register nearest it as their reference.
 ``make port-timing`` (``scripts/port_timing.py``) writes this table and those
-under Port timing from the models and sign-off's facts.
+under Port timing from the models and sign-off's facts. For these notes it
+read the models and the sign-off folder of the release run of ``8837eed``.
 
 .. Written by make port-timing (scripts/port_timing.py), not by hand.
 
@@ -102,51 +109,52 @@ under Port timing from the models and sign-off's facts.
      - 164.2 to 258.1
    * - ``core_clk``
      - mean at the registers
-     - 319.9
+     - 320.0
      - 238.3
      - 192.4
    * - ``core_clk``
      - minimum period
-     - 1,098.8
-     - 861.9
-     - 760.0
+     - 1,100.0
+     - 862.0
+     - 760.1
    * - ``reg_clk``
      - insertion, earliest to latest
-     - 129.6 to 161.9
-     - 97.8 to 122.3
-     - 79.3 to 99.6
+     - 129.9 to 162.1
+     - 98.0 to 122.5
+     - 79.5 to 99.8
    * - ``reg_clk``
      - mean at the registers
-     - 142.4
-     - 105.9
-     - 85.5
+     - 142.7
+     - 106.1
+     - 85.7
    * - ``reg_clk``
      - minimum period
-     - 697.1
-     - 475.3
-     - 348.1
+     - 697.4
+     - 475.5
+     - 348.3
 
-The ``reg_clk`` pin now drives only the clock buffer that the ECO placed
-2.5 µm from it (``port_buffer_reg_clk``, a ``BUFx4f_ASAP7_75t_L``), which
-drives the 1.0 tree's root. The buffer adds its delay to the tree, so the
-``reg_clk`` mean at SS is 142.4 ps where 1.0.1 read 125.7 ps, but
-the mean hardly depends on the chip's driver any more. With a 20 ps edge at
-the pin instead of the ``BUFx4``, read with sign-off's ``mean_clock_arrival``
-in the flat session that ``make port-timing`` runs on sign-off's database and
-parasitics (see Port timing), it is 142.9, 107.4 and 87.1 ps, within 1.6 ps
-of the table, while ``core_clk`` moves by 3.2 ps at most. In 1.0.1 the same
-reading put ``reg_clk`` 21 ps below its mean with the driver. Sign-off's
-clock check holds every port register within 27.6 ps of the ``core_clk`` mean
-at SS (5,248 registers, the latest ``u_drain_seq.range_pasid[0]`` at
-347.5 ps) and within 15.3 ps at FF, and the 60 port registers of ``reg_clk``
-within 1.5 ps.
+Since 1.1 the ``reg_clk`` pin drives only the clock buffer that the port
+isolation ECO placed 2.5 µm from it (``port_buffer_reg_clk``, a
+``BUFx4f_ASAP7_75t_L``), which drives the 1.0 tree's root. The buffer adds
+its delay to the tree, so the ``reg_clk`` mean at SS is 142.7 ps (142.4 ps
+in 1.1) where 1.0.1 read 125.7 ps, but the mean hardly depends on the chip's
+driver any more. With a 20 ps edge at the pin instead of the ``BUFx4``, read
+with sign-off's ``mean_clock_arrival`` in the flat session that ``make
+port-timing`` runs on sign-off's database and parasitics (see Port timing),
+it is 143.1, 107.6 and 87.2 ps, within 1.5 ps of the table, while
+``core_clk`` moves by 3.3 ps at most. In 1.0.1 the same reading put
+``reg_clk`` 21 ps below its mean with the driver. Sign-off's clock check
+holds every port register within 27.5 ps of the ``core_clk`` mean at SS
+(5,248 registers, the latest ``u_drain_seq.range_pasid[0]`` at 347.5 ps) and
+within 15.3 ps at FF, and the 60 port registers of ``reg_clk`` within
+1.5 ps.
 
 The chip's clock tree must balance its own port flops against that mean, not
 against the ``core_clk`` pin. Every port budget below is counted from the
 clock at the block's registers, so the chip's flops that launch into the block
 or capture from it should see their edge when the block's registers do. For
 ``core_clk`` that is about 320 ps after the pin at SS, 238 ps at TT and 192 ps
-at FF, and for ``reg_clk`` about 142 ps at SS. The chip's tree builder should
+at FF, and for ``reg_clk`` about 143 ps at SS. The chip's tree builder should
 therefore be told that each pin has that much insertion delay of its own, so
 that it reaches the pin ahead of the chip's flops. A tree that balances the
 pin as an ordinary sink clocks the chip's flops a whole mean early. That takes
@@ -315,20 +323,20 @@ driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF, with 5%
 derates on cells and wires and 10% on the SRAMs. What the block does inside
 each budget is derived in Guadiana-IOC specification, Timing budget.
 
-The tables below give each bus's worst arc as the functional models of the ECO
-level state it. For an input that is the setup time at SS and the hold time at
-FF, both against the rising edge at the clock pin. For an output it is the
-latest clock-to-output at SS and the earliest at FF, which include the
-insertion delay. The margins set the arcs against the budget, with the chip's
-flops clocked when the reference register is. That register's arrivals, with
-the block's 5% derates, were read in a flat OpenROAD session on sign-off's
-database and parasitics of the ECO level, with ``constraints/func.sdc`` and
-with 20 ps edges at the pins in place of its ``BUFx4_ASAP7_75t_L`` drivers, as
-the models are read. The register is the one that sign-off's facts name for
-each clock and corner (for ``core_clk``
-``u_xlat_table.g_entry[21].pasid_q[9]`` at SS and
-``u_host_tracker.g_entry[5].mask_q[62]`` at FF). ``make port-timing`` runs
-that session as well.
+The tables below give each bus's worst arc as the functional models of the
+way-disable level state it. For an input that is the setup time at SS and the
+hold time at FF, both against the rising edge at the clock pin. For an output
+it is the latest clock-to-output at SS and the earliest at FF, which include
+the insertion delay. The margins set the arcs against the budget, with the
+chip's flops clocked when the reference register is. That register's arrivals,
+with the block's 5% derates, were read in a flat OpenROAD session on
+sign-off's database and parasitics of the way-disable level, with
+``constraints/func.sdc`` and with 20 ps edges at the pins in place of its
+``BUFx4_ASAP7_75t_L`` drivers, as the models are read. The register is the one
+that sign-off's facts name for each clock and corner (for ``core_clk``
+``u_xlat_table.entry_count[8]`` at SS and
+``g_slice[0].u_data_slice.g_writeback[1].buffer_data[87]`` at FF). ``make
+port-timing`` runs that session as well.
 
 .. Written by make port-timing (scripts/port_timing.py), not by hand.
 
@@ -342,34 +350,34 @@ that session as well.
      - FF
    * - ``core_clk``
      - late
-     - 343.8
-     - 255.0
-     - 205.9
+     - 339.0
+     - 254.9
+     - 206.2
    * - ``core_clk``
      - early
-     - 289.6
-     - 219.5
-     - 178.3
+     - 294.4
+     - 219.7
+     - 178.1
    * - ``reg_clk``
      - late
-     - 152.2
-     - 114.4
-     - 93.0
+     - 152.4
+     - 114.5
+     - 93.1
    * - ``reg_clk``
      - early
-     - 133.5
-     - 100.4
-     - 81.8
+     - 133.7
+     - 100.6
+     - 81.9
 
 The margins are then:
 
-- input setup: 1,142.857 − 35 − 343.8 − budget − setup at SS,
-- input hold: 178.3 − 10 − hold at FF,
-- output setup: 1,142.857 + 343.8 − 35 − budget − clock-to-output at SS,
-- output hold: clock-to-output at FF − 178.3 − 10.
+- input setup: 1,142.857 − 35 − 339.0 − budget − setup at SS,
+- input hold: 178.1 − 10 − hold at FF,
+- output setup: 1,142.857 + 339.0 − 35 − budget − clock-to-output at SS,
+- output hold: clock-to-output at FF − 178.1 − 10.
 
 For example, ``dev_req_vpn[27]`` needs 280.07 ps of setup at SS, which leaves
-1,142.857 − 35 − 343.75 − 460 − 280.07 = 24.0 ps beyond the device budget. A
+1,142.857 − 35 − 339.02 − 460 − 280.07 = 28.8 ps beyond the device budget. A
 negative setup time means that the input may arrive after the edge at the
 pin, because the block's own tree delays the capture. All values are in ps.
 
@@ -390,80 +398,80 @@ Device fabric (460 ps):
      - 1 in
      - 217.2
      - 96.4
-     - 86.9
-     - 71.9
+     - 91.7
+     - 71.6
    * - ``dev_req_id``
      - 8 in
-     - 112.8
-     - 75.3
-     - 191.3
-     - 92.9
+     - 113.3
+     - 75.0
+     - 195.5
+     - 93.1
    * - ``dev_req_op``
      - 2 in
-     - 53.7
-     - 131.8
-     - 250.4
-     - 36.5
+     - 53.5
+     - 132.0
+     - 255.3
+     - 36.1
    * - ``dev_req_addr``
      - 46 in
-     - 157.7
-     - 117.7
-     - 146.4
-     - 50.6
+     - 157.0
+     - 117.6
+     - 151.8
+     - 50.5
    * - ``dev_req_pasid``
      - 20 in
      - 215.5
      - 145.9
-     - 88.6
-     - 22.4
+     - 93.3
+     - 22.1
    * - ``dev_req_vpn``
      - 45 in
      - 280.1
      - 135.3
-     - 24.0
-     - 33.0
+     - 28.8
+     - 32.8
    * - ``dev_req_data``
      - 512 in
      - 97.4
      - 152.4
-     - 206.7
-     - 15.8
+     - 211.4
+     - 15.6
    * - ``dev_req_mask``
      - 64 in
-     - 263.9
+     - 263.7
      - 149.7
-     - 40.2
-     - 18.6
+     - 45.1
+     - 18.4
    * - ``dev_req_ready``
      - 1 out
-     - 651.2
-     - 318.6
-     - 340.4
-     - 130.3
+     - 651.4
+     - 318.8
+     - 335.5
+     - 130.7
    * - ``dev_rsp_valid``
      - 1 out
-     - 637.4
-     - 323.5
-     - 354.2
-     - 135.2
+     - 637.7
+     - 323.6
+     - 349.2
+     - 135.6
    * - ``dev_rsp_id``
      - 8 out
      - 629.4
      - 298.5
-     - 362.2
-     - 110.2
+     - 357.5
+     - 110.4
    * - ``dev_rsp_status``
      - 2 out
-     - 681.4
+     - 682.6
      - 304.7
-     - 310.2
-     - 116.5
+     - 304.3
+     - 116.7
    * - ``dev_rsp_data``
      - 512 out
      - 791.8
      - 238.6
-     - 199.8
-     - 50.3
+     - 195.1
+     - 50.6
 
 Host link (570 ps):
 
@@ -480,124 +488,124 @@ Host link (570 ps):
      - hold margin, FF
    * - ``host_req_ready``
      - 1 in
-     - 136.6
-     - 125.6
-     - 57.5
-     - 42.7
+     - 128.6
+     - 125.7
+     - 70.2
+     - 42.3
    * - ``host_rsp_valid``
      - 1 in
      - 134.2
-     - 125.2
-     - 59.9
-     - 43.0
+     - 125.3
+     - 64.6
+     - 42.8
    * - ``host_rsp_op``
      - 1 in
      - 140.3
      - 103.3
-     - 53.8
-     - 65.0
+     - 58.5
+     - 64.7
    * - ``host_rsp_tag``
      - 4 in
-     - 92.5
+     - 92.7
      - 138.7
-     - 101.6
-     - 29.6
+     - 106.2
+     - 29.3
    * - ``host_rsp_error``
      - 1 in
-     - −85.1
-     - 131.8
-     - 279.2
-     - 36.5
+     - −85.2
+     - 131.9
+     - 284.0
+     - 36.2
    * - ``host_rsp_data``
      - 512 in
      - 17.9
      - 150.5
-     - 176.2
-     - 17.8
+     - 180.9
+     - 17.5
    * - ``host_snp_valid``
      - 1 in
-     - 44.0
-     - 148.9
-     - 150.1
-     - 19.4
+     - 43.2
+     - 149.2
+     - 155.6
+     - 18.9
    * - ``host_snp_id``
      - 4 in
      - −59.2
-     - 149.6
-     - 253.3
-     - 18.7
+     - 149.9
+     - 258.0
+     - 18.2
    * - ``host_snp_addr``
      - 46 in
-     - −46.9
-     - 150.1
-     - 241.0
-     - 18.1
+     - −47.2
+     - 150.5
+     - 246.0
+     - 17.6
    * - ``host_snp_rsp_ready``
      - 1 in
-     - 54.4
-     - 127.0
-     - 139.7
-     - 41.2
+     - 54.3
+     - 127.1
+     - 144.5
+     - 41.0
    * - ``host_req_valid``
      - 1 out
-     - 665.5
+     - 665.7
      - 321.3
-     - 216.1
-     - 133.0
+     - 211.2
+     - 133.3
    * - ``host_req_op``
      - 2 out
-     - 699.7
+     - 699.8
      - 296.6
-     - 181.9
-     - 108.3
+     - 177.1
+     - 108.6
    * - ``host_req_tag``
      - 4 out
-     - 645.5
+     - 645.7
      - 271.8
-     - 236.1
-     - 83.6
+     - 231.2
+     - 83.8
    * - ``host_req_addr``
      - 46 out
      - 677.4
      - 263.0
-     - 204.2
-     - 74.8
+     - 199.5
+     - 75.0
    * - ``host_req_data``
      - 512 out
      - 688.8
      - 237.9
-     - 192.8
-     - 49.7
+     - 188.1
+     - 49.9
    * - ``host_rsp_ready``
      - 1 out
-     - 663.6
+     - 663.7
      - 306.9
-     - 218.0
-     - 118.6
+     - 213.2
+     - 118.9
    * - ``host_snp_ready``
      - 1 out
-     - 670.1
+     - 670.2
      - 316.6
-     - 211.5
-     - 128.3
+     - 206.7
+     - 128.6
    * - ``host_snp_rsp_valid``
      - 1 out
-     - 607.1
-     - 290.3
-     - 274.5
-     - 102.0
+     - 607.3
+     - 290.4
+     - 269.6
+     - 102.3
    * - ``host_snp_rsp_id``
      - 4 out
-     - 655.7
-     - 288.0
-     - 225.9
-     - 99.8
+     - 653.4
+     - 288.2
+     - 223.4
+     - 100.1
    * - ``host_snp_rsp_status``
      - 2 out
-     - 636.2
-     - 284.6
-     - 245.4
-     - 96.3
+     - 636.3
+     - 284.7
+     - 240.6
+     - 96.6
 
 Shootdown port (515 ps):
 
@@ -616,41 +624,41 @@ Shootdown port (515 ps):
      - 1 in
      - 217.1
      - 99.3
-     - 32.0
-     - 69.0
+     - 36.8
+     - 68.7
    * - ``sd_req_pasid``
      - 20 in
-     - 47.3
-     - 102.1
-     - 201.8
-     - 66.2
+     - 48.5
+     - 102.2
+     - 205.4
+     - 65.8
    * - ``sd_req_vpn``
      - 45 in
      - 117.6
-     - 92.8
-     - 131.6
-     - 75.4
+     - 92.2
+     - 136.3
+     - 75.8
    * - ``sd_req_size``
      - 6 in
      - 204.8
      - 85.5
-     - 44.3
-     - 82.8
+     - 49.0
+     - 82.6
    * - ``sd_req_ready``
      - 1 out
-     - 648.0
-     - 305.2
-     - 288.6
-     - 116.9
+     - 648.3
+     - 305.3
+     - 283.6
+     - 117.2
    * - ``sd_ack_valid``
      - 1 out
-     - 629.4
+     - 629.5
      - 301.3
-     - 307.2
-     - 113.0
+     - 302.4
+     - 113.3
 
 Register port (4 ns on ``reg_clk``, with a 10 ns period and the reference
-register at 152.2 ps late at SS and 81.8 ps early at FF). Only the 16 bits of
+register at 152.4 ps late at SS and 81.9 ps early at FF). Only the 16 bits of
 ``csr_wdata`` that CONTROL uses have arcs, because no register reads the
 other 16.
 
@@ -667,46 +675,46 @@ other 16.
      - hold margin, FF
    * - ``csr_req``
      - 1 in
-     - 286.3
-     - 32.8
-     - 5,526.6
+     - 287.6
+     - 32.9
+     - 5,525.0
      - 39.0
    * - ``csr_we``
      - 1 in
-     - 32.8
-     - 35.8
-     - 5,780.1
+     - 32.5
      - 36.0
+     - 5,780.1
+     - 35.9
    * - ``csr_addr``
      - 8 in
-     - 44.9
-     - 46.5
+     - 44.7
+     - 46.4
      - 5,767.9
-     - 25.3
+     - 25.5
    * - ``csr_wdata``
      - 16 in
-     - 59.1
-     - 55.0
+     - 58.8
+     - 55.2
      - 5,753.8
      - 16.7
    * - ``csr_ack``
      - 1 out
-     - 342.8
-     - 155.8
-     - 5,774.4
-     - 64.0
+     - 343.5
+     - 156.1
+     - 5,773.9
+     - 64.2
    * - ``csr_rdata``
      - 32 out
-     - 570.3
-     - 185.0
-     - 5,546.9
+     - 570.0
+     - 185.1
+     - 5,547.4
      - 93.2
 
 Every interface meets its budget in these models, setup at SS and hold at FF.
-The least margins are input hold at FF on ``dev_req_data`` (15.8 ps, at
+The least margins are input hold at FF on ``dev_req_data`` (15.6 ps, at
 ``dev_req_data[5]``), ``csr_wdata`` (16.7 ps) and ``host_rsp_data``
-(17.8 ps), and input setup at SS on ``dev_req_vpn`` (24.0 ps, at
-``dev_req_vpn[27]``), whose path now starts with its port buffer (see Port
+(17.5 ps), and input setup at SS on ``dev_req_vpn`` (28.8 ps, at
+``dev_req_vpn[27]``), whose path starts with its port buffer (see Port
 isolation). A chip whose launching flops see the clock earlier than the
 block's registers must add that difference as delay on its side of these
 pins.
@@ -715,13 +723,26 @@ The models carry the constraints' derates on every arc. The model writer puts
 them on the input arcs, and ``flow/scripts/liberty_derate.py`` scales the
 clock-to-output and clock-tree arcs by 1.05 late and 0.95 early after it (run
 record Views against flat timing). The models are written on the routed
-database of the ECO level and on sign-off's own extraction, the one file that
-sign-off times at every corner, so they rest on the same parasitics as
-sign-off's timing. Sign-off's flat timing of the block, with the
+database of the way-disable level and on sign-off's own extraction, the one
+file that sign-off times at every corner, so they rest on the same parasitics
+as sign-off's timing. Sign-off's flat timing of the block, with the
 ``BUFx4_ASAP7_75t_L`` driver at each input, finds every port within its
-budget. Its worst setup slack at SS is +24.2 ps,
-from ``dev_req_vpn[27]`` through its port buffer (+52.2 ps in 1.0, inside the
-register block), and its worst hold slack at FF is +8.1 ps (+7.6 ps in 1.0).
+budget. Its worst setup slack at SS is +28.9 ps, from ``dev_req_vpn[27]``
+through its port buffer, and its worst hold slack at FF is +8.1 ps. In 1.1
+they were +24.2 and +8.1 ps on the same paths, and in 1.0 +52.2 ps (inside the
+register block) and +7.6 ps. The path itself did not change, and its setup
+time in the slow model is 280.07 ps in 1.1 and 1.2 alike. The ``core_clk``
+mean at SS moved by 0.05 ps in 1.2, enough for the constraints to take another
+register as their reference (``u_xlat_table.entry_count[8]`` in place of
+``u_xlat_table.g_entry[21].pasid_q[9]``). Sign-off's path report launches the
+input delay from that register's late arrival, which is 4.7 ps earlier (339.02
+ps, against 343.75 ps for the 1.1 reference read the same way). Against the
+1.1 tables, the setup margins of the ``core_clk`` inputs therefore grew by 3.6
+to 5.5 ps and those of its outputs shrank by 2.5 to 5.9 ps, while every hold
+margin moved by 0.5 ps at most. The worst arcs of the buses moved by 1.3 ps at
+most, except the setup time of ``host_req_ready``, 8.0 ps shorter (its margin
+grew by 12.7 ps), and the late clock-to-output of ``host_snp_rsp_id``, 2.3 ps
+shorter.
 
 Each port arc of the models was set against sign-off's own timing of the same
 port on the routed block in two ways (run record Timing models against
@@ -731,9 +752,10 @@ transition (the one that the ``BUFx4_ASAP7_75t_L`` makes at the pin) and the
 same 5 fF load, and the clock counts from the clock pin. With the driver, both
 sides have the ``BUFx4_ASAP7_75t_L`` on every input, so the chip's timer
 drives the model's pin capacitance as one lumped load, while in the block the
-pin's wire shields part of it from the driver. In the check of the ECO level
-(run record Port isolation ECO, Sign-off) every arc is within 2 ps in both
-comparisons, in both modes and at every corner. The worst is the late
+pin's wire shields part of it from the driver. In the check of the
+way-disable level in the release run of ``8837eed`` (run record Release 1.2)
+every arc is within 2 ps in both comparisons, in both modes and at every
+corner, as in 1.1. The worst is the late
 clock-to-output of ``dev_rsp_data[501]`` at SS, +1.14 ps at the pins and
 +0.93 ps with the driver. The table gives the worst optimism of each bus in
 functional mode, in ps, negative where every arc of the bus is pessimistic,
@@ -760,7 +782,7 @@ apart from the reset pins, which stay pessimistic.
    * - ``reg_clk``
      - +0.1 insertion min
      - +0.0 insertion max
-     - -0.0 insertion max
+     - -0.0 insertion min
      - +0.2 insertion min
      - +0.1 insertion min
      - +0.1 insertion min
@@ -770,7 +792,7 @@ apart from the reset pins, which stay pessimistic.
      - -3.6 setup
      - -8.1 setup
      - -12.6 setup
-     - -3.7 setup
+     - -3.8 setup
    * - ``csr_ack``
      - +0.1 early
      - -0.1 early
@@ -783,11 +805,11 @@ apart from the reset pins, which stay pessimistic.
      - -0.3 setup
      - +0.0 setup
      - +0.2 setup
-     - -0.1 hold
+     - -0.0 hold
      - +0.1 hold
    * - ``csr_rdata``
      - +0.3 late
-     - +0.1 late
+     - +0.2 late
      - +0.1 late
      - +0.4 early
      - +0.2 early
@@ -795,10 +817,10 @@ apart from the reset pins, which stay pessimistic.
    * - ``csr_req``
      - -0.3 hold
      - -0.2 hold
-     - -0.1 hold
+     - -0.2 hold
      - -0.2 setup
      - -0.2 hold
-     - -0.1 hold
+     - -0.1 setup
    * - ``csr_wdata``
      - +0.1 setup
      - -0.0 hold
@@ -809,7 +831,7 @@ apart from the reset pins, which stay pessimistic.
    * - ``csr_we``
      - +0.1 setup
      - -0.1 setup
-     - -0.1 setup
+     - -0.0 setup
      - +0.2 setup
      - +0.0 setup
      - +0.0 setup
@@ -818,7 +840,7 @@ apart from the reset pins, which stay pessimistic.
      - +0.2 hold
      - +0.1 hold
      - +0.6 setup
-     - +0.5 setup
+     - +0.4 setup
      - +0.3 setup
    * - ``dev_req_data``
      - +0.3 setup
@@ -903,7 +925,7 @@ apart from the reset pins, which stay pessimistic.
      - +0.0 late
      - +0.1 early
      - +0.1 early
-     - -0.1 early
+     - -0.0 early
    * - ``host_req_addr``
      - +0.1 late
      - +0.1 late
@@ -929,8 +951,8 @@ apart from the reset pins, which stay pessimistic.
      - +0.1 hold
      - +0.1 hold
      - -0.0 hold
-     - -0.0 hold
-     - -0.0 hold
+     - -0.1 hold
+     - +0.1 setup
      - -0.1 setup
    * - ``host_req_tag``
      - -0.2 late
@@ -956,7 +978,7 @@ apart from the reset pins, which stay pessimistic.
    * - ``host_rsp_error``
      - +0.0 setup
      - -0.2 hold
-     - -0.2 setup
+     - -0.2 hold
      - +0.6 setup
      - +0.2 setup
      - +0.2 setup
@@ -976,7 +998,7 @@ apart from the reset pins, which stay pessimistic.
      - +0.0 early
    * - ``host_rsp_tag``
      - +0.1 hold
-     - +0.1 hold
+     - +0.2 hold
      - +0.1 hold
      - +0.5 setup
      - +0.3 setup
@@ -986,7 +1008,7 @@ apart from the reset pins, which stay pessimistic.
      - +0.0 setup
      - -0.0 setup
      - +0.6 setup
-     - +0.5 setup
+     - +0.4 setup
      - +0.3 setup
    * - ``host_snp_addr``
      - +0.1 setup
@@ -996,7 +1018,7 @@ apart from the reset pins, which stay pessimistic.
      - +0.4 setup
      - +0.3 setup
    * - ``host_snp_id``
-     - +0.0 setup
+     - +0.1 setup
      - +0.0 setup
      - -0.0 setup
      - +0.6 setup
@@ -1004,8 +1026,8 @@ apart from the reset pins, which stay pessimistic.
      - +0.2 setup
    * - ``host_snp_ready``
      - -0.1 late
-     - +0.0 late
-     - -0.3 late
+     - -0.0 late
+     - -0.2 late
      - +0.1 early
      - +0.2 early
      - -0.0 early
@@ -1068,7 +1090,7 @@ apart from the reset pins, which stay pessimistic.
    * - ``sd_ack_valid``
      - -0.4 late
      - -0.3 early
-     - -0.2 early
+     - -0.3 early
      - +0.1 early
      - +0.1 early
      - +0.1 early
@@ -1109,30 +1131,31 @@ apart from the reset pins, which stay pessimistic.
      - +0.4 setup
 
 The port buffers took the long wires off the input pins (see Port isolation).
-With the driver, the ``reg_clk`` arcs are now within 0.36 ps and input hold
-within 0.74 ps, where the 1.0.1 models were up to 4.8 and 15.8 ps optimistic,
-so no bus needs a margin of its own for the chip's driver.
+With the driver, the arcs of the ``reg_clk`` domain are within 0.36 ps and
+input hold within 0.74 ps in that check, where the 1.0.1 models were up to 4.8
+and 15.8 ps optimistic, so no bus needs a margin of its own for the chip's
+driver.
 
 ``scan_en`` is held by case analysis in both sign-off modes and in both sets
 of models, so its own transitions are not timed there. The chip must change it
 only while the clocks are quiet long enough for it to settle across the block
-(12,567 scan flops and the clock gates' test enables). The placement flow times
-it against each domain's own clock, ``core_clk`` for the sixteen core chains
-and ``reg_clk`` for chain 16, with 40% of the period, which makes hold repair
-cover the paths into the scan inputs.
+(12,571 scan flops and the clock gates' test enables). The placement flow
+times it against each domain's own clock, ``core_clk`` for the sixteen core
+chains and ``reg_clk`` for chain 16, with 40% of the period, which makes hold
+repair cover the paths into the scan inputs.
 
 Shift mode
 ~~~~~~~~~~
 
 In scan shift both clocks run at 100 MHz and every port has a 4 ns budget (see
-the first table). The shift models of the ECO level give the same port arcs
-as the functional models, so only the period, the budgets and the corner
+the first table). The shift models of the way-disable level give the same port
+arcs as the functional models, so only the period, the budgets and the corner
 change in the margins. The table below applies the formulas above at each
 corner, with that corner's reference arrivals, to the scan ports and to the
 functional buses that leave the least setup or the least hold margin at some
 corner. Setup has more than 5 ns to spare everywhere. Hold does not depend on
-the period, and the thinnest are ``dev_req_data`` at 15.8 ps, ``csr_wdata``
-at 16.7 ps and the core scan inputs at 24.4 ps, all at FF. A chip that drives
+the period, and the thinnest are ``dev_req_data`` at 15.6 ps, ``csr_wdata`` at
+16.7 ps and the core scan inputs at 24.2 ps, all at FF. A chip that drives
 ``scan_in[15:0]`` straight from its own scan flops must therefore clock them
 no earlier than the block's reference register, as in functional operation.
 
@@ -1150,39 +1173,39 @@ no earlier than the block's reference register, as in functional operation.
    * - ``scan_in[15:0]``
      - 16 in
      - ``core_clk``
-     - 5,545.1 / 62.8
-     - 5,666.2 / 40.3
-     - 5,733.3 / 24.4
+     - 5,549.9 / 67.6
+     - 5,666.3 / 40.4
+     - 5,733.1 / 24.2
    * - ``scan_out[15:0]``
      - 16 out
      - ``core_clk``
-     - 5,555.4 / 175.1
-     - 5,685.6 / 114.9
-     - 5,753.0 / 81.7
+     - 5,550.4 / 170.3
+     - 5,685.4 / 114.8
+     - 5,753.3 / 81.9
    * - ``scan_in[16]``
      - 1 in
      - ``reg_clk``
-     - 5,723.3 / 126.0
+     - 5,723.2 / 125.9
      - 5,793.7 / 88.5
      - 5,835.5 / 65.5
    * - ``scan_out[16]``
      - 1 out
      - ``reg_clk``
-     - 5,552.0 / 335.6
-     - 5,688.9 / 225.4
-     - 5,766.6 / 161.2
+     - 5,551.1 / 336.2
+     - 5,688.4 / 225.8
+     - 5,766.3 / 161.5
    * - ``dev_req_vpn``
      - 45 in
      - ``core_clk``
-     - 5,341.2 / 41.1
-     - 5,527.2 / 39.7
-     - 5,626.3 / 33.0
+     - 5,345.9 / 45.9
+     - 5,527.3 / 39.9
+     - 5,626.1 / 32.8
    * - ``dev_req_data``
      - 512 in
      - ``core_clk``
-     - 5,523.8 / 33.0
-     - 5,670.7 / 25.3
-     - 5,748.5 / 15.8
+     - 5,528.6 / 37.8
+     - 5,670.8 / 25.4
+     - 5,748.3 / 15.6
    * - ``csr_wdata``
      - 16 in
      - ``reg_clk``
@@ -1524,13 +1547,14 @@ centre, Manhattan), the ``reg_clk`` buffer at 2.5 µm. The other three serve
 ``scan_en``, ``scan_in[0]`` and ``scan_in[14]`` on the east edge, where the
 data SRAM and its halo lie between the pins and the nearest free site, and are
 16.8 to 21.9 µm away (same record, Cells added). Sign-off's frozen check
-compares the ECO level with the
+compares the port isolation level with the
 1.0 DEF, and its goals hold the ECO to exactly 685 added cells, no cell
 moved, removed or resized and at most 1,370 nets routed again
-(``signoff/guadiana_ioc_eco.toml``). The ECO level's sign-off passed them all.
+(``signoff/guadiana_ioc_eco.toml``). The sign-off of that level passed them
+all in the release run of 1.1.
 
 The table gives the pin capacitance that a chip sees on each input bus, as
-the slow models of 1.0.1 and of the ECO level state it (read with
+the slow models of 1.0.1 and 1.1 state it (read with
 ``scripts/pin_capacitance.py``). The buffered column counts the inputs that
 the rule took by the flow's extraction, which is close to the model's figure
 but not the same. The 16 ``csr_wdata`` bits that no register reads have no
@@ -1709,12 +1733,14 @@ Every buffered input is now between 0.68 and 2.95 fF. Some inputs without a
 buffer rose, from coupling to the new routes beside them, and 12 data inputs
 are now over 3 fF, the largest ``dev_req_vpn[42]`` at 4.66 fF,
 ``host_snp_addr[46]`` at 4.20 fF and ``host_snp_id[2]`` at 4.05 fF (read from
-the ECO level's slow model). With the driver their arcs are within 0.72 ps of
-sign-off, and every arc of the models within 0.93 ps (see Port timing).
+the 1.1 slow model). The slow model of the way-disable level gives the same
+three figures, and also 12 data inputs over 3 fF. With the driver their arcs
+are within 0.72 ps of sign-off, and every arc of the models within 0.93 ps, in
+1.1 and in the release run of 1.2 alike (see Port timing).
 
 The buffer adds its delay to every buffered input. The table gives the worst
 input slack of each interface in sign-off, setup at SS and hold at FF, in
-release 1.0.1 and at the ECO level (``scripts/interface_paths.py`` on the two
+release 1.0.1 and 1.1 (``scripts/interface_paths.py`` on the two
 sign-off runs, run record Port isolation ECO, Timing), in ps.
 
 .. list-table::
@@ -1757,15 +1783,16 @@ sign-off runs, run record Port isolation ECO, Timing), in ps.
      - no hold check
 
 Setup lost 30.7 to 43.6 ps on every interface with buffered inputs, and the
-worst path of the block is now ``dev_req_vpn[27]`` through its port buffer, at
-+24.2 ps. Hold gained on every interface except the register port, which lost
-0.3 ps. The output paths moved by 3.6 ps at most. What this leaves to the chip
-on each bus is in the tables of Port timing.
+worst path of the block became ``dev_req_vpn[27]`` through its port buffer, at
++24.2 ps (+28.9 ps in 1.2, see Port timing). Hold gained on every interface
+except the register port, which lost 0.3 ps. The output paths moved by 3.6 ps
+at most. What this leaves to the chip on each bus is in the tables of Port
+timing.
 
 Outputs are not isolated, because the models already carry their wires. An
 output's wire is driven by the block's own cell, and the model writer reads
 it from sign-off's SPEF into the clock-to-output tables, to which the chip's
-load is added at the pin. Every output of the ECO level's functional models
+load is added at the pin. Every output of the 1.1 functional models
 was timed against sign-off at 0.5, 20, 46 and 57 fF on the pin
 (``scripts/check_view_timing.py --output-loads 0.5,20,46,57``, run record
 Port isolation ECO, Outputs). Up to 20 fF every output is within 0.7 ps at
@@ -1816,12 +1843,15 @@ carries 46.36 fF in all at a 46 fF load with its own wire. In the 1.0.1
 models, 51 outputs of this kind read up to 6.72 ps low at 92.16 fF, which is
 also their ``max_capacitance``, while at 46.08 fF every output was within
 2 ps (at SS, run record Timing models against sign-off, Outputs at other
-loads). That was not repeated on the ECO level's models.
+loads). That was not repeated on the 1.1 models.
 
-The output models therefore hold within 2 ps up to 20 fF on every output,
-and up to 46 fF on all but ``dev_rsp_data[383]``. A chip that loads one of
-the nine outputs above beyond 20 fF should keep the margin of the table on
-it, and beyond 57 fF 6.7 ps, or take the output's timing from a flat run.
+The output models of 1.1 therefore hold within 2 ps up to 20 fF on every
+output, and up to 46 fF on all but ``dev_rsp_data[383]``. The way disable ECO
+changed no output's net (its list of changed nets in the release run of 1.2
+holds none), but the outputs of the 1.2 models were checked only at the 5 fF
+of ``make views-check``. A chip that loads one of the nine outputs above
+beyond 20 fF should keep the margin of the table on it, and beyond 57 fF 6.7
+ps, or take the output's timing from a flat run.
 
 M7 reservation
 --------------
@@ -1837,8 +1867,10 @@ tracks of every 60, and its grid climbs from M5 to M8 only beside the
 stripes. The floorplan check (``make pnr-check``, which ``make signoff`` runs
 on the final DEF) confirms the share and that no grid shape lies in a stripe.
 On the routed 1.0 layout of the release run it found none of the block's
-36,137 M7 signal wires and vias inside a stripe, and on the ECO level it
-found none either (run record Port isolation ECO, Sign-off).
+36,137 M7 signal wires and vias inside a stripe. On the way-disable level of
+the release run of ``8837eed`` it found none of 36,191 (run record Release
+1.2), and on the port isolation level none either (run record Port isolation
+ECO, Sign-off).
 
 In the LEF abstract M1 to M6 are obstructed over the whole die, pins included,
 so the chip reaches every pin from outside the die edge. M7 is obstructed
@@ -1850,21 +1882,24 @@ carries only the supply pins.
 From release 1.1 the abstract's M7 obstructions carry the M7 minimum width as
 their design-rule width (``LAYER M7 DESIGNRULEWIDTH 0.032 ;``), which is the
 real width of every M7 shape of the block beside the stripes (its wires under
-both routing rules and the M7 layer of its grid vias). Without it the
-detailed router takes each M7 obstruction, 2.528 µm wide, for wide metal and
-keeps the 72 nm wide-metal spacing to it, which costs each stripe its two
-edge tracks. With it the router keeps the 32 nm M7 spacing instead, so a chip
-that keeps the obstructions on the master can use all 20 tracks of every
-stripe, 1,340 tracks in all, and no longer needs to give them a width of its
-own. In the trial chip (``make m7-trial``, run record Detailed routing
-through the M7 stripes, Obstructions on the master with a design-rule width)
-the team's router routed 36 of 36 and 217 of 217 nets without violations
-with the obstructions on the master. The 217 nets used tracks 0 and 19 of
-every stripe, and fixed wires on tracks 0, 1, 18 and 19 routed clean, where
-the 1.0 abstract gave two M7 spacing markers. The same three runs on the ECO
-level's abstract gave the same results. OpenROAD's detailed router has not
-read the new abstract, so whether it honours the width on a master's
-obstruction is still open.
+both routing rules and the M7 layer of its grid vias). Without it the detailed
+router takes each M7 obstruction, 2.528 µm wide, for wide metal and keeps the
+72 nm wide-metal spacing to it, which costs each stripe its two edge tracks.
+With it the router keeps the 32 nm M7 spacing instead, so a chip that keeps
+the obstructions on the master can use all 20 tracks of every stripe, 1,340
+tracks in all, and no longer needs to give them a width of its own. In the
+trial chip (``make m7-trial``, run record Detailed routing through the M7
+stripes, Obstructions on the master with a design-rule width) the team's
+router routed 36 of 36 and 217 of 217 nets without violations with the
+obstructions on the master. The 217 nets used tracks 0 and 19 of every stripe,
+and fixed wires on tracks 0, 1, 18 and 19 routed clean, where the 1.0 abstract
+gave two M7 spacing markers. The same three runs on the 1.1 abstract gave the
+same results. They were not repeated on the 1.2 abstract, which differs from
+the 1.1 abstract (SHA-256 beginning ``867a7fe2``) only in the
+threshold-implant obstructions (``LVTN`` to ``SLVTP``) under the new cells, so
+its pins and routing obstructions are the ones that the trial read. OpenROAD's
+detailed router has not read the new abstract, so whether it honours the width
+on a master's obstruction is still open.
 
 A chip whose global router adds obstructions of its own to a block, as
 OpenROAD's FastRoute does, must still place the routing obstructions at chip
@@ -1988,13 +2023,15 @@ its own part above the block's 2%.
    * - static IR drop, VSS
      - 1.21% (8.50 mV)
 
-These are sign-off's figures for the ECO level, with each rail fed over its
-M9 pins (79.1 mW and 1.22% on VSS in 1.0). They are estimates, because the
+These are sign-off's figures for the way-disable level in the release run
+of ``8837eed``, with each rail fed over its M9 pins. The 60 cells of the ECO
+add 0.01 mW to the 79.20 mW of 1.1 and leave both drops as they were (79.1 mW
+and 1.22% on VSS in 1.0). They are estimates, because the
 SRAMs have only typical views and their power is stated per macro in the
 requirements, not measured. In sign-off's
 voltage maps the worst node of both rails is the ``core_clk`` root buffer at
 the west edge (x = 2.86 µm, y = 92.1 µm), with the tag SRAMs next (6.93 mV
-on VDD at way 3).
+on VDD at way 3), as in 1.1.
 
 Scan
 ----
@@ -2011,9 +2048,11 @@ The shift models (``guadiana_ioc_shift_slow.lib``, ``_typ.lib`` and
 with both clocks at 100 MHz and ``scan_en`` held at 1. Held at 1, every flop
 loads its scan input and every clock gate is open, so both clocks reach every
 flop on each pulse, and the models hold only while the chip keeps ``scan_en``
-high for the whole load and unload. Their port arcs came out equal to those of
-the functional models (within 0.3 ps), so the two sets differ in the budgets
-of each mode's SDC and not in the arcs (Port timing, Shift mode).
+high for the whole load and unload. In the release run of ``8837eed`` their
+port arcs came out within 0.01 ps of those of the functional models, apart
+from the setup arcs of the reset pins, which differ by up to 3.6 ps and are
+pessimistic in both sets. The two sets therefore differ in the budgets of each
+mode's SDC and not in the arcs (Port timing, Shift mode).
 
 The flow swaps every flop for its scan equivalent at the floorplan, stitches
 the chains by location after the first global placement, with both ends of
@@ -2021,10 +2060,13 @@ each chain near the east edge, and stitches them again by clock leaf once the
 clock tree stands. Each scan flop passes its inverted output to the next one,
 so a pattern is inverted once per flop along the chain. The final order,
 clock, length and inversion count of every chain are in
-``4_cts_scan_chains.rpt`` among the flow's reports. In the run the core
-chains hold 768 to 794 flops and chain 16 holds 65, 12,567 in all, so a full
-load takes about 7.9 µs at 100 MHz. In the RTL and in the synthesised
-netlist the chains do not exist yet, and ``scan_out`` is tied low.
+``4_cts_scan_chains.rpt`` among the flow's reports, and after the way disable
+ECO in ``scan_chains.rpt`` in ``build/way_disable/pnr/final``. The ECO spliced
+the four WAY_DISABLE flops into chain 1. In the way-disable level of the
+release run the core chains hold 768 to 798 flops and chain 16 holds 65,
+12,571 in all, so a full load takes about 8.0 µs at 100 MHz. In the RTL and in
+the synthesised netlist the chains do not exist yet, and ``scan_out`` is tied
+low.
 
 Register port
 -------------
@@ -2123,45 +2165,54 @@ Known limitations
 - The platform has one set of extraction rules, so sign-off extracts the block
   once and times every corner on that file, and the models of all three
   corners, the typical ones included, are written on it.
-- The models still lump each pin's wire into its capacitance. After the
-  port isolation the largest input without a buffer carries 4.66 fF
-  (``dev_req_vpn[42]``), and with a ``BUFx4_ASAP7_75t_L`` on every input
-  every arc stays within 0.93 ps of sign-off (see Port isolation).
-- The output models hold within 2 ps up to 20 fF on every output and up to
-  46 fF on all but one. Nine outputs whose driving cell sits next to the pin
-  read low above that, by up to 3.0 ps at 57 fF and, in the 1.0.1 models,
-  6.72 ps at 92.16 fF (see Port isolation).
+- The models still lump each pin's wire into its capacitance. In the slow
+  model of the way-disable level, as in 1.1, the largest input without a
+  buffer carries 4.66 fF (``dev_req_vpn[42]``), and with a
+  ``BUFx4_ASAP7_75t_L`` on every input every arc stays within 0.93 ps of
+  sign-off in the release run of ``8837eed`` (see Port isolation and Port
+  timing).
+- The 1.1 output models hold within 2 ps up to 20 fF on every output and up
+  to 46 fF on all but one. Nine outputs whose driving cell sits next to the
+  pin read low above that, by up to 3.0 ps at 57 fF and, in the 1.0.1
+  models, 6.72 ps at 92.16 fF (see Port isolation). The 1.2 models were
+  checked at 5 fF only, although no output's net changed in 1.2.
 - Nothing is pending in sign-off's pending list.
 
 Hand-off
 --------
 
-``make handoff`` rebuilds the block through the same stages as
-``make signoff`` (technology set-up, synthesis, the flow to the ECO round, the
-check of the 1.0 layout files against ``runs/handoff_manifest_1.0.tsv``, the
-port isolation ECO and its abstract), writes the timing models on the ECO
-level's database (``make handoff-models``) and copies what the chip needs
-from ``build/eco/final`` and from the ECO level's sign-off in
-``build/signoff/guadiana_ioc_eco`` into ``build/handoff``, with a manifest
-(``manifest.tsv``) of every file's size in bytes and SHA-256 sum, the commit
-and command that built it, and sign-off's report and summary. The SPEF is
-sign-off's extraction and the models rest on it, so the package needs a
+``make handoff`` rebuilds the block through the same stages as ``make
+signoff`` (technology set-up, synthesis, the flow to the ECO round, the check
+of the 1.0 layout files against ``runs/handoff_manifest_1.0.tsv``, the port
+isolation ECO and the check of its layout files against
+``runs/handoff_manifest_1.1.tsv``, the reference synthesis of the patched RTL,
+the way disable ECO and its abstract), writes the timing models on the
+way-disable level's database and on the SPEF of that level's sign-off (``make
+handoff-models``) and copies what the chip needs from
+``build/way_disable/pnr/final`` and from the way-disable level's sign-off in
+``build/signoff/guadiana_ioc_way_disable`` into ``build/handoff``, with a
+manifest (``manifest.tsv``) of every file's size in bytes and SHA-256 sum, the
+commit and command that built it, and sign-off's report and summary. The SPEF
+is sign-off's extraction and the models rest on it, so the package needs a
 sign-off run of the same layout. ``make handoff`` stops when sign-off's report
 did not read exactly the package's DEF and GDS, or when sign-off's parasitics
 differ between corners. A package is therefore rebuilt with ``make signoff``,
 then ``make handoff``, then ``make handoff-check``. ``make handoff-check``
 checks a package against its own ``manifest.tsv``, reads both SDC files in
-OpenROAD and runs the views check on the package's own copies, with the
-models of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>``
-compares two packages file by file. ``make handoff-record`` copies a checked
-package's manifest to ``runs/handoff_manifest.tsv``, which holds that of
-release 1.1. The 1.0.1 manifest is kept as
-``runs/handoff_manifest_1.0.1.tsv``, and the 1.0 manifest as
-``runs/handoff_manifest_1.0.tsv``, because the ECO starts from the layout it
-lists. Release 1.0.1 shared the
-sums of the GDS, DEF, netlists and abstract with 1.0, and release 1.1
-changes all of them. ``build/`` is never committed, and ``tools/README.rst``
-says which tool runs each step.
+OpenROAD and runs the views check on the package's own copies, with the models
+of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>`` compares
+two packages file by file. ``make handoff-record`` copies a checked package's
+manifest to ``runs/handoff_manifest.tsv``, which holds that of release 1.2.
+The 1.1 manifest is kept as ``runs/handoff_manifest_1.1.tsv``, because the way
+disable ECO starts from the layout it lists, the 1.0 manifest as
+``runs/handoff_manifest_1.0.tsv``, because the port isolation ECO starts from
+the layout it lists, and the 1.0.1 manifest as
+``runs/handoff_manifest_1.0.1.tsv``. Release 1.0.1 shared the sums of the GDS,
+DEF, netlists and abstract with 1.0, and release 1.1 changed all of them.
+Release 1.2 changes them again, with the SPEF, the six models and sign-off's
+report and summary, and the other 13 of its 27 files have the sums of 1.1 (the
+two SDC files and everything in the package's ``flow`` folder). ``build/`` is
+never committed, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -2171,23 +2222,23 @@ says which tool runs each step.
      - built in and by
    * - GDS
      - ``guadiana_ioc.gds``, merged in KLayout, with the SRAMs as empty cells
-     - ``build/eco/final``, ``make eco-ports``
+     - ``build/way_disable/pnr/final``, ``make way-eco``
    * - netlist
      - ``guadiana_ioc.v``, the routed netlist with its scan chains and port
        buffers and without filler and tap cells, and ``guadiana_ioc.pg.v``,
        the same with supply connections
-     - ``build/eco/final``, ``make eco-ports``
+     - ``build/way_disable/pnr/final``, ``make way-eco``
    * - DEF
      - ``guadiana_ioc.def``, the routed and filled block
-     - ``build/eco/final``, ``make eco-ports``
+     - ``build/way_disable/pnr/final``, ``make way-eco``
    * - SPEF
      - ``guadiana_ioc.spef``, sign-off's extraction of the routed block, which
        sign-off times at SS, TT and FF alike and which serves every corner
-     - ``build/signoff/guadiana_ioc_eco/parasitics``, ``make signoff``
+     - ``build/signoff/guadiana_ioc_way_disable/parasitics``, ``make signoff``
    * - LEF abstract
      - ``guadiana_ioc.lef``, the outline, the pins and the obstructions
        described above, with the M7 design-rule width
-     - ``build/eco/final``, ``make eco-views``
+     - ``build/way_disable/pnr/final``, ``make way-views``
    * - Liberty, functional mode
      - ``guadiana_ioc_slow.lib`` (SS, 0.63 V, 100 C), ``guadiana_ioc_typ.lib``
        (TT, 0.70 V, 25 C) and ``guadiana_ioc_fast.lib`` (FF, 0.77 V, 0 C)
@@ -2210,37 +2261,38 @@ says which tool runs each step.
    * - sign-off
      - ``signoff/report.json``, sign-off's report of the same DEF and GDS, and
        ``signoff/summary.txt``, its summary
-     - ``build/signoff/guadiana_ioc_eco``, ``make signoff``, the summary by
+     - ``build/signoff/guadiana_ioc_way_disable``, ``make signoff``, the summary by
        ``make handoff``
 
-The router writes each model in a session of its own, from the ECO level's
-routed database, sign-off's SPEF (the package's copy), only its corner's
-libraries and the mode's SDC without ``set_driving_cell``. The clock gates'
-``when`` conditions are taken out of the flop libraries first, as sign-off
-does, because OpenSTA passes no clock edge through a gate whose test enable
-is held at 1. The typical models
-read the same SPEF as the others. A second model of each mode and corner is
-written with ideal clocks, and ``flow/scripts/liberty_splice.py`` takes the
-reset pins' arcs from it: their only bound is the 1 ns ``set_max_delay`` that
-ignores clock latency, so their setup arcs must state the delay to the
-synchroniser plus its setup time, without the block's insertion.
-``flow/scripts/liberty_derate.py`` then puts the derates on the
-clock-to-output and clock-tree arcs. The flow's first
+The router writes each model in a session of its own, from the way-disable
+level's routed database, sign-off's SPEF (the package's copy), only its
+corner's libraries and the mode's SDC without ``set_driving_cell``. The clock
+gates' ``when`` conditions are taken out of the flop libraries first, as
+sign-off does, because OpenSTA passes no clock edge through a gate whose test
+enable is held at 1. The typical models read the same SPEF as the others. A
+second model of each mode and corner is written with ideal clocks, and
+``flow/scripts/liberty_splice.py`` takes the reset pins' arcs from it: their
+only bound is the 1 ns ``set_max_delay`` that ignores clock latency, so their
+setup arcs must state the delay to the synchroniser plus its setup time,
+without the block's insertion. ``flow/scripts/liberty_derate.py`` then puts
+the derates on the clock-to-output and clock-tree arcs. The flow's first
 models, written on its own SPEF, stay in ``build/pnr/final`` (``make
 pnr-views``) and are not packaged.
 
 ``make signoff`` writes the models after sign-off and runs the same views
-check (``make views-check``) on the ECO level's final folder and the models
-of both modes. The model timing check now fails on either comparison, at the
-pins or with the driver (see Port timing). In the release run of
-``e3bfecb`` (run record Release 1.1) ``scripts/check_views.py`` passed all 12
+check (``make views-check``) on the way-disable level's final folder and the
+models of both modes. The model timing check fails on either comparison, at
+the pins or with the driver (see Port timing). In the release run of
+``8837eed`` (run record Release 1.2) ``scripts/check_views.py`` passed all 12
 of its checks in each mode, the abstract check all 6 of its parts, the width
 of the M7 obstructions among them, and the model timing check both
-comparisons in both modes at SS, TT and FF, on the final folder and again on
-the package's copies, and ``make handoff-check`` passed 8 of 8 on the
-package. In release 1.0.1 the
-same checks passed on the 1.0 layout, with 5 parts of the abstract check, on
-the final folder and on the package's copies (run record Release 1.0.1).
+comparisons in both modes at SS, TT and FF (5,076 arcs each, none optimistic
+by more than 2 ps), on the final folder and again on the package's copies.
+``make handoff`` then packed 27 files, 446,288,307 bytes, from the clean
+checkout of ``8837eed``, and ``make handoff-check`` passed 8 of 8 on the
+package. The same checks passed on the port isolation level in the release
+run of ``e3bfecb`` (run record Release 1.1), and on the 1.0 layout in release
+1.0.1, with 5 parts of the abstract check (run record Release 1.0.1).
 
 The flow deliverables travel in the package's ``flow`` folder, with the
 committed records of the stage margins and the correlation. The technology
@@ -2320,8 +2372,10 @@ Stage margins).
      - +46.8 ps (sign-off of 1.0 +52.2 ps)
 
 These checkpoints belong to the 1.0 flow, which ``make signoff`` rebuilds
-unchanged. The port isolation ECO comes after them, and sign-off reads
-+24.2 ps on its result (see Port isolation).
+unchanged, and the release run of ``8837eed`` met all four again. The port
+isolation and way disable ECOs come after them. Sign-off read +24.2 ps on
+the port isolation level (see Port isolation) and reads +28.9 ps on the
+way-disable level (see Port timing).
 
 The correlation record holds the global-route estimate to extraction.
 ``make rc-correlate`` times the 1,000 worst setup endpoints of the extracted
@@ -2330,4 +2384,5 @@ them within 5% of their extracted path delay and the two worst slacks within
 15 ps. On the 1.0 layout of the run 994 of the 1,000 endpoints (99.4%) were
 within 5%, and
 the worst slack read +52.2 ps extracted against +39.4 ps estimated, 12.7 ps
-apart (run record RC fit and global-route correlation).
+apart (run record RC fit and global-route correlation), and the release run
+of ``8837eed`` gave the same figures.

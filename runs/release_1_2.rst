@@ -84,8 +84,16 @@ committed ``runs/signoff.csv``:
 
 The worst setup path is the one of 1.1, ``dev_req_vpn[27]`` through its
 port buffer into ``u_dev_port.g_entry[0].arrived_stale_q``, and it came out
-4.7 ps better. The ECO touched none of its cells. Which of its nets saw less
-coupling after the reroute was not traced. Sign-off's own equivalence (the final netlist against
+4.7 ps better although none of its cells changed and its setup time in the
+slow model is 280.07 ps in both releases. The port budgets follow the clock
+tree: the input delay is launched from the register whose arrival stands for
+the ``core_clk`` mean. That mean at SS moved by 0.05 ps, and the register
+taken is now ``u_xlat_table.entry_count[8]`` instead of
+``u_xlat_table.g_entry[21].pasid_q[9]``, whose late arrival is 4.73 ps
+earlier (339.02 against 343.75 ps), which is the gain. Input setup margins
+of the core ports grew by 3.6 to 5.5 ps and output setup margins shrank by
+2.5 to 5.9 ps (Guadiana-IOC integration notes, Port timing). What moved the
+mean by 0.05 ps, presumably the four new sinks of one leaf, was not traced. Sign-off's own equivalence (the final netlist against
 the reference netlist) and its RTL check passed, as did the faults check on
 the six planted faults of the new logic.
 
