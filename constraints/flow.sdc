@@ -71,8 +71,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Scan enable in both domains
 # scan_en is timed against each domain's own clock, core_clk for the sixteen core chains and reg_clk for
-# chain 16, at the shift budget of 40%. The crossing bounds above belong to the register port's handshake,
-# so they are taken off scan_en's paths.
+# chain 16, at 40% of that clock's functional period (457 ps for core_clk), which is tighter than the
+# settle bound that sign-off's shift mode gives it. The crossing bounds above belong to the register port's
+# handshake, so they are taken off scan_en's paths.
 set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

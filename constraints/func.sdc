@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 
 # Scan held off
 # scan_en is 0 in functional mode, so the scan muxes and the clock gates' test enables pass functional data only.
+# Stuck-at capture runs with scan_en at 0 and the shift clock, so it times the same paths on the same clock
+# trees at a longer period, and this mode bounds it. At-speed capture is not a mode of this block.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -11,10 +11,6 @@ create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 
-# Scan shifting
-# scan_en is 1 while shifting, so every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -70,3 +66,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Each reset pin feeds only its two-flop synchroniser, so it gets the crossing bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# Scan enable
+# scan_en is left free in this mode, so both the shift paths into the scan inputs and the functional paths
+# that capture takes are timed at the shift period. One scan_en serves both clock domains, which stay
+# asynchronous, so no input delay against one clock could serve the other. The tester changes scan_en only
+# while both clocks are stopped, at least the settle time before the next pulse of either clock. So the
+# port gets the locked largest bound of 1.0 ns to every SE pin of chains 0 to 16 and to the test enable of
+# every clock gate, counted without clock latency, and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

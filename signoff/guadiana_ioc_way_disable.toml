@@ -94,6 +94,35 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each synchronised by two flops into its domain's synchronous reset"
 
+# Scan shifting
+# In shift, scan_en is free and bounded as an asynchronous input by the settle bound of the shift
+# constraints. These entries come first in that mode, and the entries above keep their functional
+# meaning. The crossing search holds scan_en and the scan inputs at 0, as [[inserted]] says, so it
+# finds no crossing through a scan multiplexer and asks for no gated_by.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester changes scan_en only while both clocks are stopped, and it is stable 1.0 ns before the next edge of either clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request_flag", "u_csr_port.done_flag"]
+modes = ["shift"]
+reason = "request and done levels of the four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.access_write", "u_csr_port.access_address", "u_csr_port.access_write_data", "u_csr_port.read_data_hold"]
+modes = ["shift"]
+reason = "held while the synchronised request or done level that qualifies them is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each synchronised by two flops into its domain's synchronous reset"
+
 [[allow]]
 what = "unread_input"
 names = ["csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[15]",
