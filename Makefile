@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/rc/rc.mk
 include scripts/checks.mk
+include scripts/scan_enable.mk
 include scripts/handoff.mk
 include tb/bench.mk
 include tools/bench.mk
@@ -35,9 +36,9 @@ help:
 	@echo "make way-src     the RTL and bench of release 1.2, patched from eco/way_disable into a copy"
 	@echo "make way-bench   the 1.2 bench in Verilator; make way-synth its reference netlist"
 	@echo "make way-eco     the way-disable ECO on the routed 1.1 block into build/way_disable/pnr"
-	@echo "make signoff     the 1.0 block and the 1.1 ECO from a clean checkout, each checked against its"
-	@echo "                 manifest, the way-disable ECO on them, its abstract, equivalence, then the whole"
-	@echo "                 sign-off of the way-disable level and the own checks"
+	@echo "make signoff     the 1.0 block, the 1.1 ECO and the 1.2 way-disable ECO from a clean checkout, each"
+	@echo "                 checked against its manifest, the abstract, equivalence, then the whole sign-off"
+	@echo "                 of the way-disable level and the own checks"
 	@echo "make handoff     the hand-off package with its manifest in build/handoff; make handoff-check checks it"
 
 # Protocol models
@@ -79,13 +80,14 @@ ci: tech-check ci-signoff ci-way pnr-ci ci-eq ci-early
 # Whole sign-off
 # The 1.0 block is rebuilt from the committed files and must match the 1.0
 # manifest, the port isolation ECO on it must match the 1.1 manifest, and the
-# way-disable ECO runs on that. Sign-off, the timing models on sign-off's
+# way-disable ECO on that must match the 1.2 manifest. Sign-off, the timing models on sign-off's
 # parasitics and the project's own checks judge the way-disable level. All of
 # them run even when one fails, and the target fails if any did.
-OWN_CHECKS = way-eq-netlist way-eq reset-x-check scan-check slvt-check pnr-check pnr-margins rc-correlate views-check
+OWN_CHECKS = way-eq-netlist way-eq reset-x-check scan-check scan-enable-check slvt-check pnr-check pnr-margins rc-correlate \
+  views-check
 SIGNOFF_ARGS ?=
 
-signoff: tech-check synth way-synth way-views
+signoff: tech-check synth way-synth way-views way-final-check
 	@status=0; \
 	signoff run $(WAY_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory handoff-models || { echo "signoff: handoff-models failed"; status=1; }; \

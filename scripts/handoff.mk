@@ -28,7 +28,7 @@ handoff-models: way-eco
 # Package from the flow's final folder, sign-off's parasitics and the models
 # on them, through the same stages as make signoff
 # The folder is emptied first, so no file of an earlier package stays behind.
-handoff: tech-check synth way-synth way-views handoff-models
+handoff: tech-check synth way-synth way-views way-final-check handoff-models
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \

@@ -38,7 +38,7 @@ WAY_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR
   PNR_NETLIST=$(abspath $(PNR_NETLIST)) PNR_SDC=$(abspath $(PNR_SDC)) \
   NUM_CORES=$(WAY_PNR_THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: way-start-check way-eco way-views
+.PHONY: way-start-check way-eco way-views way-final-check
 
 # Layout files of the start database against the 1.1 manifest
 way-start-check: eco-ports
@@ -70,3 +70,14 @@ way-views: way-eco
 	  $(WAY_RESULTS)/9_way_disable.odb flow/config.mk flow/orfs.mk $(PNR_SCRIPTS)/views.tcl -- \
 	  $(WAY_PNR_MAKE) guadiana-views VIEWS=lef VIEWS_DB=$(abspath $(WAY_RESULTS)/9_way_disable.odb) \
 	    VIEWS_SDC=$(abspath constraints/func.sdc)
+
+# The released layout of 1.2 against its manifest
+# Later releases change no cell, pin or wire of it, so a rebuild from the
+# committed files must give the same files.
+WAY_RELEASED = runs/handoff_manifest_1.2.tsv
+
+way-final-check: way-eco
+	@awk -F'\t' '$$2 ~ /^(gds|def|netlist|netlist_pg)$$/ { print $$4 "  $(WAY_FINAL)/" $$1 }' $(WAY_RELEASED) \
+	  > $(WAY_PNR_DIR)/released.sha256
+	@test $$(wc -l < $(WAY_PNR_DIR)/released.sha256) -eq 4 || { echo "way-final-check: $(WAY_RELEASED) lacks a layout file"; exit 1; }
+	sha256sum --check --strict $(WAY_PNR_DIR)/released.sha256
