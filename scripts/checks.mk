@@ -7,7 +7,7 @@ CHECK_JOBS ?= 2
 CHECK_MODELS = tb/ioc_bench_pkg.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_128x64.v \
   tb/models/fakeram_256x128.v
 
-.PHONY: scan-check scan-check-damaged slvt-check views-check
+.PHONY: scan-check scan-check-damaged scan-check-capture-damaged slvt-check views-check
 
 # Scan shift through every chain
 # SCAN_NETLIST is a Verilog netlist or a stage DEF, which the check turns into
@@ -21,18 +21,23 @@ SCAN_CHECK = python3 scripts/scan_check.py --report $(SCAN_REPORT) --domains "$(
 scan-check:
 	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --out $(CHECK_DIR)/scan
 
+# Damaged copies start from the netlist, written first when SCAN_NETLIST is a DEF
+define damaged_source
+	@mkdir -p $(1)
+	@case "$(SCAN_NETLIST)" in \
+	  *.def) ASAP7_PLATFORM=$(ASAP7_PLATFORM) NETLIST_DEF=$(SCAN_NETLIST) NETLIST_OUT=$(1)/source.v \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/def_netlist.tcl > $(1)/source.log 2>&1 ;; \
+	  *) cp $(SCAN_NETLIST) $(1)/source.v ;; \
+	esac || { echo "$@: FAIL (no netlist from $(SCAN_NETLIST))"; exit 1; }
+endef
+
 # The same check on a copy with three planted faults: a flop taken out of
 # chain 3, two flops of chain 7 exchanged and an inverter in chain 16. It
 # passes only when the check fails on exactly those chains.
 DAMAGED_DIR = $(CHECK_DIR)/damaged
 
 scan-check-damaged:
-	@mkdir -p $(DAMAGED_DIR)
-	@case "$(SCAN_NETLIST)" in \
-	  *.def) ASAP7_PLATFORM=$(ASAP7_PLATFORM) NETLIST_DEF=$(SCAN_NETLIST) NETLIST_OUT=$(DAMAGED_DIR)/source.v \
-	    openroad -no_init -no_splash -exit -threads 1 scripts/def_netlist.tcl > $(DAMAGED_DIR)/source.log 2>&1 ;; \
-	  *) cp $(SCAN_NETLIST) $(DAMAGED_DIR)/source.v ;; \
-	esac || { echo "scan-check-damaged: FAIL (no netlist from $(SCAN_NETLIST))"; exit 1; }
+	$(call damaged_source,$(DAMAGED_DIR))
 	@python3 scripts/scan_damage.py --report $(SCAN_REPORT) --skip 3 400 --swap 7 100 500 --invert 16 30 \
 	  $(DAMAGED_DIR)/source.v $(DAMAGED_DIR)/damaged.v \
 	  || { echo "scan-check-damaged: FAIL (faults could not be planted)"; exit 1; }
@@ -43,6 +48,34 @@ scan-check-damaged:
 	    echo "scan-check-damaged: PASS (the check failed chains 3, 7 and 16, as planted)"; \
 	  else \
 	    echo "scan-check-damaged: FAIL (exit $$status, chains failed: $${failed:-none})"; exit 1; \
+	  fi
+
+# A copy with the SE pin of flop 200 of chain 5 tied high. That flop still
+# shifts, so the check passes only when every chain shifts, the capture on
+# the chain's clock misses at that flop alone and every other capture passes.
+CAPTURE_FAULT       = 5 200
+CAPTURE_DAMAGED_DIR = $(CHECK_DIR)/capture_damaged
+
+scan-check-capture-damaged:
+	$(call damaged_source,$(CAPTURE_DAMAGED_DIR))
+	@python3 scripts/scan_damage.py --report $(SCAN_REPORT) --tie-se $(CAPTURE_FAULT) \
+	  $(CAPTURE_DAMAGED_DIR)/source.v $(CAPTURE_DAMAGED_DIR)/damaged.v \
+	  || { echo "scan-check-capture-damaged: FAIL (the fault could not be planted)"; exit 1; }
+	@log=$(CAPTURE_DAMAGED_DIR)/check.log; \
+	  $(SCAN_CHECK) --netlist $(CAPTURE_DAMAGED_DIR)/damaged.v --out $(CAPTURE_DAMAGED_DIR)/scan > $$log; \
+	  status=$$?; cat $$log; \
+	  set -- $(CAPTURE_FAULT); \
+	  clock=$$(sed -n "s/^chain $$1 \([a-z_]*\) .*/\1/p" $(SCAN_REPORT)); \
+	  chains=$$(grep -c '^FAIL chain' $$log); \
+	  missed=$$(sed -n 's/^FAIL capture on \([a-z_]*\): .*took a new value, \([0-9]*\) mismatch.*/\1 \2/p' $$log | xargs); \
+	  passed=$$(grep -c '^PASS capture' $$log); \
+	  others=$$(( $(words $(SCAN_DOMAINS)) / 2 - 1 )); \
+	  if [ $$status -eq 1 ] && [ $$chains -eq 0 ] && [ "$$missed" = "$$clock 1" ] && [ $$passed -eq $$others ] \
+	    && grep -q "^  chain $$1 place $$2 " $$log; then \
+	    echo "scan-check-capture-damaged: PASS (the capture on $$clock missed at chain $$1 place $$2 alone, as planted)"; \
+	  else \
+	    echo "scan-check-capture-damaged: FAIL (exit $$status, chains failed: $$chains, captures missed: $${missed:-none})"; \
+	    exit 1; \
 	  fi
 
 # SLVT share of the standard cells

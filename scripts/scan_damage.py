@@ -56,6 +56,8 @@ def main():
                         help="exchange the names of two flops of a chain")
     parser.add_argument("--invert", nargs=2, type=int, metavar=("CHAIN", "PLACE"),
                         help="put an inverter into the link ahead of the flop at PLACE")
+    parser.add_argument("--tie-se", nargs=2, type=int, metavar=("CHAIN", "PLACE"),
+                        help="tie the SE pin of the flop at PLACE high")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -91,6 +93,16 @@ def main():
                 f" INVx1_ASAP7_75t_R scan_damage_inverter (.A({net}),\n    .Y(scan_damage_inverted));\n"
                 + text[end:])
         print(f"chain {chain}: inverter ahead of {flop}")
+
+    if args.tie_se:
+        chain, place = args.tie_se
+        flop = chains[chain][place - 1]
+        start, end = instance_span(text, flop)
+        statement, count = re.subn(r"\.SE\([^()]*\)", ".SE(1'b1)", text[start:end])
+        if count != 1:
+            sys.exit(f"scan_damage: {flop} has no SE pin")
+        text = text[:start] + statement + text[end:]
+        print(f"chain {chain}: SE of {flop} tied high")
 
     with open(args.output, "w") as handle:
         handle.write(text)
