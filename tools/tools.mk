@@ -76,3 +76,5 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256
 	echo "$(EQ_NETLIST)" > $@
 
 eq: $(EQ_DIR)/equivalent
+
+include tools/mutant_proof.mk
