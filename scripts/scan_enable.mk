@@ -27,3 +27,20 @@ scan-enable-check-damaged:
 	  else \
 	    echo "scan-enable-check-damaged: FAIL (exit $$status, $$findings findings, $$bound on the bound)"; exit 1; \
 	  fi
+
+# Ten worst hold endpoints at FF in each mode, on sign-off's extraction
+# With scan_en free, shift times the functional paths too, so its worst hold
+# should be the same paths as in func.
+MODE_HOLD_DIR = $(CHECK_DIR)/mode_hold
+
+.PHONY: mode-hold
+mode-hold:
+	@mkdir -p $(MODE_HOLD_DIR)
+	@for mode in func shift; do \
+	  ASAP7_PLATFORM=$(ASAP7_PLATFORM) PATHS_SIGNOFF_DIR=$(SCAN_ENABLE_SIGNOFF) PATHS_SDC=constraints/$$mode.sdc \
+	    PATHS_COUNT=10 PATHS_CORNER=FF PATHS_SIDE=min openroad -no_init -no_splash -threads 2 -exit \
+	    scripts/worst_paths.tcl > $(MODE_HOLD_DIR)/$$mode.log 2>&1 || { tail -5 $(MODE_HOLD_DIR)/$$mode.log; exit 1; }; \
+	  sed -n '/^slack_ps/,$$p' $(MODE_HOLD_DIR)/$$mode.log > $(MODE_HOLD_DIR)/$$mode.txt; \
+	  test $$(wc -l < $(MODE_HOLD_DIR)/$$mode.txt) -eq 11 || { echo "mode-hold: $$mode has no ten paths"; exit 1; }; \
+	  echo "== $$mode"; cat $(MODE_HOLD_DIR)/$$mode.txt; \
+	done
