@@ -84,7 +84,7 @@ ci: tech-check ci-signoff ci-way pnr-ci ci-eq ci-early
 # parasitics and the project's own checks judge the way-disable level. All of
 # them run even when one fails, and the target fails if any did.
 OWN_CHECKS = way-eq-netlist way-eq reset-x-check scan-check scan-enable-check slvt-check pnr-check pnr-margins rc-correlate \
-  views-check
+  views-check mode-hold
 SIGNOFF_ARGS ?=
 
 signoff: tech-check synth way-synth way-views way-final-check
