@@ -2816,8 +2816,8 @@ module guadiana_ioc_tb;
         end
       end
       $display("translation table holds %0d entries", depth);
-      if (depth < 16 || depth > 32)
-        bench_fail($sformatf("first drain with %0d live entries, expected 16 to 32", depth));
+      if (depth != 30)
+        bench_fail($sformatf("first drain with %0d live entries, expected the 30 of the frozen block", depth));
 
       // A request through a new page right behind a pointer move, which
       // takes a line from an entry that keeps another, still finds the
@@ -3158,6 +3158,11 @@ module guadiana_ioc_tb;
         wait_edges(10);
         void'(load(b, page));
         wait_edges(30);
+
+        // A load of A must find the rebuilt tag and wait for the fill, not
+        // miss a second time.
+        void'(load(a, page));
+        wait_edges(10);
         hold_fill.delete();
         wait_quiet();
         corrected++;
@@ -3262,6 +3267,7 @@ module guadiana_ioc_tb;
       bit [3:0] stale_tags[$];
       bit [31:0] value;
       longint first_edge;
+      int messages;
 
       host_latency_min = 20;
       host_latency_max = 60;
@@ -3364,6 +3370,28 @@ module guadiana_ioc_tb;
       if (accept_edge[id] != core_edge_m + 3)
         bench_fail($sformatf("request offered in the first cycle after the core reset accepted at edge m+%0d",
                              accept_edge[id] - core_edge_m));
+
+      // The core reset leaves every translation entry free. With the page
+      // above, 29 new pages fill the 30 entries, so no drain walks the sets,
+      // and a store through each page hits its line with no host message.
+      wait_quiet();
+      tag_reads_restart();
+      tag_read_logging = 1;
+      for (int i = 0; i < 29; i++)
+        void'(store_full(line_at(8 + i, 'hB40), xl(15, 'h60 + i)));
+      wait_quiet();
+      messages = host_sent_read_lines + host_sent_write_lines;
+      void'(store_full(line_at(4, 'hB00), page));
+      for (int i = 0; i < 29; i++)
+        void'(store_full(line_at(8 + i, 'hB40), xl(15, 'h60 + i)));
+      wait_quiet();
+      tag_read_logging = 0;
+      if (tag_read_log.size() >= 128)
+        bench_fail($sformatf("30 pages after the core reset made %0d tag reads, so a drain ran with entries free",
+                             tag_read_log.size()));
+      if (host_sent_read_lines + host_sent_write_lines != messages)
+        bench_fail($sformatf("stores through the pages their lines were allocated with sent %0d host messages",
+                             host_sent_read_lines + host_sent_write_lines - messages));
       reset_traffic(40);
       finish_run(0);
     endtask
@@ -4254,6 +4282,427 @@ module guadiana_ioc_tb;
       $display("review case 6: ran, B allocated over a kept corrected word in set 5 way 1 hits with its own data, A misses to the host, and a store to A leaves B alone");
     endtask
 
+    // ---------------------------------------------------------------
+    // Cases for every translation and tracker entry
+    // ---------------------------------------------------------------
+
+    // Full-line store hits through the pages the lines were allocated with.
+    // They move no pointer and need no entry, so the model expects no host
+    // message.
+    task stores_through_own_pages(line_addr_t lines[$], xlat_t pages[$]);
+      foreach (lines[i])
+        if (model.cache.present(lines[i]))
+          void'(store_full(lines[i], pages[i]));
+      wait_quiet();
+    endtask
+
+    // Entry case 1: the translation table from empty to full. After a flush
+    // thirty new pages take one entry each, every one a slot behind a load
+    // hit on the line of the page before. A shootdown frees eight entries
+    // and eight new pages take them back to back, and four more are freed
+    // by snoops and taken again. After each step a store through every
+    // page must hit with no host message, and each shootdown must remove
+    // exactly its pages' lines. Last, while a shootdown over every page used
+    // so far waits for a WRITE_ACK, 29 new pages outside its range take the
+    // 29 entries that are neither live nor reserved.
+    task entry_case_table();
+      xlat_t pages[$];
+      line_addr_t lines[$];
+      xlat_t other_pages[$];
+      line_addr_t other_lines[$];
+      bit [7:0] ids[$];
+      line_addr_t x;
+      longint mark;
+      int prior;
+      int answered;
+
+      flush_cache();
+      wait_quiet();
+
+      for (int i = 0; i < 30; i++) begin
+        pages.push_back(xl(40, 'h700 + i));
+        lines.push_back(line_at(i, 'hF20));
+      end
+      void'(store_full(lines[0], pages[0]));
+      wait_quiet();
+      for (int i = 1; i < 30; i++) begin
+        void'(load(lines[i - 1], pages[i - 1]));
+        void'(store_full(lines[i], pages[i]));
+        wait_quiet();
+      end
+      stores_through_own_pages(lines, pages);
+
+      // the first eight pages out, eight new ones in
+      shootdown_and_wait(40, 'h700, 3);
+      for (int i = 0; i < 8; i++) begin
+        pages[i] = xl(40, 'h740 + i);
+        lines[i] = line_at(30 + i, 'hF20);
+        void'(store_full(lines[i], pages[i]));
+      end
+      wait_quiet();
+
+      // entries freed by snoops
+      for (int i = 8; i < 12; i++) begin
+        mark = cycle;
+        snoop(lines[i]);
+        wait_snoop(2, mark);
+        pages[i] = xl(40, 'h750 + i);
+        lines[i] = line_at(30 + i, 'hF20);
+        void'(store_full(lines[i], pages[i]));
+        wait_quiet();
+      end
+      stores_through_own_pages(lines, pages);
+      shootdown_and_wait(40, 'h700, 7);
+
+      // The range covers every key the table has held. Its walk writes X
+      // back and the acknowledge waits for the WRITE_ACK.
+      x = line_at(60, 'hF20);
+      void'(store_full(x, xl(40, 'h760)));
+      wait_quiet();
+      hold_ack[x] = 1;
+      prior = model.shootdowns_acked;
+      model.predict_walk(0, 40, 'h700, 7);
+      shootdown(40, 'h700, 7);
+      while (sd_queue.size() != 0 || sd_driving)
+        @(edge_done);
+      for (int i = 0; i < 29; i++) begin
+        other_pages.push_back(xl(41, 'h100 + i));
+        other_lines.push_back(line_at(64 + i, 'hF20));
+        ids.push_back(store_full(other_lines[i], other_pages[i]));
+      end
+      wait_edges(400);
+      answered = 0;
+      foreach (ids[i])
+        if (response_edge[ids[i]] >= 0)
+          answered++;
+      if (answered != 29)
+        bench_fail($sformatf("entry case 1: %0d of 29 requests through new pages answered while the shootdown waits, with 29 entries free",
+                             answered));
+      if (model.shootdowns_acked != prior)
+        bench_fail("entry case 1: shootdown acknowledged before the WRITE_ACK of its walk");
+      hold_ack.delete();
+      wait_shootdowns(prior + 1);
+      wait_quiet();
+      stores_through_own_pages(other_lines, other_pages);
+      flush_cache();
+      wait_quiet();
+      model.check_expectations_met("at the end of entry case 1");
+      $display("entry case 1: ran, 30 pages in an empty table, 12 entries taken again, %0d of 29 new pages served beside a reserved range",
+               answered);
+    endtask
+
+    // Held load misses in the tracker entries of the mask. Eight misses take
+    // every entry first, and the fills of the other entries are then let
+    // through.
+    line_addr_t held_line [8];
+    bit [7:0] held_id [8];
+    bit [7:0] held_entries;
+
+    task occupy_tracker(bit [7:0] mask, int first_set, longint tag_value, xlat_t page);
+      line_addr_t a;
+      bit [7:0] ids [8];
+      longint mark = cycle;
+      for (int i = 0; i < 8; i++) begin
+        a = line_at(first_set + i, tag_value);
+        hold_fill[a] = 1;
+        ids[i] = load(a, page);
+      end
+      for (int i = 0; i < 8; i++)
+        wait_read_line(line_at(first_set + i, tag_value), mark);
+      for (int i = 0; i < 8; i++) begin
+        a = line_at(first_set + i, tag_value);
+        held_line[tracker_tag(a)] = a;
+        held_id[tracker_tag(a)] = ids[i];
+      end
+      held_entries = 8'hFF;
+      release_tracker(~mask);
+    endtask
+
+    task release_tracker(bit [7:0] mask);
+      mask = mask & held_entries;
+      for (int e = 0; e < 8; e++)
+        if (mask[e])
+          hold_fill.delete(held_line[e]);
+      for (int e = 0; e < 8; e++)
+        if (mask[e])
+          wait_response(held_id[e]);
+      held_entries = held_entries & ~mask;
+      wait_edges(4);
+    endtask
+
+    // Entry case 2: the tracker with most entries taken by held misses.
+    //  - The snoop input register is empty again at the edge after
+    //    acceptance, so a second snoop is accepted two edges after the first.
+    //  - With the snoop in entry 1, a miss to its line accepted 0 to 3 edges
+    //    after it waits for the answer.
+    //  - A write-back in the entry that a snoop used last is a WRITE_LINE.
+    //  - With all eight entries taken and a snoop waiting on a pending line,
+    //    load hits answer in five edges, since nothing is freed to wake it.
+    //  - A fill in entry 7 that a store miss with a dirty victim cancels in
+    //    P1 issues again.
+    task entry_case_tracker();
+      xlat_t page = xl(42, 'h200);
+      line_addr_t a;
+      line_addr_t f;
+      bit [7:0] id;
+      bit [7:0] fill_id;
+      bit [7:0] ids[$];
+      longint mark;
+      longint first_accept;
+      int late = 0;
+
+      flush_cache();
+      wait_quiet();
+
+      // snoop input register
+      mark = cycle;
+      snoop(line_at(100, 'hF40));
+      snoop(line_at(101, 'hF40));
+      wait_snoop(0, mark);
+      first_accept = last_snoop_accept_edge;
+      wait_snoop(0, first_accept);
+      if (last_snoop_accept_edge != first_accept + 2)
+        bench_fail($sformatf("entry case 2: second snoop accepted %0d edges after the first, expected 2 with entries free",
+                             last_snoop_accept_edge - first_accept));
+      wait_quiet();
+
+      // a dirty set and twelve clean lines
+      for (int k = 0; k < 4; k++)
+        void'(store_full(line_at(80, 'hF50 + k), page));
+      for (int k = 0; k < 12; k++)
+        void'(load(line_at(84 + k, 'hF60), page));
+      wait_quiet();
+
+      // snoop in entry 1, loads at 0 to 3 edges behind it
+      occupy_tracker(8'hFC, 64, 'hF41, page);
+      for (int delay = 0; delay < 4; delay++) begin
+        a = line_at(72 + delay, 'hF41);
+        hold_snoop_rsp = 1;
+        mark = cycle;
+        snoop(a);
+        wait_edges(delay);
+        id = load(a, page);
+        wait_edges(30);
+        if (first_read_line_shown.exists(a) && first_read_line_shown[a] > mark)
+          bench_fail($sformatf("entry case 2: READ_LINE of line %h, accepted %0d edges after its snoop, presented while the snoop's answer waits",
+                               a, delay));
+        hold_snoop_rsp = 0;
+        wait_snoop(1, mark);
+        if (response_edge[id] < 0)
+          model.rebase_open_loads(a);
+        wait_response(id);
+        if (accept_edge[id] != last_snoop_accept_edge + delay)
+          bench_fail("entry case 2: bench fault, load not accepted at its delay behind the snoop");
+        if (!first_read_line_shown.exists(a) || first_read_line_shown[a] <= last_snoop_answer_edge)
+          bench_fail($sformatf("entry case 2: READ_LINE of line %h not after its snoop's answer", a));
+      end
+      release_tracker(8'hFC);
+
+      // snoop in entry 6, then a write-back there
+      occupy_tracker(8'hBF, 64, 'hF42, page);
+      mark = cycle;
+      snoop(line_at(76, 'hF42));
+      wait_snoop(1, mark);
+      wait_edges(4);
+      void'(store_full(line_at(80, 'hF54), page));
+      wait_edges(40);
+      release_tracker(8'hBF);
+      wait_quiet();
+
+      // all entries taken, snoop held on a pending line
+      occupy_tracker(8'h7F, 64, 'hF43, page);
+      mark = cycle;
+      snoop(held_line[0]);
+      wait_snoop(0, mark);
+      wait_edges(12);
+      ids.delete();
+      for (int k = 0; k < 12; k++)
+        ids.push_back(load(line_at(84 + k, 'hF60), page));
+      foreach (ids[i])
+        wait_response(ids[i]);
+      foreach (ids[i])
+        if (response_edge[ids[i]] - accept_edge[ids[i]] != 5)
+          late++;
+      if (late != 0)
+        bench_fail($sformatf("entry case 2: %0d of 12 load hits answered later than 5 edges beside a held snoop",
+                             late));
+      release_tracker(8'h7F);
+      wait_quiet();
+
+      // fill of entry 7 cancelled in P1
+      occupy_tracker(8'h7F, 64, 'hF44, page);
+      f = line_at(76, 'hF44);
+      mark = cycle;
+      hold_fill[f] = 1;
+      fill_id = load(f, page);
+      wait_read_line(f, mark);
+      if (tracker_tag(f) != 7)
+        bench_fail("entry case 2: bench fault, the miss is not in tracker entry 7");
+      release_tracker(8'h01);
+
+      // The store is accepted at the edge after the fill transfers, so it
+      // decides in P2 while the fill is in P1.
+      hold_fill.delete(f);
+      @(edge_done);
+      void'(store_full(line_at(80, 'hF55), page));
+      wait_response(fill_id);
+      release_tracker(8'h7E);
+      wait_quiet();
+      model.check_expectations_met("at the end of entry case 2");
+      $display("entry case 2: ran, snoops in tracker entries 1, 6 and 7, %0d of 12 hits late beside the waiting snoop",
+               late);
+    endtask
+
+    // Entry case 3: the walk start with load hits outside the range before
+    // and after a shootdown's acceptance. Loads accepted up to edge 1 are
+    // hits ahead of the walk, and the rest wait for its end, so the first
+    // walk read is at the later of edge 5 and the second edge after the
+    // last early response.
+    task entry_case_walk_stream();
+      xlat_t page = xl(14, 'h350);
+      line_addr_t lines [12];
+      bit [7:0] ids[$];
+      longint last_early = -1;
+      longint walk_first = -1;
+      longint expected;
+      int prior;
+      int early = 0;
+
+      for (int k = 0; k < 12; k++) begin
+        lines[k] = line_at(96 + k, 'h690);
+        void'(load(lines[k], page));
+      end
+      wait_quiet();
+      prior = model.shootdowns_acked;
+      model.predict_walk(0, 14, 'h351, 0);
+      tag_reads_restart();
+      tag_read_logging = 1;
+      foreach (lines[k])
+        ids.push_back(load(lines[k], page));
+      wait_edges(5);
+      shootdown(14, 'h351, 0);
+      wait_shootdowns(prior + 1);
+      wait_quiet();
+      tag_read_logging = 0;
+
+      foreach (ids[i])
+        if (accept_edge[ids[i]] <= sd_accept_edge + 1) begin
+          early++;
+          if (response_edge[ids[i]] - accept_edge[ids[i]] != 5)
+            bench_fail($sformatf("entry case 3: load ID %0d accepted %0d edges from the shootdown answered %0d edges after acceptance, not a hit",
+                                 ids[i], accept_edge[ids[i]] - sd_accept_edge, response_edge[ids[i]] - accept_edge[ids[i]]));
+          if (response_edge[ids[i]] > last_early)
+            last_early = response_edge[ids[i]];
+        end
+      if (early == 0 || early == ids.size())
+        bench_fail($sformatf("entry case 3: bench fault, %0d of %0d loads accepted by edge 1", early, ids.size()));
+      expected = sd_accept_edge + 5;
+      if (last_early + 2 > expected)
+        expected = last_early + 2;
+      foreach (tag_read_log[i])
+        if (walk_first < 0 && tag_read_log[i] > sd_accept_edge + 2) begin
+          walk_first = tag_read_log[i];
+          if (i + 127 >= tag_read_log.size() || tag_read_log[i + 127] != walk_first + 127)
+            bench_fail("entry case 3: walk reads not 128 in a row");
+        end
+      if (walk_first != expected)
+        bench_fail($sformatf("entry case 3: first walk read %0d edges after the shootdown's acceptance, expected %0d",
+                             walk_first - sd_accept_edge, expected - sd_accept_edge));
+      foreach (ids[i])
+        if (accept_edge[ids[i]] > sd_accept_edge + 1 && response_edge[ids[i]] <= walk_first + 127)
+          bench_fail($sformatf("entry case 3: load ID %0d accepted after edge 1 answered before the walk ended", ids[i]));
+      $display("entry case 3: ran, %0d of %0d loads ahead of the walk, first walk read at edge %0d",
+               early, ids.size(), walk_first - sd_accept_edge);
+    endtask
+
+    // Entry case 4: a shootdown whose only outstanding miss in its range is
+    // in tracker entry 7, then 6, down to 0, with misses outside the range
+    // in the entries below. The walk starts only after that miss's fill.
+    task entry_case_walk_waits();
+      xlat_t outside = xl(43, 'h100);
+      line_addr_t t;
+      bit [7:0] id;
+      longint mark;
+      int prior;
+
+      occupy_tracker(8'h7F, 104, 'hF70, outside);
+      for (int e = 7; e >= 0; e--) begin
+        if (e < 7)
+          release_tracker(8'd1 << e);
+        t = line_at(112 + e, 'hF71);
+        mark = cycle;
+        hold_fill[t] = 1;
+        id = load(t, xl(44, 'h10 + e));
+        wait_read_line(t, mark);
+        if (tracker_tag(t) != e)
+          bench_fail($sformatf("entry case 4: bench fault, the miss is in tracker entry %0d, not %0d", tracker_tag(t), e));
+        prior = model.shootdowns_acked;
+        model.predict_walk(0, 44, 'h10 + e, 0);
+        tag_reads_restart();
+        tag_read_logging = 1;
+        shootdown(44, 'h10 + e, 0);
+        wait_edges(40);
+        hold_fill.delete(t);
+        wait_shootdowns(prior + 1);
+        wait_response(id);
+        tag_read_logging = 0;
+        if (tag_read_log.size() == 0 || tag_read_log[0] <= last_fill_edge[t])
+          bench_fail($sformatf("entry case 4: walk started before the fill of the range's miss in tracker entry %0d", e));
+      end
+      wait_quiet();
+      $display("entry case 4: ran, a shootdown for the miss in each tracker entry");
+    endtask
+
+    // Entry case 5: a snoop to another line of a pending line's set finds a
+    // single-bit error in the check bits of the pending way, and the fill
+    // of that way issues 1 to 4 slots behind the snoop. At one of the
+    // distances the fill's tag write lands while the correction op is in P2.
+    // The fill's word must stay in the bank. The kept corrected word stands
+    // in for the way until another error replaces it, so the lines are read
+    // again only after a correction in another set.
+    task entry_case_fill_before_correction();
+      xlat_t page = xl(45, 'h300);
+      line_addr_t filled[$];
+      line_addr_t f;
+      bit [7:0] ids[$];
+      longint mark;
+
+      wait_quiet();
+      for (int delay = 1; delay <= 4; delay++) begin
+        f = line_at(120 + delay, 'hF80);
+        filled.push_back(f);
+        hold_fill[f] = 1;
+        arm_injection(48 + delay);
+        mark = cycle;
+        void'(load(f, page));
+        wait_read_line(f, mark);
+        wait_edges(10);
+        mark = cycle;
+        snoop(line_at(120 + delay, 'hF90));
+        wait_edges(delay);
+        hold_fill.delete(f);
+        wait_snoop(1, mark);
+        wait_quiet();
+      end
+
+      // another set's correction, then hits on the filled lines
+      f = line_at(126, 'hF80);
+      arm_injection(50);
+      void'(store_full(f, page));
+      wait_quiet();
+      void'(load(f, page));
+      wait_quiet();
+      foreach (filled[i])
+        ids.push_back(load(filled[i], page));
+      wait_edges(100);
+      foreach (ids[i])
+        if (response_edge[ids[i]] < 0)
+          bench_fail($sformatf("entry case 5: load of line %h, filled while a correction of its way was in flight, not answered",
+                               filled[i]));
+      wait_quiet();
+      $display("entry case 5: ran, fills 1 to 4 slots behind a snoop that found an error in their way");
+    endtask
+
     task run_review_cases();
       model.exact = 1;
       host_latency_min = 2;
@@ -4264,6 +4713,14 @@ module guadiana_ioc_tb;
       review_walk_snoop_race();
       review_two_translations();
       review_corrected_word_reuse();
+
+      // The cases for every entry join this run, since sign-off takes at
+      // most twelve.
+      entry_case_table();
+      entry_case_tracker();
+      entry_case_walk_stream();
+      entry_case_walk_waits();
+      entry_case_fill_before_correction();
       finish_run(1);
     endtask
 

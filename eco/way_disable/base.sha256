@@ -5,5 +5,5 @@
 6816f13097646fcb5725b947ec13a9294c922db24ecd07ae3cb7cf05d0184c93  rtl/guadiana_ioc.sv
 6a1f04f6bba40cbaaf81683d316a7af68fccd8092a1bf3374484054f18a917b8  tb/ioc_bench_pkg.sv
 1fe98d64c5b28f94b4c8b2e859ea4e42d3095b337b439717f60dce5deb62e56c  tb/ioc_ref_model.sv
-9627a7924b335162e7d4a1b5563bc563465f8728b7db9e5c7e5b3a5015751820  tb/guadiana_ioc_tb.sv
+e6ebf0e67b937b43e4aa9e326598701b9e0d63027cb02faf299f4c49e07394b0  tb/guadiana_ioc_tb.sv
 0543086f2bbd3b94518059f6571f7cfead9bc79f00815a66c2028ba6b1c11450  design.json

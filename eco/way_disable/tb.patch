@@ -1,6 +1,6 @@
 diff -ru a/design.json b/design.json
---- a/design.json	2026-12-21 02:28:34.048566905 +0000
-+++ b/design.json	2026-12-21 02:28:34.050979250 +0000
+--- a/design.json	2026-12-21 08:55:39.350193392 +0000
++++ b/design.json	2026-12-21 08:55:39.358233362 +0000
 @@ -69,7 +69,7 @@
        "+test=tag_ecc",
        "+test=resets",
@@ -11,8 +11,8 @@ diff -ru a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ru a/tb/guadiana_ioc_tb.sv b/tb/guadiana_ioc_tb.sv
---- a/tb/guadiana_ioc_tb.sv	2026-12-21 02:28:34.044059598 +0000
-+++ b/tb/guadiana_ioc_tb.sv	2026-12-21 02:28:34.046325660 +0000
+--- a/tb/guadiana_ioc_tb.sv	2026-12-21 08:55:39.352917892 +0000
++++ b/tb/guadiana_ioc_tb.sv	2026-12-21 08:55:39.359065339 +0000
 @@ -20,7 +20,8 @@
    localparam bit [7:0] CSR_UNCORRECTABLE_COUNT = 8'h28;
    localparam bit [7:0] CSR_DROPPED_RESPONSE_COUNT = 8'h2C;
@@ -73,7 +73,7 @@ diff -ru a/tb/guadiana_ioc_tb.sv b/tb/guadiana_ioc_tb.sv
        csr_expect(8'hFC, 0, "unlisted address 0xFC");
        csr_expect(8'h01, 0, "misaligned address 0x01");
        csr_expect(8'h05, 0, "misaligned address 0x05");
-@@ -4267,11 +4276,904 @@
+@@ -4724,11 +4733,904 @@
        finish_run(1);
      endtask
  
@@ -979,7 +979,7 @@ diff -ru a/tb/guadiana_ioc_tb.sv b/tb/guadiana_ioc_tb.sv
    initial begin
      int seed;
      string tests[$];
-@@ -4298,6 +5200,7 @@
+@@ -4755,6 +5657,7 @@
      foreach (tests[i]) begin
        test_name = tests[i];
        runs_after = tests.size() - 1 - i;
@@ -987,7 +987,7 @@ diff -ru a/tb/guadiana_ioc_tb.sv b/tb/guadiana_ioc_tb.sv
        run_one();
      end
    end
-@@ -4317,6 +5220,7 @@
+@@ -4774,6 +5677,7 @@
        "random": seq.run_random();
        "model_cases": seq.run_model_cases();
        "review_cases": seq.run_review_cases();
@@ -996,8 +996,8 @@ diff -ru a/tb/guadiana_ioc_tb.sv b/tb/guadiana_ioc_tb.sv
      endcase
    endtask
 diff -ru a/tb/ioc_ref_model.sv b/tb/ioc_ref_model.sv
---- a/tb/ioc_ref_model.sv	2026-12-21 02:28:34.039473093 +0000
-+++ b/tb/ioc_ref_model.sv	2026-12-21 02:28:34.041857095 +0000
+--- a/tb/ioc_ref_model.sv	2026-12-21 08:55:39.353078262 +0000
++++ b/tb/ioc_ref_model.sv	2026-12-21 08:55:39.360919189 +0000
 @@ -121,6 +121,8 @@
      int expect_status = -1;
      bit predicted;
