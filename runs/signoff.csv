@@ -37,13 +37,13 @@ guadiana_ioc_way_disable,bench_load_hit_cycles,5
 guadiana_ioc_way_disable,cell_area_um2,10201.8
 guadiana_ioc_way_disable,core_area_um2,41537.8
 guadiana_ioc_way_disable,die_area_um2,43350
-guadiana_ioc_way_disable,excepted_endpoints,1552
-guadiana_ioc_way_disable,exceptions,14
+guadiana_ioc_way_disable,excepted_endpoints,26810
+guadiana_ioc_way_disable,exceptions,15
 guadiana_ioc_way_disable,hold_slack_ns,0.008092
 guadiana_ioc_way_disable,max_delays_ns,1
 guadiana_ioc_way_disable,period_ns,1.14286
 guadiana_ioc_way_disable,power_mw,79.2123
 guadiana_ioc_way_disable,setup_slack_ns,0.028917
 guadiana_ioc_way_disable,synth_cells,51020
-guadiana_ioc_way_disable,timed_endpoints,55404
+guadiana_ioc_way_disable,timed_endpoints,68033
 guadiana_ioc_way_disable,wire_length_um,968636
