@@ -379,6 +379,129 @@ copy of the RTL without that steering passes every run, so a mutant there
 can't be caught (runs/way_disable_bench). Steering within ways 2 and 3 and
 between the pairs does change victims, and the bench checks it.
 
+Scan enable timing and mutant draws (release 1.2.1)
+---------------------------------------------------
+
+The change plan that times ``scan_en`` in the shift mode was read by one
+reviewer who had the requirements, the original plan, the change plan, the
+block's constraints and sign-off configuration as released in 1.2, and
+sign-off's own documentation. The five findings below are in the scan
+enable part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An input delay on ``scan_en`` against one clock can't be signed off.
+       At 4.0 ns against ``core_clk``, its paths to the 65 ``reg_clk`` flops
+       of chain 16 fall under the 1.0 ns register-port bound and miss. A
+       false path between the clocks through the port removes the bound,
+       which the constrained check fails, and its reason (clocks stopped)
+       contradicts a budget that lets the chip change it between edges.
+     - high
+     - In ``shift``, ``scan_en`` is an asynchronous input like the reset
+       pins: a 1.0 ns settle bound without clock latency and no hold check,
+       under the rule that it changes only while both clocks are stopped.
+     - sign-off of guadiana_ioc_way_disable (sdc, constrained, exceptions,
+       slack, electrical), ``make scan-enable-check``
+   * - S2
+     - The crossing entries don't cover a live ``scan_en``. It would be an
+       unnamed asynchronous input of ``shift``, and it selects the scan
+       multiplexer of every synchroniser's first stage.
+     - high
+     - ``shift`` has its own crossing entries, with ``scan_en`` as a static
+       input and its reason. Sign-off's crossing search holds ``scan_en``
+       and the scan inputs at 0, as ``[[inserted]]`` says, so it found no
+       crossing through a scan multiplexer and asked for no ``gated_by``.
+     - sign-off of guadiana_ioc_way_disable (crossings, 11 items with the
+       shift entries)
+   * - S3
+     - The way-disable ECO reads the shift constraints and judges hold in
+       both modes, so a changed constraint could add a hold buffer to the
+       released layout, and nothing compared the rebuilt 1.2 layout with its
+       release.
+     - medium
+     - The 1.2 manifest is kept as its own file, and ``make signoff`` checks
+       the DEF, GDS and both netlists of the rebuilt ECO against it. The ECO
+       reads the new constraints and rebuilds the same layout.
+     - ``make way-final-check``, run record Release 1.2.1
+   * - S4
+     - The views check keys model figures by port and arc, not by clock, so
+       an optimistic arc to one clock can hide behind a larger arc to the
+       other.
+     - medium
+     - The shift models carry no ``scan_en`` arc, and the views check
+       compares a port with arcs to two clocks clock by clock.
+     - ``make views-check``, run record Shift models with scan enable free
+   * - S5
+     - Two statements of the change plan are false for this design:
+       ``reg_clk`` has no clock gate, and the placement constraints time
+       ``scan_en`` against ``core_clk`` at 457 ps (40% of the functional
+       period), not at the shift budget.
+     - low
+     - Both are stated correctly in the constraints' comments and in
+       Guadiana-IOC integration notes, Scan.
+     - reading
+
+The reading found no fault in the mutant part of the plan. Sign-off's draw
+stays as configured, and the bench is judged on three more draws of the same
+size (``--seed`` 2, 3 and 4), where every survivor needs a bench case, a
+completed equivalence proof or a stated reason. The table gives the answer
+for each survivor of the four draws (run record Mutant draws). The cases are
+directed cases of bench run test=model_cases,review_cases unless another run
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - draw and number
+     - mutant
+     - answer
+   * - default 94
+     - write-back allocation left out of tracker entry 6's ID load
+     - proved equivalent, register by register with scan held off
+   * - seed 2: 0, 18, 90; seed 3: 3, 27; seed 4: 5
+     - translation entries kept valid, copied, or freed with a live line
+     - entry case 1
+   * - seed 2: 17, 24, 26; seed 3: 97
+     - tracker release, snoop match, fill retry and snoop-ready timing of
+       particular entries
+     - entry case 2
+   * - seed 4: 7, 103
+     - device requests let through a drain's quiesce
+     - entry case 3
+   * - seed 4: 101
+     - tracker entry 7 left out of a shootdown's miss check
+     - entry case 4
+   * - seed 2: 19
+     - a tag correction written over a newer fill
+     - entry case 5
+   * - seed 3: 26; seed 4: 92
+     - live-line count wrong after a core reset or on a pending increment
+     - table check after a core reset (bench run test=resets)
+   * - seed 4: 20
+     - a rebuilt tag word taking another tracker entry's address
+     - rebuilt pending word check (bench run test=tag_ecc)
+   * - seed 2: 6, 23
+     - bit 20 of MISS_COUNT and bit 18 of CORRECTED_COUNT held at 0
+     - open: a million misses or 262,144 corrections without a clear, far
+       beyond the bench's time
+   * - seed 2: 4
+     - QUIESCE compare of the drain's start, differing only in ACKS
+     - open: ACKS follows WALK only, so the state is unreachable, but a proof
+       from reset gave no answer
+   * - seed 3: 98
+     - a reallocation releasing its victim entry during the walk
+     - open: device issue is held for the whole walk, and no port was found
+       that shows the early release
+
 Results
 -------
 

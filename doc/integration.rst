@@ -315,7 +315,7 @@ and not from the clock pin.
    * - ``scan_en``
      - none
      - held at 0
-     - held at 1
+     - 1 ns to every ``SE`` pin, clocks stopped
 
 Setup is checked at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with the
 uncertainties given under Clocks. In the block's own analysis every input is
@@ -1136,13 +1136,18 @@ input hold within 0.74 ps in that check, where the 1.0.1 models were up to 4.8
 and 15.8 ps optimistic, so no bus needs a margin of its own for the chip's
 driver.
 
-``scan_en`` is held by case analysis in both sign-off modes and in both sets
-of models, so its own transitions are not timed there. The chip must change it
-only while the clocks are quiet long enough for it to settle across the block
-(12,571 scan flops and the clock gates' test enables). The placement flow
-times it against each domain's own clock, ``core_clk`` for the sixteen core
-chains and ``reg_clk`` for chain 16, with 40% of the period, which makes hold
-repair cover the paths into the scan inputs.
+``scan_en`` reaches both domains, so it has no input delay against either
+clock. The chip must change it only while both clocks are stopped, and it must
+be stable at the pin 1.0 ns before the next edge of either clock. Sign-off
+times that bound in the shift mode to every ``SE`` pin (12,571 scan flops and
+58 clock gates), without clock latency and with no hold check. On sign-off's
+extraction of the layout, its tree has 596 buffers and inverters, 2 to 13
+deep, and the latest arrival at SS is 430 ps, which leaves 501 ps of the bound
+after the flops' setup. Its worst slew is 157 ps at SS against Liberty's
+320 ps, and no net of it carries more than 29 fF against a limit of 92 fF
+(``make scan-enable-check``, run record Scan enable in the shift mode). The placement flow times ``scan_en`` tighter, against
+each domain's own clock at 40% of that clock's functional period (457 ps for
+``core_clk``), which makes hold repair cover the paths into the scan inputs.
 
 Shift mode
 ~~~~~~~~~~
@@ -2045,14 +2050,10 @@ to 100 MHz. In functional operation ``scan_en`` must be 0.
 
 The shift models (``guadiana_ioc_shift_slow.lib``, ``_typ.lib`` and
 ``_fast.lib``) time the block as it shifts, from ``constraints/shift.sdc``,
-with both clocks at 100 MHz and ``scan_en`` held at 1. Held at 1, every flop
-loads its scan input and every clock gate is open, so both clocks reach every
-flop on each pulse, and the models hold only while the chip keeps ``scan_en``
-high for the whole load and unload. In the release run of ``8837eed`` their
-port arcs came out within 0.01 ps of those of the functional models, apart
-from the setup arcs of the reset pins, which differ by up to 3.6 ps and are
-pessimistic in both sets. The two sets therefore differ in the budgets of each
-mode's SDC and not in the arcs (Port timing, Shift mode).
+with both clocks at 100 MHz. They carry no arc from ``scan_en`` to either
+clock, because it has none: the chip applies the settle rule above instead.
+With ``scan_en`` free, the shift mode also times the functional paths that
+capture takes, at the shift period.
 
 The flow swaps every flop for its scan equivalent at the floorplan, stitches
 the chains by location after the first global placement, with both ends of
@@ -2156,9 +2157,9 @@ Known limitations
   hand-off SDC of each mode does, with each delay given against the clock
   alone and without the block's drivers, loads and derates. The chip must then
   place the clock as Clocks describes.
-- The timing models hold ``scan_en`` at 0 in functional mode and at 1 in
-  shift mode, so it has no arcs and the change between the modes is not
-  modelled. They include the block's own derates, so a chip derate applied to
+- The timing models hold ``scan_en`` at 0 in functional mode and carry no
+  ``scan_en`` arc in shift mode, so the chip times its settle rule itself
+  (see Scan). They include the block's own derates, so a chip derate applied to
   the block counts twice. The router warns that the models leave out
   exceptions given with ``-through`` or ``-to``, and the block's only such
   exceptions are the register-port crossing bounds between its two clocks.

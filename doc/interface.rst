@@ -1008,7 +1008,9 @@ explain them for the chip.
   core reset until the WAY_DISABLE write has been acknowledged. The reset
   clears the register, and a request accepted in the first cycle after it
   can allocate into any way before software can write it.
-- ``scan_en`` is 0 in functional mode.
+- ``scan_en`` is 0 in functional mode. It changes only while both clocks are
+  stopped, and is stable at the pin 1.0 ns before the next edge of either
+  clock.
 
 Changes from release 1.1
 ------------------------
@@ -1021,3 +1023,11 @@ Hits and misses apply, a miss waits when every enabled way of its set is
 pending, and a WAY_DISABLE write meets device requests as "Where requests
 meet" says. Integration rules has one new rule, for the core reset of a part
 that needs ways disabled.
+
+Changes in release 1.2.1
+------------------------
+
+No port, register or behaviour changes. The rule for ``scan_en`` under
+Integration rules now gives its settle time: it changes only while both
+clocks are stopped and is stable 1.0 ns before the next edge of either
+clock.

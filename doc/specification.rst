@@ -667,10 +667,22 @@ are still dropped and counted.
      - the interface budgets (see Timing budget)
      - every functional path
    * - ``shift``
-     - 1 by case analysis
+     - free, settled 1.0 ns before the next clock edge
      - both at 10 ns (100 MHz)
-     - 40% of 10 ns on each side of every port
-     - the scan chains and clock gate test enables
+     - 40% of 10 ns on each side of every port but ``scan_en``
+     - the scan chains, the functional paths that capture takes, and
+       ``scan_en`` to every ``SE`` pin
+
+Stuck-at capture runs with ``scan_en`` at 0 and both clocks at the shift
+period, so the functional mode times the same paths on the same trees at a
+shorter period and bounds it. At-speed capture is not a mode of this block.
+In ``shift``, ``scan_en`` is an asynchronous input of both domains, like the
+reset pins. The tester changes it only while both clocks are stopped, and it
+must be stable at the pin 1.0 ns before the next edge of either clock. The
+constraints give it that bound, without clock latency, to the ``SE`` pin of
+every scan flop and clock gate, and no hold check. An input delay against one
+clock can't serve here, because the same pin reaches both domains and the two
+clocks are asynchronous.
 
 Every flop is a muxed-D scan flop. There are sixteen chains on ``core_clk``
 (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``reg_clk`` (bit 16),
@@ -1242,3 +1254,13 @@ the top level that connects them.
 The layout is an ECO on the routed 1.1 block. The register's four flops are
 scan flops on an ungated ``core_clk`` leaf beside the register block, and each
 holds its value through a multiplexer rather than a clock gate.
+
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 changes no RTL, cell, pin or wire of release 1.2, and ID still
+reads 0x494F4302. The shift mode now times ``scan_en`` with a 1.0 ns settle
+bound to every ``SE`` pin instead of holding it at 1 (see Clocks, resets and
+test), and the shift timing models carry no ``scan_en`` arc. The
+testbench gained directed cases that catch mutants of further draws, and the
+scan check gained a load, capture and unload on each clock.

@@ -264,10 +264,21 @@ marked ideal.
      - none
      - 0 beyond a stock block's, router 0
      - cells 10,202 (60 added, 7 removed)
+   * - ``scan_enable`` (the 1.2 layout, constraints of ``dca6f3b``)
+     - sign-off's sdc, constrained, exceptions, electrical, clocks and slack
+       checks with ``scan_en`` free in shift, and the scan_en tree at SS, TT
+       and FF on sign-off's extraction
+     - +28.9 (sign-off, func SS); settle bound +500.9 (shift SS)
+     - 0
+     - +8.1 (sign-off, FF, both modes)
+     - none
+     - not run
+     - cells 10,202 (unchanged)
 
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``reset_x_check``, ``own_checks``, ``stage_margins``, ``bench_coverage``,
 ``rc_correlation``, ``handoff_views``, ``handoff_package``,
 ``views_flat_compare``, ``timing_margins``, ``views_signoff_bound``,
-``abstract_check``, ``m7_trial_route`` and ``way_disable_bench``.
+``abstract_check``, ``m7_trial_route``, ``way_disable_bench``,
+``scan_capture``, ``mutant_draws`` and ``views_scan_enable``.
