@@ -68,9 +68,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Scan enable
-# scan_en is left free in this mode, so both the shift paths into the scan inputs and the functional paths
-# that capture takes are timed at the shift period. One scan_en serves both clock domains, which stay
-# asynchronous, so no input delay against one clock could serve the other. The tester changes scan_en only
+# One scan_en serves both clock domains, which stay asynchronous, so no input delay against one clock
+# could serve the other. The tester changes scan_en only
 # while both clocks are stopped, at least the settle time before the next pulse of either clock. So the
 # port gets the locked largest bound of 1.0 ns to every SE pin of chains 0 to 16 and to the test enable of
 # every clock gate, counted without clock latency, and no hold check.

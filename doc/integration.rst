@@ -2052,8 +2052,9 @@ The shift models (``guadiana_ioc_shift_slow.lib``, ``_typ.lib`` and
 ``_fast.lib``) time the block as it shifts, from ``constraints/shift.sdc``,
 with both clocks at 100 MHz. They carry no arc from ``scan_en`` to either
 clock, because it has none: the chip applies the settle rule above instead.
-With ``scan_en`` free, the shift mode also times the functional paths that
-capture takes, at the shift period.
+The scan flops check their functional ``D`` input whatever ``SE`` is, so
+the shift models time the paths that capture takes too, at the shift
+period, as they did in 1.2.
 
 The flow swaps every flop for its scan equivalent at the floorplan, stitches
 the chains by location after the first global placement, with both ends of

@@ -8,6 +8,13 @@
 MODEL_MODES   = func shift
 MODEL_CORNERS = slow typ fast
 
+# Ports without arcs
+# scan_en changes only while core_clk and reg_clk are both stopped, and must be stable at the pin 1.0 ns
+# before the next edge of either. The one pin serves two asynchronous domains, so no setup arc to either clock
+# states that rule, and the models carry none. The pin and its capacitance stay.
+# The func mode holds scan_en at 0, so its models must come out without arcs on it as well.
+MODEL_NO_ARCS = scan_en
+
 # Sign-off times the clock gates without their when conditions, because
 # OpenSTA passes no clock edge through a gate whose test enable is held at 1
 # in shift mode. The models read copies of the sequential libraries with the
@@ -42,7 +49,7 @@ guadiana-models:
 	    done; \
 	    mv $(MODELS_DIR)/$$name.log $(MODELS_DIR)/logs/$$name.log; \
 	    python3 $(PROJECT_DIR)/flow/scripts/liberty_splice.py $(MODELS_DIR)/$$name.lib $(MODELS_DIR)/ideal/$$name.lib \
-	      --sdc $(MODELS_DIR)/$$mode.sdc | tee -a $(MODELS_DIR)/logs/$$name.log; \
+	      --sdc $(MODELS_DIR)/$$mode.sdc --no-arcs $(MODEL_NO_ARCS) | tee -a $(MODELS_DIR)/logs/$$name.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	    python3 $(PROJECT_DIR)/flow/scripts/liberty_derate.py $(MODELS_DIR)/$$name.lib \
 	      --sdc $(MODELS_DIR)/$$mode.sdc | tee -a $(MODELS_DIR)/logs/$$name.log; \

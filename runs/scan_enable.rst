@@ -135,8 +135,10 @@ late, worst -99.1 ps) and passed TT (+20.6 ps) and FF, as it should.
 Hold in both modes
 ------------------
 
-With ``scan_en`` free, ``shift`` times hold on the functional ``D`` paths as
-well as the scan paths. ``make mode-hold`` lists the ten worst hold
+The scan flops' ``D`` checks carry no condition on ``SE``, so ``shift``
+timed hold on the functional paths in 1.2 already, and freeing ``scan_en``
+adds only its own paths to the ``SE`` pins (runs/views_scan_enable).
+``make mode-hold`` lists the ten worst hold
 endpoints at FF in each mode on sign-off's extraction. Both lists are the
 same ten paths with the same slacks, from +8.1 ps
 (``u_drain_seq.range_vpn[42]`` to ``buffer_data[111]/SI``) to +11.7 ps, eight

@@ -113,6 +113,19 @@ def read_model(path):
     return cell.group(1), pins, trees
 
 
+def listed_arcs(path, ports):
+    """Timing groups of the given ports in a model, on their own pins or related to them."""
+    text = open(path).read()
+    found = []
+    for port in ports:
+        start = re.search(rf'^\s*pin\("?{re.escape(port)}"?\)\s*\{{', text, re.M)
+        if start and re.search(r"timing\(\)\s*\{", liberty_group(text, start.start())):
+            found.append(f"timing groups on {port}")
+        if re.search(rf'related_pin : "(?:[^"]* )?{re.escape(port)}(?: [^"]*)?"', text):
+            found.append(f"arcs related to {port}")
+    return found
+
+
 def interpolate(table, x):
     axis, values = table
     if len(axis) == 1:
@@ -190,14 +203,14 @@ def run_session(name, folder, env, timeout):
 
 
 FIELDS = {"uncertainty": 3, "clock": 2, "reference": 2, "port": 2, "slew": 5, "held": 2, "clock_pin": 4,
-          "clock_arrival": 9, "input": 9, "input_pin": 9, "output": 9, "sink": 4, "slack": 5, "loaded_output": 10,
-          "port_net": 6, "end": 0}
+          "clock_arrival": 9, "input": 9, "input_pin": 9, "input_clock": 10, "output": 9, "sink": 4, "slack": 5,
+          "loaded_output": 10, "port_net": 6, "end": 0}
 NEEDED = {"flat": ("uncertainty", "clock", "reference", "port", "slew", "clock_pin", "clock_arrival", "input",
-                   "output", "sink", "slack"),
-          "flat_pins": ("uncertainty", "clock", "port", "slew", "clock_pin", "clock_arrival", "input", "output",
-                        "sink"),
+                   "input_clock", "output", "sink", "slack"),
+          "flat_pins": ("uncertainty", "clock", "port", "slew", "clock_pin", "clock_arrival", "input", "input_clock",
+                        "output", "sink"),
           "model": ("uncertainty", "clock", "port", "slew", "clock_pin", "clock_arrival", "input", "input_pin",
-                    "output")}
+                    "input_clock", "output")}
 
 
 def read_session(path, side):
@@ -269,22 +282,27 @@ def pin_frame(wrapper):
     return {"clocks": clocks, "drives": drives}
 
 
-def port_figures(data, frame, known):
-    """Setup and hold of each input and clock-to-output of each output, in the wrapper's frame at the pins.
+def port_figures(data, frame, known, split=True):
+    """Setup, hold and clock-to-output of each port by clock, in the wrapper's frame at the pins.
 
     With a driving cell, the times of either session count from the clock's source and the driving cell's
     input, before the pin. Adding the wrapper's driving cell delays puts both on the pins as a chip sees them.
     Without one, the frame is zero and the times are already at the pins.
+
+    Inputs come under the clock that captures from them, from the session's pass with the paths to the other
+    clocks cut, and outputs under the clock that launches them. With split off, the inputs come from the
+    session's first pass over all clocks, under the name "all".
     """
     constraints = clock_constraints(data)
     clocks, drives = frame["clocks"], frame["drives"]
     figures = {}
 
-    def keep(port, arc, value, worse):
-        old = figures.setdefault(port, {}).get(arc)
-        figures[port][arc] = value if old is None else worse(old, value)
+    def keep(clock, port, arc, value, worse):
+        arcs = figures.setdefault(clock, {}).setdefault(port, {})
+        arcs[arc] = value if arc not in arcs else worse(arcs[arc], value)
 
-    for port, pin, edge, limit, clock, launch, arrival, required, bound in data["input"]:
+    inputs = data["input_clock"] if split else [["all"] + words for words in data["input"]]
+    for capture, port, pin, edge, limit, clock, launch, arrival, required, bound in inputs:
         if abs(float(required)) >= UNCONSTRAINED or port not in known:
             continue
         if (port, edge, limit) not in drives:
@@ -294,15 +312,15 @@ def port_figures(data, frame, known):
             # A reset has no input delay, only a bound from its pin. Its figure is the part of that bound
             # that the block uses.
             if limit == "max" and bound:
-                keep(port, "setup", float(bound) - required, max)
+                keep(capture, port, "setup", float(bound) - required, max)
             continue
         if launch != "rise":
             raise ValueError(f"{port} is launched by a falling edge of {clock}")
         timing, pin_times = constraints[clock], clocks[clock]
         if limit == "max":
-            keep(port, "setup", timing["period"] + pin_times["early"] - timing["setup"] - required, max)
+            keep(capture, port, "setup", timing["period"] + pin_times["early"] - timing["setup"] - required, max)
         else:
-            keep(port, "hold", required - pin_times["late"] - timing["hold"], max)
+            keep(capture, port, "hold", required - pin_times["late"] - timing["hold"], max)
 
     for port, pin, edge, limit, clock, launch, arrival, required, bound in data["output"]:
         if clock == "unclocked":
@@ -310,10 +328,40 @@ def port_figures(data, frame, known):
         if launch != "rise":
             raise ValueError(f"{port} is launched by a falling edge of {clock}")
         if limit == "max":
-            keep(port, "late", float(arrival) - clocks[clock]["late"], max)
+            keep(clock, port, "late", float(arrival) - clocks[clock]["late"], max)
         else:
-            keep(port, "early", float(arrival) - clocks[clock]["early"], min)
+            keep(clock, port, "early", float(arrival) - clocks[clock]["early"], min)
     return figures
+
+
+def check_clock_split(label, data, frame, known, tolerance):
+    """The inputs' figures by capture clock against those of the pass over all clocks.
+
+    The worst over the clocks must give back the figure of the pass over all of them, so a cut that did not
+    come off, or a pass that timed nothing, shows here.
+    """
+    split = port_figures(data, frame, known)
+    merged = port_figures(data, frame, known, split=False).get("all", {})
+    worst = {}
+    captured = {}
+    for clock, ports in split.items():
+        for port, arcs in ports.items():
+            for arc, value in arcs.items():
+                if arc in ("setup", "hold"):
+                    worst[(port, arc)] = max(worst.get((port, arc), -UNCONSTRAINED), value)
+                    captured.setdefault(port, set()).add(clock)
+    several = sorted(port for port, found in captured.items() if len(found) > 1)
+    wanted = {(port, arc): value for port, arcs in merged.items() for arc, value in arcs.items()}
+    lost = sorted(f"{port} {arc}" for port, arc in set(wanted) ^ set(worst))
+    apart = max((abs(worst[key] - wanted[key]) for key in set(wanted) & set(worst)), default=0.0)
+    crossing = sorted({f"{port} {clock} to {capture}" for capture, port, pin, edge, limit, clock, *rest
+                       in data["input_clock"] if clock not in ("unclocked", capture)
+                       and abs(float(rest[2])) < UNCONSTRAINED and port in known})
+    verdict(f"{label} inputs by clock", not lost and apart <= tolerance,
+            f"{len(wanted)} input arcs, largest difference from the pass over all clocks {apart:.4f} ps; "
+            f"inputs captured by two clocks: {len(several)}{' (' + sample(several) + ')' if several else ''}, "
+            f"launched by another clock: {len(crossing)}{' (' + sample(crossing, 3) + ')' if crossing else ''}"
+            + (f"; not on both: {sample(lost, 3)}" if lost else ""))
 
 
 def flat_insertion(data, frame, facts):
@@ -411,22 +459,25 @@ def loaded(data, load):
     lines = [words[1:] for words in data["loaded_output"] if words[0] == load]
     if not lines:
         raise ValueError(f"no outputs timed at {load} fF")
-    return dict(data, input=[], output=lines)
+    return dict(data, input=[], input_clock=[], output=lines)
 
 
 def check_load_effect(label, base, moved, load, mode_load, tolerance):
     step = float(load) - float(mode_load)
     wrong = []
-    for port, arcs in moved.items():
-        if "late" not in arcs or "late" not in base.get(port, {}):
-            continue
-        change = arcs["late"] - base[port]["late"]
-        if (step > 0 and change <= 0) or (step < 0 and change >= 0) or (step == 0 and abs(change) > tolerance):
-            wrong.append(port)
+    count = 0
+    for clock, ports in moved.items():
+        for port, arcs in ports.items():
+            count += 1
+            if "late" not in arcs or "late" not in base.get(clock, {}).get(port, {}):
+                continue
+            change = arcs["late"] - base[clock][port]["late"]
+            if (step > 0 and change <= 0) or (step < 0 and change >= 0) or (step == 0 and abs(change) > tolerance):
+                wrong.append(f"{port} {clock}")
     way = "later" if step > 0 else "earlier" if step < 0 else "the same"
     verdict(f"{label} output load", not wrong,
             f"late clock-to-output {way} at {load} fF than at {mode_load} fF on "
-            f"{len(moved) - len(wrong)} of {len(moved)} outputs" + (f", not on {sample(wrong, 3)}" if wrong else ""))
+            f"{count - len(wrong)} of {count} outputs" + (f", not on {sample(wrong, 3)}" if wrong else ""))
 
 
 def port_nets(data):
@@ -437,7 +488,7 @@ def port_nets(data):
 # Report
 
 def compare(label, mode, corner, comparison, reference, model, reference_ports, model_ports, held, rows, limit,
-            binding):
+            binding, no_arcs=(), listed=()):
     only_reference = sorted(set(reference_ports) - set(model_ports))
     only_model = sorted(set(model_ports) - set(reference_ports))
     verdict(f"{label} ports", not only_reference and not only_model,
@@ -445,36 +496,60 @@ def compare(label, mode, corner, comparison, reference, model, reference_ports, 
             + (f"; reference only: {sample(only_reference)}" if only_reference else "")
             + (f"; model only: {sample(only_model)}" if only_model else ""))
 
+    # A port with arcs to two clocks is compared clock by clock, so that a larger figure to one clock can't
+    # cover an optimistic one to the other.
+    clocks = sorted(set(reference) | set(model))
     optimistic = []
     lacking = []
+    unwanted = []
     arcs = 0
     for port in sorted(set(reference_ports) | set(model_ports)):
         if port in held:
-            rows.append((mode, corner, comparison, port, "held", "", "", "", f"held at {held[port]}"))
+            rows.append((mode, corner, comparison, port, "held", "", "", "", f"held at {held[port]}", ""))
             continue
-        ours, theirs = reference.get(port, {}), model.get(port, {})
-        if not ours and not theirs:
-            rows.append((mode, corner, comparison, port, "none", "", "", "", "no arc in either"))
+        timed = [clock for clock in clocks if reference.get(clock, {}).get(port) or model.get(clock, {}).get(port)]
+        if not timed:
+            rows.append((mode, corner, comparison, port, "none", "", "", "", "no arc in either", ""))
             continue
-        for arc in sorted(set(ours) | set(theirs)):
-            if arc not in theirs:
-                lacking.append(f"{port} {arc}")
-                rows.append((mode, corner, comparison, port, arc, f"{ours[arc]:.2f}", "", "",
-                             "FAIL missing in the model" if binding else "missing in the model"))
-                continue
-            if arc not in ours:
-                rows.append((mode, corner, comparison, port, arc, "", f"{theirs[arc]:.2f}", "", "model only"))
-                continue
-            optimism = SAFE_SIDE[arc] * (ours[arc] - theirs[arc])
-            arcs += 1
-            failed = optimism > limit
-            if failed:
-                optimistic.append((optimism, port, arc))
-            rows.append((mode, corner, comparison, port, arc, f"{ours[arc]:.2f}", f"{theirs[arc]:.2f}",
-                         f"{optimism:+.2f}", ("FAIL" if binding else "over") if failed else ""))
+        for clock in timed:
+            ours, theirs = reference.get(clock, {}).get(port, {}), model.get(clock, {}).get(port, {})
+            for arc in sorted(set(ours) | set(theirs)):
+                reference_ps = f"{ours[arc]:.2f}" if arc in ours else ""
+                model_ps = f"{theirs[arc]:.2f}" if arc in theirs else ""
+                # A bound from a pin without arcs ends at the model's pin, so the wrapper gives it a figure
+                # near zero. More than the limit means the model uses part of the bound.
+                if port in no_arcs:
+                    used = arc in theirs and abs(theirs[arc]) > limit
+                    if used:
+                        unwanted.append(f"{port} {arc} {clock} {theirs[arc]:.2f} ps")
+                    rows.append((mode, corner, comparison, port, arc, reference_ps, model_ps, "",
+                                 "FAIL the model uses the bound" if used else "no arc in the model, as listed",
+                                 clock))
+                    continue
+                if arc not in theirs:
+                    lacking.append(f"{port} {arc} {clock}")
+                    rows.append((mode, corner, comparison, port, arc, reference_ps, "", "",
+                                 "FAIL missing in the model" if binding else "missing in the model", clock))
+                    continue
+                if arc not in ours:
+                    rows.append((mode, corner, comparison, port, arc, "", model_ps, "", "model only", clock))
+                    continue
+                optimism = SAFE_SIDE[arc] * (ours[arc] - theirs[arc])
+                arcs += 1
+                failed = optimism > limit
+                if failed:
+                    optimistic.append((optimism, port, f"{arc} {clock}"))
+                rows.append((mode, corner, comparison, port, arc, reference_ps, model_ps, f"{optimism:+.2f}",
+                             ("FAIL" if binding else "over") if failed else "", clock))
+    names = sorted(port for port in no_arcs if port in set(reference_ports) | set(model_ports))
+    verdict(f"{label} ports without arcs", not unwanted and not listed,
+            f"{', '.join(names) or 'none'} listed; in the model's Liberty "
+            f"{sample(listed, 3) if listed else 'no arc of them'}, {len(unwanted)} wrapper figures over {limit:g} ps"
+            + (f" ({sample(unwanted, 3)})" if unwanted else ""))
+
     optimistic.sort(reverse=True)
     verdict(f"{label} arcs", not optimistic and not lacking,
-            f"{arcs} compared, {len(optimistic)} optimistic by more than {limit:g} ps"
+            f"{arcs} compared clock by clock, {len(optimistic)} optimistic by more than {limit:g} ps"
             + (f", worst {optimistic[0][0]:.2f} ps on {optimistic[0][1]} {optimistic[0][2]}" if optimistic else "")
             + (f"; {len(lacking)} missing in the model: {sample(lacking, 3)}" if lacking else "")
             + f"; held: {', '.join(sorted(held)) or 'none'}", binding)
@@ -495,7 +570,7 @@ def compare(label, mode, corner, comparison, reference, model, reference_ports, 
 def bus_table(rows, columns, column_of):
     worst = {}
     for row in rows:
-        port, arc, optimism = row[3], row[4], row[7]
+        port, arc, optimism = row[3], f"{row[4]} {row[9]}", row[7]
         column = column_of(row)
         if not optimism or column is None:
             continue
@@ -524,7 +599,7 @@ def add_distances(table, nets, column):
 
 def write_port_nets(path, nets, rows, columns):
     worst = {}
-    for mode, corner, kind, port, arc, ours, theirs, optimism, note in rows:
+    for mode, corner, kind, port, arc, ours, theirs, optimism, note, clock in rows:
         if optimism and kind.startswith("pins "):
             key = (port, f"{mode} {corner} {kind[5:]}")
             worst[key] = max(worst.get(key, -UNCONSTRAINED), float(optimism))
@@ -560,6 +635,8 @@ def main():
     parser.add_argument("--limit", type=float, default=2.0, help="optimism allowed on any arc (ps)")
     parser.add_argument("--tolerance", type=float, default=0.001,
                         help="difference allowed against sign-off's printed slacks and arrivals (ps)")
+    parser.add_argument("--no-arcs", nargs="*", default=[], metavar="PORT",
+                        help="ports that the models must carry no arc on; their reference figures are only reported")
     parser.add_argument("--driver", default="BUFx4_ASAP7_75t_L", help="driving cell of the mode SDCs")
     parser.add_argument("--load", default="5", help="output load of the mode SDCs (fF)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session may take")
@@ -600,6 +677,7 @@ def main():
     # Session settings
     settings = {}
     models = {}
+    without = {}
     for mode, corner in sessions:
         folder = os.path.join(args.out, mode, corner)
         os.makedirs(folder, exist_ok=True)
@@ -612,6 +690,7 @@ def main():
         model = model_path(args.models, mode, corner)
         try:
             models[(mode, corner)] = read_model(model)
+            without[(mode, corner)] = listed_arcs(model, args.no_arcs)
             cell, pins, trees = models[(mode, corner)]
             verilog, macro = write_wrapper(cell, pins, folder)
         except (ValueError, AttributeError) as error:
@@ -730,14 +809,16 @@ def main():
                 # The tree arcs come from the model's tables at the transition on the wrapper's clock pin.
                 reference_ports = [port for port, direction in flat["port"]]
                 model_ports = [port for port, direction in wrapped["port"]]
+                check_clock_split(f"{label} {name} flat", flat, frame, set(model_ports), args.tolerance)
+                check_clock_split(f"{label} {name} wrapper", wrapped, frame, set(model_ports), args.tolerance)
                 reference = port_figures(flat, frame, set(model_ports))
                 for clock, arcs in flat_insertion(flat, frame, facts).items():
-                    reference.setdefault(clock, {}).update(arcs)
+                    reference.setdefault(clock, {}).setdefault(clock, {}).update(arcs)
                 model = port_figures(wrapped, frame, set(model_ports))
                 cell, pins, trees = models[(mode, corner)]
                 for (clock, kind), table in trees.items():
                     slew = frame["clocks"][clock]["slew"][kind]
-                    model.setdefault(clock, {})[f"insertion {kind}"] = interpolate(table, slew)
+                    model.setdefault(clock, {}).setdefault(clock, {})[f"insertion {kind}"] = interpolate(table, slew)
                 held = {port: value for port, value in flat["held"]}
                 model_held = {port: value for port, value in wrapped["held"]}
                 sides.append((comparison, f"{label} {name}", reference, model, reference_ports, model_ports, held,
@@ -770,11 +851,12 @@ def main():
                 verdict(f"{name} held ports", held == model_held,
                         f"reference {held or 'none'}, wrapper {model_held or 'none'}")
             counts[(comparison, label)] = compare(name, mode, corner, comparison, reference, model,
-                                                  reference_ports, model_ports, held, rows, args.limit, binding)
+                                                  reference_ports, model_ports, held, rows, args.limit, binding,
+                                                  args.no_arcs, without[(mode, corner)])
 
     report = os.path.join(args.out, "view_timing.tsv")
     with open(report, "w") as handle:
-        handle.write("mode\tcorner\tcomparison\tport\tarc\treference_ps\tmodel_ps\toptimism_ps\tnote\n")
+        handle.write("mode\tcorner\tcomparison\tport\tarc\treference_ps\tmodel_ps\toptimism_ps\tnote\tclock\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
 

@@ -255,6 +255,23 @@ def clock_to_output(pin, clock):
     return max(delays) if delays else None
 
 
+# Every arc of the cell as (port, related clock, timing type), with the early ones marked
+def arc_keys(pins):
+    keys = set()
+    for name, pin in pins.items():
+        for timing in children(pin, "timing"):
+            kind = timing["attributes"].get("timing_type", "combinational")
+            early = " early" if "sdf_cond" in timing["attributes"] else ""
+            for related in timing["attributes"].get("related_pin", "").split():
+                keys.add((name, related, kind + early))
+    return keys
+
+
+def related_to(pins, port):
+    return sorted(name for name, pin in pins.items() for timing in children(pin, "timing")
+                  if port in timing["attributes"].get("related_pin", "").split())
+
+
 def minimum_period(pin, clock):
     periods = [first_value(table) for timing in arcs(pin, clock, "minimum_period") for table in timing["groups"]]
     return max(periods) if periods else None
@@ -385,27 +402,65 @@ def judge(args):
                 f"{len(inputs) - len(without)} of {len(inputs)} {args.clock} inputs ({' '.join(patterns)}) have "
                 f"{kind} arcs{'; without: ' + sample(without) if without else ''}")
 
-    # Corners in order: clock-to-output and the minimum period
+    # Ports without arcs
+    for port in args.no_arcs:
+        found = []
+        for corner, (library, pins) in views.items():
+            if port not in pins:
+                found.append(f"{corner} has no pin {port}")
+                continue
+            own = len(children(pins[port], "timing"))
+            others = related_to(pins, port)
+            if own or others:
+                found.append(f"{corner} {own} timing groups on {port}"
+                             + (f", arcs related to it on {sample(others, 3)}" if others else ""))
+        verdict(f"no_arcs_{port}", not found, f"{port} in {', '.join(views)}: "
+                + ("; ".join(found) if found else "pin kept, no arc on it or to it"))
+
+    # Arcs by clock in every corner
+    # A port with arcs to two clocks is taken clock by clock here and below, so one clock's arc can't stand in
+    # for the other's.
+    clocks = sorted({name for name, pin in views["slow"][1].items() if pin["attributes"].get("clock") == "true"})
+    keys = {corner: arc_keys(pins) for corner, (library, pins) in views.items()}
+    every = set.union(*keys.values())
+    uneven = []
+    for key in sorted(every):
+        present = [corner for corner, found in keys.items() if key in found]
+        if len(present) < len(keys):
+            uneven.append(f"{key[0]} {key[2]} {key[1]} (in {', '.join(present)})")
+    by_port = {}
+    for port, clock, kind in every:
+        if clock in clocks:
+            by_port.setdefault(port, set()).add(clock)
+    two = sorted(port for port, found in by_port.items() if len(found) > 1)
+    verdict("lib_arcs", not uneven,
+            f"{len(every)} arcs, each in every corner{'' if not uneven else ' except ' + str(len(uneven))}; "
+            f"ports with arcs to two clocks: {len(two)}{' (' + sample(two) + ')' if two else ''}"
+            f"{'; only in some corners: ' + sample(uneven, 3) if uneven else ''}")
+
+    # Corners in order: clock-to-output of every output, clock by clock, and the minimum period
     order = [corner for corner in ("fast", "typ", "slow") if corner in views]
+    launched = sorted({(clock, port) for port, clock, kind in every if kind == "rising_edge" and clock in clocks})
     unordered = []
-    missing = []
-    gaps = []
-    for name in outputs:
-        delays = [clock_to_output(views[corner][1][name], args.clock) if name in views[corner][1] else None
+    missing = [name for name in outputs if (args.clock, name) not in launched]
+    gaps = {}
+    for clock, name in launched:
+        delays = [clock_to_output(views[corner][1][name], clock) if name in views[corner][1] else None
                   for corner in order]
         if None in delays:
-            missing.append(name)
+            missing.append(f"{name} {clock}")
         elif any(early >= late for early, late in zip(delays, delays[1:])):
-            unordered.append(f"{name} {'/'.join(f'{delay:g}' for delay in delays)}")
+            unordered.append(f"{name} {clock} {'/'.join(f'{delay:g}' for delay in delays)}")
         else:
-            gaps.append(delays[-1] - delays[0])
+            gaps.setdefault(clock, []).append(delays[-1] - delays[0])
     verdict("clock_to_output", bool(outputs) and not missing and not unordered,
-            f"{len(gaps)} of {len(outputs)} {args.clock} outputs with {' < '.join(order)} late clock-to-output"
-            f"{f' (slow minus fast {min(gaps):.1f} to {max(gaps):.1f} ps)' if gaps else ''}"
+            f"{sum(len(found) for found in gaps.values())} of {len(launched)} output arcs with {' < '.join(order)} "
+            f"late clock-to-output ("
+            + ", ".join(f"{clock} {len(found)}, slow minus fast {min(found):.1f} to {max(found):.1f} ps"
+                        for clock, found in sorted(gaps.items())) + ")"
             f"{'; without an arc: ' + sample(missing) if missing else ''}"
             f"{'; out of order (' + '/'.join(order) + ' ps): ' + sample(unordered) if unordered else ''}")
 
-    clocks = sorted({name for name, pin in views["slow"][1].items() if pin["attributes"].get("clock") == "true"})
     periods = {}
     for name in clocks:
         periods[name] = [minimum_period(views[corner][1][name], name) if name in views[corner][1] else None
@@ -437,6 +492,8 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--clock-ports", required=True, help="patterns of the ports timed on --clock")
+    parser.add_argument("--no-arcs", nargs="*", default=[], metavar="PORT",
+                        help="ports that must keep their pin but carry no arc, in every corner")
     args = parser.parse_args()
     try:
         judge(args)

@@ -90,12 +90,14 @@ slvt-check:
 VIEWS_DIR     ?= $(PNR_DIR)/final
 VIEWS_MODELS  ?= $(MODELS_DIR)
 VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)
+# The same ports as MODEL_NO_ARCS in flow/models.mk
+VIEWS_NO_ARCS ?= scan_en
 config_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 VIEWS_CHECK = python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
   --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
   --reserved-layer M7 --reserve $(call config_setting,M7_RESERVED_TRACKS) $(call config_setting,M7_RESERVED_PERIOD) \
   --edge-layers $(call config_setting,IO_PLACER_H) $(call config_setting,IO_PLACER_V) --supply-layer M9 \
-  --clock core_clk --clock-ports 'dev_* host_* sd_*'
+  --clock core_clk --clock-ports 'dev_* host_* sd_*' --no-arcs $(VIEWS_NO_ARCS)
 
 views-check:
 	@status=0; \
@@ -117,7 +119,7 @@ views-check:
 # sign-off's database are kept in the output folder and reused while their
 # inputs are the same.
 VIEWS_TIMING = python3 scripts/check_view_timing.py --signoff $(VIEWS_SIGNOFF) --models $(VIEWS_MODELS) \
-  --platform $(ASAP7_PLATFORM) --out $(CHECK_DIR)/view_timing --threads 4 --bound-with-driver
+  --platform $(ASAP7_PLATFORM) --out $(CHECK_DIR)/view_timing --threads 4 --bound-with-driver --no-arcs $(VIEWS_NO_ARCS)
 
 # Ten worst setup paths at SS and hold paths at FF on sign-off's extraction
 # The router can't read the database that sign-off writes (an older schema),

@@ -205,6 +205,30 @@ if {$side eq "flat" && !$at_pins} {
   }
 }
 
+# Inputs by capture clock
+# An input's required time is the tightest over every clock that captures from it, so each clock gets a pass
+# of its own with the paths to the other clocks cut. The cut comes off again before the next pass.
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clock_names {
+  set others [lsearch -all -inline -exact -not $clock_names $clock]
+  if {[llength $others]} {
+    set_false_path -to [get_clocks $others]
+  }
+  sta::worst_slack_cmd max
+  foreach port $ports {
+    if {[sta::pin_direction $port] ne "input" || [sta::is_clock $port]
+        || [sta::pin_sim_logic_value $port] in {0 1} || ![llength [loads $port]]} {
+      continue
+    }
+    get_property $port slack_max
+    get_property $port slack_min
+    arrivals $port input_clock [get_full_name $port] $clock
+  }
+  if {[llength $others]} {
+    unset_path_exceptions -to [get_clocks $others]
+  }
+}
+
 # Outputs at other loads
 # Each load goes on before the SPEF is read again, because a net that the timer has already reduced keeps the
 # load it had then.

@@ -6,6 +6,9 @@ model writer subtracts the block's clock insertion from its setup arc, so a
 chip that applies the same bound would give the pin some 300 ps too much.
 The model written with ideal clocks states the arc as the data delay plus the
 setup time, which the bound needs.
+
+A port given with --no-arcs is not spliced. It keeps its pin group and loses
+every arc, and the script fails if an arc of it is left in the model.
 """
 import argparse
 import os
@@ -13,6 +16,7 @@ import re
 import sys
 
 MARKER = "/* Arcs written with ideal clocks, for the bound that ignores clock latency:"
+DROPPED = "/* No arcs on"
 
 
 def latency_free_pins(sdc_path):
@@ -47,6 +51,40 @@ def pin_groups(lines):
     return groups
 
 
+def timing_groups(lines, start, end):
+    """Line spans of the timing() groups between start and end."""
+    spans = []
+    index = start
+    while index < end:
+        if not re.match(r"\s*timing\(\) \{", lines[index]):
+            index += 1
+            continue
+        first = index
+        depth = 0
+        while True:
+            depth += lines[index].count("{") - lines[index].count("}")
+            index += 1
+            if depth == 0:
+                break
+        spans.append((first, index))
+    return spans
+
+
+def arcs_left(lines, pins):
+    """Arcs of the given pins still in a model: their own timing groups and those related to them."""
+    groups = pin_groups(lines)
+    left = []
+    for pin in pins:
+        start, end = groups[pin]
+        if timing_groups(lines, start, end):
+            left.append(f"{pin} has timing groups")
+    for number, line in enumerate(lines, 1):
+        found = re.match(r'\s*related_pin : "([^"]*)"', line)
+        if found:
+            left += [f"line {number} is related to {pin}" for pin in pins if pin in found.group(1).split()]
+    return left
+
+
 def templates(lines):
     found = {}
     index = 0
@@ -68,17 +106,21 @@ def main():
     parser.add_argument("liberty", help="timing model, rewritten in place")
     parser.add_argument("ideal", help="the same model written with ideal clocks")
     parser.add_argument("--sdc", required=True, help="constraints the models were written with")
+    parser.add_argument("--no-arcs", nargs="*", default=[], metavar="PORT",
+                        help="ports that keep their pin group but lose every arc, and are not spliced")
     args = parser.parse_args()
 
-    pins = latency_free_pins(args.sdc)
+    dropped = args.no_arcs
+    pins = [pin for pin in latency_free_pins(args.sdc) if pin not in dropped]
     if not pins:
         sys.exit(f"liberty_splice: {args.sdc} bounds no port without clock latency")
     lines = open(args.liberty).read().split("\n")
     ideal = open(args.ideal).read().split("\n")
-    if any(line.startswith(MARKER) for line in lines[:5]):
+    if any(line.startswith(MARKER) or line.startswith(DROPPED) for line in lines[:5]):
         sys.exit(f"liberty_splice: {args.liberty} is spliced already")
     ours, theirs = pin_groups(lines), pin_groups(ideal)
     missing = [pin for pin in pins if pin not in ours or pin not in theirs]
+    missing += [pin for pin in dropped if pin not in ours]
     if missing:
         sys.exit(f"liberty_splice: no pin group for {', '.join(missing)} in both models")
 
@@ -99,8 +141,14 @@ def main():
 
     # Later groups first, so the earlier line numbers stay valid
     changed = []
-    for pin in sorted(pins, key=lambda name: ours[name][0], reverse=True):
+    removed = 0
+    for pin in sorted(pins + dropped, key=lambda name: ours[name][0], reverse=True):
         start, end = ours[pin]
+        if pin in dropped:
+            for first, last in reversed(timing_groups(lines, start, end)):
+                del lines[first:last]
+                removed += 1
+            continue
         group = ideal[theirs[pin][0]:theirs[pin][1]]
         if not any("setup_rising" in line or "setup_falling" in line for line in group):
             sys.exit(f"liberty_splice: pin {pin} has no setup arc in {args.ideal}")
@@ -116,10 +164,16 @@ def main():
     lines[last:last] = added
 
     lines.insert(1, f"{MARKER} {', '.join(sorted(changed))}. */")
+    if dropped:
+        lines.insert(2, f"{DROPPED} {', '.join(sorted(dropped))}, which the chip times by a rule of its own. */")
+        left = arcs_left(lines, dropped)
+        if left:
+            sys.exit(f"liberty_splice: arcs left in {args.liberty}: {'; '.join(left[:5])}")
     with open(args.liberty + ".new", "w") as handle:
         handle.write("\n".join(lines))
     os.replace(args.liberty + ".new", args.liberty)
-    print(f"liberty_splice: {args.liberty}: arcs of {', '.join(sorted(changed))} taken from {args.ideal}")
+    print(f"liberty_splice: {args.liberty}: arcs of {', '.join(sorted(changed))} taken from {args.ideal}"
+          + (f"; {removed} timing groups of {', '.join(sorted(dropped))} dropped, none left" if dropped else ""))
 
 
 if __name__ == "__main__":
