@@ -9,8 +9,10 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
-This is release 1.2. It adds the WAY_DISABLE register, which takes chosen ways
-out of allocation, so a part with a failed SRAM macro can run on the ways that
+This is release 1.2.1. It keeps every cell, pin and wire of release 1.2, and
+times ``scan_en`` in the shift mode with a settle bound (see Scan), so the
+shift SDC and the models of the package are new. Release 1.2 added the
+WAY_DISABLE register, which takes chosen ways out of allocation, so a part with a failed SRAM macro can run on the ways that
 remain (see Way disable). The RTL stays frozen, and the change is applied to
 it as patches. The layout of 1.2 is an ECO on the routed block of release 1.1,
 and the register adds no port. The ECO adds 60 cells, removes 7 inverters that
@@ -31,8 +33,13 @@ its result against the 1.1 manifest, then runs the way disable ECO
 (``make way-eco``) and signs off the result.
 
 Below, the way-disable level means the layout of 1.2 and the port isolation
-level that of 1.1. The timing, power and drop figures, the timing models and
-the tables read from them are those of the release run of ``8837eed``
+level that of 1.1. The release run of 1.2.1 (``90ca2ee``, run record Release
+1.2.1) rebuilt that layout byte for byte and gave the same slacks, power and
+area. Its functional models have the arcs of 1.2, and its shift models differ
+from those of 1.2 in three arcs by at most 3.6 ps, on the safe side, and in
+having no ``scan_en`` arc. The timing, power and drop figures, the timing
+models and the tables read from them are those of the release run of
+``8837eed``
 (``make signoff THREADS=3 PNR_THREADS=6`` from a clean checkout beside the
 lock, run record Release 1.2), which signed off the way-disable level with
 ``signoff/guadiana_ioc_way_disable.toml``, or of the layout, models and
@@ -2204,8 +2211,10 @@ checks a package against its own ``manifest.tsv``, reads both SDC files in
 OpenROAD and runs the views check on the package's own copies, with the models
 of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>`` compares
 two packages file by file. ``make handoff-record`` copies a checked package's
-manifest to ``runs/handoff_manifest.tsv``, which holds that of release 1.2.
-The 1.1 manifest is kept as ``runs/handoff_manifest_1.1.tsv``, because the way
+manifest to ``runs/handoff_manifest.tsv``, which holds that of release 1.2.1.
+The 1.2 manifest is kept as ``runs/handoff_manifest_1.2.tsv``, because
+``make signoff`` checks the rebuilt way-disable layout against it. The 1.1
+manifest is kept as ``runs/handoff_manifest_1.1.tsv``, because the way
 disable ECO starts from the layout it lists, the 1.0 manifest as
 ``runs/handoff_manifest_1.0.tsv``, because the port isolation ECO starts from
 the layout it lists, and the 1.0.1 manifest as
@@ -2213,7 +2222,9 @@ the layout it lists, and the 1.0.1 manifest as
 DEF, netlists and abstract with 1.0, and release 1.1 changed all of them.
 Release 1.2 changes them again, with the SPEF, the six models and sign-off's
 report and summary, and the other 13 of its 27 files have the sums of 1.1 (the
-two SDC files and everything in the package's ``flow`` folder). ``build/`` is
+two SDC files and everything in the package's ``flow`` folder). Release
+1.2.1 keeps 16 of the 27 files of 1.2 and changes both SDC files, the six
+models, the SPEF's date line and sign-off's report and summary. ``build/`` is
 never committed, and ``tools/README.rst`` says which tool runs each step.
 
 .. list-table::

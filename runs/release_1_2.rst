@@ -134,5 +134,6 @@ check on the package's own copies:
    handoff-check: PASS (8 passed, 0 failed)
    PASS view timing against sign-off in 38 s
 
-The manifest is committed as ``runs/handoff_manifest.tsv``, with the 1.1
+The manifest was committed as ``runs/handoff_manifest.tsv`` and is kept as
+``runs/handoff_manifest_1.2.tsv`` from release 1.2.1 on, with the 1.1
 manifest kept as ``runs/handoff_manifest_1.1.tsv``.
