@@ -20,6 +20,8 @@ include eco/eco.mk
 include eco/way_disable.mk
 include eco/way_disable/pnr.mk
 include eco/way_disable/bench.mk
+include eco/low_power.mk
+include eco/low_power/bench.mk
 include tools/way_disable.mk
 
 .PHONY: help model reset-x-check ci ci-signoff ci-way ci-eq ci-early signoff signoff-ports
