@@ -636,6 +636,42 @@ verdict scan [expr { [llength $problems] == 0 }] \
   [expr { [llength $problems] ? "[llength $problems] misses: [join [lrange $problems 0 4] {; }]" :
     "[llength $lengths] chains of [join $lengths /] flops, $flops flops, $enables SE pins on scan_en through $repeaters repeaters" }]
 
+# Macro clock drivers
+# Only on layouts whose SRAMs have clock gates (CHECK_MACRO_CLOCK_DRIVERS).
+# Each SRAM clock pin must be the one load of a gate's GCLK net, and the gate
+# must be clocked from core_clk.
+if { [info exists ::env(CHECK_MACRO_CLOCK_DRIVERS)] && $::env(CHECK_MACRO_CLOCK_DRIVERS) eq "1" } {
+  set problems {}
+  set cells {}
+  set srams [concat [dict values $data] [dict values $tags]]
+  foreach inst $srams {
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr { $net == "NULL" ? "" : [driver_of $net] }]
+    if { $driver eq "" || [string match "*dbBTerm*" $driver] } {
+      lappend problems "[plain_name $inst] has no driving cell"
+      continue
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if { ![string match "ICG*" $master] || [[$driver getMTerm] getName] ne "GCLK" } {
+      lappend problems "[plain_name $inst] driven by [string map {\\ {}} [$gate getName]] ($master)"
+    } elseif { $loads != 1 } {
+      lappend problems "[plain_name $inst] shares its gate's net with [expr { $loads - 1 }] other loads"
+    } elseif { [clock_port $gate] ne "core_clk" } {
+      lappend problems "[plain_name $inst] has a gate not clocked from core_clk"
+    } else {
+      dict incr cells $master
+    }
+  }
+  verdict macro_clock_drivers [expr { [llength $problems] == 0 }] \
+    [expr { [llength $problems] ? "[llength $problems] of [llength $srams] SRAM clock pins not on a gate of their own: [join [lrange $problems 0 4] {; }]" :
+      "[llength $srams] SRAM clock pins, each the one load of its gate ([join [lmap {cell count} $cells { string cat $count " " $cell }] {, }]), gates on core_clk" }]
+}
+
 puts "$passed passed, $failed failed"
 if { $failed } {
   exit 1
