@@ -3,7 +3,10 @@
 LP_EQ_MACROS = $(foreach macro,$(SRAM_MACROS),$(macro)/clk/ce_in)
 LP_EQ_GOLDEN_FILES := $(WAY_FILES)
 
-.PHONY: lp-eq lp-eq-rtl lp-eq-rtl-damaged
+.PHONY: lp-eq lp-eq-rtl lp-eq-rtl-damaged lp-eq-final
+
+# Both proofs head the own checks of the 1.3 layout (eco/low_power/checks.mk)
+LP_OWN_CHECKS = lp-eq-rtl lp-eq-final
 
 # 1.3 netlist against the 1.3 RTL
 # The synthesized netlist is the default. A netlist given as EQ_NETLIST gets
@@ -15,6 +18,10 @@ LP_EQ_DIR = $(if $(filter command line,$(origin EQ_DIR)),$(EQ_DIR),$(LP_DIR)/eq_
 lp-eq: lp-synth
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(LP_EQ_NETLIST) EQ_DIR=$(LP_EQ_DIR) \
 	  EQ_STAGES=$(LP_SYNTH_DIR)/stages DESIGN_FILES="$(LP_FILES)"
+
+# The routed netlist of the 1.3 flow against the 1.3 RTL
+lp-eq-final: lp-pnr-eco
+	$(MAKE) --no-print-directory lp-eq EQ_NETLIST=$(LP_FINAL)/$(TOP).v
 
 # 1.3 netlist against the 1.2 RTL
 # The checker refuses the 1.3 RTL as a candidate (a reference holds word
