@@ -92,8 +92,9 @@ VIEWS_MODELS  ?= $(MODELS_DIR)
 VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)
 # The same ports as MODEL_NO_ARCS in flow/models.mk
 VIEWS_NO_ARCS ?= scan_en
+VIEWS_RTL     ?= rtl/guadiana_ioc.sv
 config_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
-VIEWS_CHECK = python3 scripts/check_views.py --top guadiana_ioc --rtl rtl/guadiana_ioc.sv --def $(VIEWS_DIR)/guadiana_ioc.def \
+VIEWS_CHECK = python3 scripts/check_views.py --top guadiana_ioc --rtl $(VIEWS_RTL) --def $(VIEWS_DIR)/guadiana_ioc.def \
   --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) --lef $(VIEWS_DIR)/guadiana_ioc.lef \
   --reserved-layer M7 --reserve $(call config_setting,M7_RESERVED_TRACKS) $(call config_setting,M7_RESERVED_PERIOD) \
   --edge-layers $(call config_setting,IO_PLACER_H) $(call config_setting,IO_PLACER_V) --supply-layer M9 \

@@ -1,8 +1,13 @@
 # Hand-off package of the routed block; include after flow/flow.mk and scripts/checks.mk
 
+# The package is that of the low-power level of release 1.3 unless the
+# variables name another level's files.
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_FINAL   ?= $(WAY_FINAL)
-HANDOFF_SIGNOFF ?= $(WAY_SIGNOFF_DIR)
+HANDOFF_FINAL   ?= $(LP_FINAL)
+HANDOFF_SIGNOFF ?= $(LP_SIGNOFF_DIR)
+HANDOFF_SIGNOFF_CONFIG ?= $(LP_SIGNOFF_CONFIG)
+HANDOFF_MODELS  ?= $(LP_MODELS_DIR)
+HANDOFF_MODELS_TARGET ?= lp-models
 HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 
@@ -15,8 +20,9 @@ MODELS_DIR  ?= build/models
 MODELS_DB   ?= $(WAY_RESULTS)/9_way_disable.odb
 MODELS_SPEF  = $(HANDOFF_SIGNOFF)/parasitics
 MODELS_MAKE  = $(PNR_MAKE) -f $(CURDIR)/flow/models.mk
+MODELS_LAYOUT ?= way-eco
 
-handoff-models: way-eco
+handoff-models: $(MODELS_LAYOUT)
 	$(PNR_STAGE) $(MODELS_DIR)/models.sum \
 	  $(MODELS_DB) $(MODELS_SPEF)/SS.spef $(MODELS_SPEF)/TT.spef $(MODELS_SPEF)/FF.spef \
 	  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/config.mk flow/models.mk \
@@ -28,16 +34,18 @@ handoff-models: way-eco
 # Package from the flow's final folder, sign-off's parasitics and the models
 # on them, through the same stages as make signoff
 # The folder is emptied first, so no file of an earlier package stays behind.
-handoff: tech-check synth way-synth way-views way-final-check handoff-models
+HANDOFF_LAYOUT ?= synth way-synth way-views way-final-check lp-synth lp-pnr-views
+
+handoff: tech-check $(HANDOFF_LAYOUT) $(HANDOFF_MODELS_TARGET)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do \
 	  tclsh scripts/handoff_sdc.tcl constraints/$$mode.sdc $(HANDOFF_FINAL)/guadiana_ioc.v \
 	    $(HANDOFF_DIR)/guadiana_ioc_$$mode.sdc || exit 1; \
 	done
-	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(MODELS_DIR) \
+	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(HANDOFF_MODELS) \
 	  --tech $(TECH_DIR) \
-	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(WAY_SIGNOFF_CONFIG) \
+	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(HANDOFF_SIGNOFF_CONFIG) \
 	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)"
 
 # Package against its manifest, its SDC read in OpenROAD, then the views check
@@ -46,7 +54,8 @@ handoff-check:
 	@status=0; \
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) --modes "$(HANDOFF_MODES)" \
 	  --tech-lef $(wildcard $(ASAP7_PLATFORM)/lef/asap7_tech_1x_*.lef) || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_MODELS=$(HANDOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_DIR) VIEWS_MODELS=$(HANDOFF_DIR) \
+	  VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF) || status=1; \
 	exit $$status
 
 # Every file that differs between this package and HANDOFF_OTHER

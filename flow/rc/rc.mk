@@ -11,7 +11,12 @@ RC_CTS_ODB    ?= $(PNR_RESULTS)/4_cts.odb
 RC_CTS_SDC    ?= $(PNR_RESULTS)/4_cts.sdc
 RC_FLOW_GUIDE ?= $(PNR_RESULTS)/route.guide
 
-RC_MAKE = $(PNR_MAKE) -f $(CURDIR)/flow/rc/orfs_rc.mk WORK_HOME=$(abspath $(RC_DIR))/orfs \
+# Flow settings of the run whose global route is repeated, and the make
+# command that reads them
+RC_CONFIG    ?= flow/config.mk
+RC_FLOW_MAKE ?= $(PNR_MAKE)
+
+RC_MAKE = $(RC_FLOW_MAKE) -f $(CURDIR)/flow/rc/orfs_rc.mk WORK_HOME=$(abspath $(RC_DIR))/orfs \
   NUM_CORES=$(RC_THREADS) RC_THREADS=$(RC_THREADS) RC_WORK=$(abspath $(RC_WORK))
 
 .PHONY: rc-extract rc-global-route rc-estimate rc-fit rc-correlate
@@ -25,7 +30,7 @@ rc-extract:
 # keeps only in memory
 rc-global-route:
 	$(PNR_STAGE) $(RC_WORK)/global_route.sum $(RC_CTS_ODB) $(RC_CTS_SDC) $(RC_FLOW_GUIDE) \
-	  flow/config.mk flow/rc/save_routes.tcl -- \
+	  $(RC_CONFIG) flow/rc/save_routes.tcl -- \
 	  $(RC_MAKE) rc-do-global-route RC_CTS_ODB=$(abspath $(RC_CTS_ODB)) \
 	    RC_CTS_SDC=$(abspath $(RC_CTS_SDC)) RC_FLOW_GUIDE=$(abspath $(RC_FLOW_GUIDE))
 

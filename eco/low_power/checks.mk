@@ -1,0 +1,101 @@
+# Project checks and hand-off of the release 1.3 layout; include after eco/low_power/pnr.mk
+
+LP_CHECK_DIR      ?= $(LP_DIR)/checks
+LP_MODELS_DIR     ?= $(LP_DIR)/models
+LP_HANDOFF_DIR    ?= $(LP_DIR)/handoff
+LP_SIGNOFF_CONFIG  = signoff/guadiana_ioc_low_power.toml
+LP_SIGNOFF_DIR     = build/signoff/guadiana_ioc_low_power
+
+# Layout stages that the models and the package are built through. The checks
+# themselves read the layout as it stands, as the 1.2 checks do.
+LP_LAYOUT ?= lp-pnr-views
+
+# Each check runs the project's own target in a make of its own, with the
+# 1.3 files in place of the 1.2 ones.
+LP_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DIR=$(LP_CHECK_DIR)
+
+.PHONY: lp-models lp-reset-x-check lp-scan-check lp-scan-enable-check lp-slvt-check lp-stage-margins
+.PHONY: lp-rc-correlate lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
+.PHONY: lp-handoff lp-handoff-check lp-handoff-record
+
+# Timing models of both modes on sign-off's parasitics
+# 7_eco is the database that the final folder is written from.
+LP_MODELS = MODELS_DIR=$(LP_MODELS_DIR) MODELS_DB=$(LP_RESULTS)/7_eco.odb HANDOFF_SIGNOFF=$(LP_SIGNOFF_DIR) \
+  MODELS_LAYOUT='$(LP_LAYOUT)'
+
+lp-models:
+	$(MAKE) --no-print-directory handoff-models $(LP_MODELS)
+
+# Reset check on the 1.3 RTL copy
+lp-reset-x-check: lp-src
+	RESET_X_OUT=$(abspath $(LP_CHECK_DIR))/reset_x $(LP_CHECK_MAKE) reset-x-check RESET_X_ROOT=$(LP_SRC)
+
+# Scan shift and capture on the routed netlist, with the chain order after
+# the clock tree's reordering
+lp-scan-check:
+	$(LP_CHECK_MAKE) scan-check SCAN_NETLIST=$(LP_FINAL)/guadiana_ioc.v \
+	  SCAN_REPORT=$(LP_REPORTS)/4_cts_scan_chains.rpt
+
+lp-scan-enable-check:
+	$(LP_CHECK_MAKE) scan-enable-check SCAN_ENABLE_SIGNOFF=$(LP_SIGNOFF_DIR)
+
+lp-slvt-check:
+	$(LP_CHECK_MAKE) slvt-check SLVT_LAYOUT=$(LP_FINAL)/guadiana_ioc.def
+
+# Setup margin at each checkpoint of the 1.3 flow
+# pnr-margins writes the 1.0 record in runs/, so the script is called here
+# with a file of its own.
+lp-stage-margins:
+	@mkdir -p $(LP_CHECK_DIR)
+	tclsh scripts/stage_margins.tcl $(LP_REPORTS) $(LP_CHECK_DIR)/stage_margins.rst $(STAGE_MARGINS)
+
+# Global route against extraction on the 1.3 databases
+# The global route is repeated with the 1.3 settings, and must give the
+# flow's own guides.
+LP_RC_DIR ?= $(LP_CHECK_DIR)/rc
+
+lp-rc-correlate:
+	$(LP_CHECK_MAKE) rc-correlate RC_DIR=$(LP_RC_DIR) RC_DEF=$(LP_RESULTS)/6_final.def \
+	  RC_CTS_ODB=$(LP_RESULTS)/4_cts.odb RC_CTS_SDC=$(LP_RESULTS)/4_cts.sdc RC_FLOW_GUIDE=$(LP_RESULTS)/route.guide \
+	  RC_CONFIG='$(LP_CONFIG) flow/config.mk' 'RC_FLOW_MAKE=$$(LP_PNR_MAKE)'
+
+lp-abstract-check:
+	$(LP_CHECK_MAKE) abstract-check ABSTRACT_LEF=$(LP_FINAL)/guadiana_ioc.lef \
+	  ABSTRACT_DEF=$(LP_FINAL)/guadiana_ioc.def ABSTRACT_GDS=$(LP_FINAL)/guadiana_ioc.gds
+
+# Abstract and models against the RTL, the layout and sign-off's timing
+lp-views-check: lp-src
+	$(LP_CHECK_MAKE) views-check VIEWS_DIR=$(LP_FINAL) VIEWS_MODELS=$(LP_MODELS_DIR) \
+	  VIEWS_SIGNOFF=$(LP_SIGNOFF_DIR) VIEWS_RTL=$(LP_SRC)/rtl/guadiana_ioc.sv
+
+lp-mode-hold:
+	$(LP_CHECK_MAKE) mode-hold SCAN_ENABLE_SIGNOFF=$(LP_SIGNOFF_DIR)
+
+# Every check on the 1.3 layout after the models, as make signoff runs them
+# on 1.2. All of them run even when one fails, and the target fails if any
+# did. The equivalence runs of tools/low_power.mk, read earlier, go first.
+LP_OWN_CHECKS += lp-reset-x-check lp-scan-check lp-scan-enable-check lp-slvt-check lp-pnr-check \
+  lp-stage-margins lp-rc-correlate lp-abstract-check lp-views-check lp-mode-hold
+
+lp-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory lp-models || { echo "lp-own-checks: lp-models failed"; status=1; }; \
+	for check in $(LP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "lp-own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off package of 1.3, and its check
+# The manifest names the command given, not the inner make.
+LP_HANDOFF = HANDOFF_DIR=$(LP_HANDOFF_DIR) HANDOFF_LAYOUT='$(LP_LAYOUT)' $(LP_MODELS)
+
+lp-handoff:
+	$(MAKE) --no-print-directory handoff $(LP_HANDOFF) HANDOFF_COMMAND='make $(MAKECMDGOALS) $(MAKEOVERRIDES)'
+
+lp-handoff-check: lp-src
+	$(LP_CHECK_MAKE) handoff-check HANDOFF_DIR=$(LP_HANDOFF_DIR) VIEWS_SIGNOFF=$(LP_SIGNOFF_DIR) \
+	  VIEWS_RTL=$(LP_SRC)/rtl/guadiana_ioc.sv
+
+# The 1.3 manifest into the run records, at release
+lp-handoff-record: lp-handoff-check
+	cp $(LP_HANDOFF_DIR)/manifest.tsv runs/handoff_manifest.tsv
