@@ -502,6 +502,81 @@ is named.
      - open: device issue is held for the whole walk, and no port was found
        that shows the early release
 
+Power recovery (release 1.3)
+----------------------------
+
+The change plan for release 1.3 was read by one reviewer with the
+requirements, the earlier plans, the block as released (RTL, constraints,
+flow hooks, bench models, run records), sign-off's documentation and the
+macros' Liberty. The power arithmetic held, and so did the function with a
+gate enable equal to ``ce_in``. The five findings were in the layout, the
+gate cell, one gate enable and the planted faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The 1.0 clock hooks take each SRAM ``clk`` pin off its net before the
+       tree and hang it on a new leaf buffer after, never through a gate. The
+       twelve gates would drive nothing, and every macro would be clocked on
+       every edge, while bench, gate-level simulation and equivalence pass.
+     - high
+     - The 1.3 clock hooks take each macro gate's ``CLK`` pin off the net
+       before the tree and hang it where the leaf buffer stood, on the same
+       parent net, and leave the net from the gate to the macro alone. The
+       1.0 flow's files are unchanged.
+     - the layout check's macro clock driver item on the tree's and the
+       routed DEF (``make lp-pnr-check``), seen to fail on a copy with one
+       SRAM on a leaf buffer (``make lp-pnr-check-damaged``); sign-off's
+       power goal
+   * - P2
+     - An ``ICGx1`` into the 25 fF macro clock pin gives about 357 ps of slew
+       at SS, past the limit and the macro's tables, and moves the macro
+       clocks 100 to 120 ps later, which would cost the P2 tag paths their
+       slack and the SRAM inputs many hold buffers.
+     - high
+     - The macro gate is an ``ICGx8DC_ASAP7_75t_R`` in a wrapper of its own,
+       in place of the leaf buffer. The specification budgets the SRAM clock
+       latency against the P2 tag paths and the macro input hold (Guadiana-IOC
+       specification, SRAM clock latency).
+     - sign-off's electrical and slack checks and the clock report of the
+       1.3 run (run record Release 1.3 layout flow)
+   * - P3
+     - A data gate enable taken from ``ce_in`` would come out of the drain
+       decision loop for a walk's write-back and put every op's group select
+       on that loop.
+     - medium
+     - Both data groups are opened for a walk op in P3, from P3 flops, and
+       ``ce_in`` stays exact.
+     - ``macro_gates.patch``; the proof of the 1.3 netlist against the 1.2
+       RTL (``make lp-eq-rtl``), which fails when a gate is shut while its
+       ``ce_in`` is high; the workload's access counts (run record RTL of
+       release 1.3)
+   * - P4
+     - The tag model counts reads on any way, and the flush run's dirty lines
+       sit in ways 0 and 1, so a gate fault on way 2 or 3 alone may pass
+       every bench run.
+     - medium
+     - The tag gate fault closes the way 0 gate during the walk, and each
+       fault was run against the locked bench before the level listed it.
+     - run record RTL of release 1.3: the merge fault fails 14 of 14 runs,
+       the walk fault 13 of 14; sign-off's faults check
+   * - P5
+     - Placement times ideal clocks, so the gated macros would show no gate
+       delay, and the P2 tag paths would lose it in one step at the clock
+       tree checkpoint.
+     - medium
+     - ``constraints/flow_low_power.sdc`` gives the macro clock pins the
+       latency over the register mean that the tree gives them, derived
+       from the 1.0 tree and Liberty (10 ps for tags, 29 ps for data).
+     - stage margins of the 1.3 run (run record Release 1.3 layout flow)
+
 Results
 -------
 

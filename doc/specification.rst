@@ -1146,6 +1146,169 @@ is the root buffer of the ``core_clk`` tree at the west edge, with the tag
 SRAMs next. Their power is
 Liberty's figure plus the 4 mW and 1.5 mW above, so this is an estimate too.
 
+Power on the workload
+---------------------
+
+Release 1.3 lowers the power of the block on the bench's workload run
+without changing its function, pins or outline. Sign-off's power check on
+the 1.2 layout gives 79.21 mW for that run (run record Power baseline of
+release 1.2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - what moves it
+   * - the twelve macros' fixed figures (8 × 4 mW, 4 × 1.5 mW)
+     - 38.00 mW
+     - nothing, they stand for the IR budget
+   * - the macros' own Liberty
+     - 29.90 mW
+     - clock edges at the macro pins
+   * - standard cells
+     - 11.31 mW
+     - clock tree, ungated flops, data toggling
+
+Each macro model charges 1.345 pJ on every rising and every falling clock
+edge, whether ``ce_in`` is high or not. At 875 MHz that is 2.35 mW per macro.
+The workload uses the macros much less than that. An RTL run of the workload
+with a counter bound into each wrapper (``make lp-access-counts``) takes
+4,963 core cycles, and counts these enabled cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - enabled cycles each
+     - share
+   * - tag ways 0 to 3
+     - 3,180, 3,179, 2,999, 2,950
+     - 59 to 64%
+   * - data group 0 (ways 0 and 1), four macros
+     - 2,016
+     - 41%
+   * - data group 1 (ways 2 and 3), four macros
+     - 194
+     - 4%
+
+The workload keeps two lines per set, in ways 0 and 1, so group 1 is read
+only by the drain walk and the write-backs.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper takes its clock through its own gate, with ``scan_en`` as
+the test enable, so a macro sees an edge only when its gate is open. The gate
+is an ``ICGx8DC_ASAP7_75t_R``. An ``ICGx1`` into the macro's 25 fF clock pin
+gives about 357 ps of slew at SS, past the 320 ps limit and past the end of
+the macro's tables. The gate's enable is taken from flops of the stage that
+issues the access, so it is settled long before the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - gate enable
+     - source
+   * - tag way w
+     - a tag read in P1, when no tag write holds the banks, or a tag write
+       of way w in P3
+     - P1 and P3 flops; equal to the bank enable
+   * - data group g
+     - a P3 read or write in group g, a walk op in P3, or the second cycle
+       of a merge in group g in P4
+     - P3 and P4 flops; the bank enable plus the walk's other group
+
+The drain walk picks the way of its write-back in the drain decision loop in
+P3, so a gate enable that waited for it would put the group select of every
+op on that loop. Both data groups are therefore opened for a walk op in P3,
+while ``ce_in`` stays exact. In the counted run the tag gates open exactly
+when their banks are enabled, group 0 gates open in 2,277 cycles and group 1
+gates in 636. At 2.35 mW per macro that saves an estimated 16.9 mW of the
+macros' clock energy. The figure rests on the macro model, which has no lower
+energy for a deselected macro. A compiled memory that draws less on a clock
+edge with ``ce_in`` low would show less of the saving, so this and every
+power figure that rests on the macro views is an estimate.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+In the baseline the 3,096 flops on ungated clocks cost 3.21 mW, about 1 µW
+each, against 0.14 µW for a flop behind one of the 58 clock gates. The clock
+buffers ahead of the gates take another 1.95 mW. Most of the ungated flops
+are loaded rarely, so they get clock gates through the ``clock_gate``
+wrapper, each gate serving enough flops to pay for itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - baseline power
+     - gates
+     - gate open in the workload
+   * - valid, dirty and LRU rows
+     - 1,408
+     - 1.42 mW
+     - 16, one per eight sets, opened by the set in P2 or the walk's set
+     - 10.5%
+   * - translation entry counts
+     - 300
+     - 0.32 mW
+     - 30, one per entry, opened by a step for that entry or a drain
+     - 28%
+   * - event counters, upper 28 bits
+     - 252
+     - 0.27 mW
+     - 9, opened while the low nibble is ready to carry
+     - 2.5%
+   * - tag words of the walk
+     - 180
+     - 0.19 mW
+     - 1, opened by a walk op in P2
+     - 15%
+
+Together these are 2.2 mW of the baseline, and gating them should save about
+1.8 mW, with a little more from the clock buffers that now sit behind the
+gates. The twelve macro gates also take the place of the leaf buffers that
+drove the macro clock pins, so that switching stops too while a gate is
+closed. The sign-off goals are 62.0 mW for the block and 10.18 mW (90% of
+11.31 mW) for the standard cells, on the same workload.
+
+SRAM clock latency
+~~~~~~~~~~~~~~~~~~
+
+Each macro gate stands where the leaf buffer of its macro stood and hangs on
+the same parent net, so the macros keep about the latency they had. At SS,
+from a 40 ps input slew into 28 fF (the pin and a short wire), the gate
+takes 50.5 ps where the 1.2 leaf buffers took 59.8 ps (``BUFx5``) to 96.6 ps
+(``BUFx2``). At FF the gate takes 25.2 ps against 32.8 to 47.6 ps. The
+macros are therefore clocked up to 46 ps earlier at SS and up to 22 ps
+earlier at FF. The budget before the first layout is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack on the 1.0 layout
+     - budget for the macro clock
+   * - tag read into P2 (setup, SS)
+     - +66.4 ps at sign-off, +115.8 ps after placement
+     - at most 40 ps later than in 1.2
+   * - flops into the macro inputs (setup, SS)
+     - at least +52.2 ps, the block's worst at 1.0 sign-off
+     - at most 50 ps earlier than in 1.2
+   * - flops into the macro inputs (hold, FF)
+     - +9.7 ps worst, after hold buffers
+     - any change is repaired to 10 ps by the flow's hold buffers
+
+An earlier macro clock only adds hold slack at the macro inputs and setup
+slack into P2, and costs setup on the address and data paths into the
+macros, by no more than the 46 ps of the slowest 1.2 leaf. The placement
+constraints of 1.3 give the macro clock pins this latency, because placement
+times ideal clocks and would otherwise see none of the difference.
+
 Protocol models
 ---------------
 
@@ -1231,6 +1394,31 @@ named in its commit. The outline stays as frozen.
 
 Release 1.2 changes no frozen file. Its RTL change is applied as patches
 (see Changes from release 1.1).
+
+Release 1.3 changes no frozen file either. Its RTL is the 1.2 RTL with two
+more patches in ``eco/low_power/``, which ``make lp-src`` applies to a copy of
+the way-disable copy after checking the sums of the files they start from.
+Each change has its reason in sign-off's power check of the 1.2 layout (run
+record Power baseline of release 1.2.1), and the function is unchanged
+(run record Release 1.3 equivalence):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - reason
+   * - ``macro_gates.patch``
+     - a clock gate beside each of the twelve SRAM macros (wrapper
+       ``macro_clock_gate``), enabled from P1, P3 and P4 flops
+     - 29.90 mW of macro clock energy on every edge, while the banks are
+       enabled in 4 to 64% of the cycles (see Power on the workload)
+   * - ``cell_gates.patch``
+     - gates on the valid, dirty and LRU rows (one per eight sets), on each
+       translation entry's count, on the event counters' upper 28 bits and
+       on the walk's tag words
+     - 2,152 flops clocked every cycle but loaded fewer than 4 times in
+       1,000, which took 2.2 mW of the 11.31 mW of standard cells
 
 Changes from release 1.1
 ------------------------
