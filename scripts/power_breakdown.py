@@ -77,7 +77,10 @@ def read_instances(folder):
             except ValueError:
                 raise BreakdownError(f"{path}:{number}: not a number in {numbers}")
             values = (internal, switching, leakage, total)
-            if not name or not cell or not all(math.isfinite(value) and value >= 0 for value in values):
+            # Liberty's internal power tables may hold small negative entries,
+            # so a cell can come out a femtowatt below zero. Anything larger is
+            # taken as a damaged row.
+            if not name or not cell or not all(math.isfinite(value) and value >= -1e-12 for value in values):
                 raise BreakdownError(f"{path}:{number}: bad row {fields}")
             if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
                 raise BreakdownError(f"{path}:{number}: parts do not add up to total_w")

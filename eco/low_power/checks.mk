@@ -14,7 +14,7 @@ LP_LAYOUT ?= lp-pnr-views
 # 1.3 files in place of the 1.2 ones.
 LP_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DIR=$(LP_CHECK_DIR)
 
-.PHONY: lp-models lp-reset-x-check lp-scan-check lp-scan-enable-check lp-slvt-check lp-stage-margins
+.PHONY: lp-models lp-reset-x-check lp-scan-check lp-scan-check-capture-damaged lp-scan-enable-check lp-slvt-check lp-stage-margins
 .PHONY: lp-rc-correlate lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
 .PHONY: lp-handoff lp-handoff-check lp-handoff-record
 
@@ -35,6 +35,13 @@ lp-reset-x-check: lp-src
 lp-scan-check:
 	$(LP_CHECK_MAKE) scan-check SCAN_NETLIST=$(LP_FINAL)/guadiana_ioc.v \
 	  SCAN_REPORT=$(LP_REPORTS)/4_cts_scan_chains.rpt
+
+# The capture check on a bad copy of the 1.3 netlist. Flop 200 of chain 5,
+# which the 1.2 target ties, sits behind an entry gate that is closed in the
+# capture, so the fault goes on flop 198, which the capture clocks.
+lp-scan-check-capture-damaged:
+	$(LP_CHECK_MAKE) scan-check-capture-damaged SCAN_NETLIST=$(LP_FINAL)/guadiana_ioc.v \
+	  SCAN_REPORT=$(LP_REPORTS)/4_cts_scan_chains.rpt CAPTURE_FAULT="5 198"
 
 lp-scan-enable-check:
 	$(LP_CHECK_MAKE) scan-enable-check SCAN_ENABLE_SIGNOFF=$(LP_SIGNOFF_DIR)
