@@ -86,7 +86,12 @@ Results
 Sign-off's run of the first layout ended ``SIGNOFF FAIL`` on two checks
 that are not ours. The faults check found no bench item that failed with
 ``merge_gate_closed`` or ``walk_tag_gate_closed`` applied, and the record
-check could not run, since ``runs/signoff.csv`` has no row of the level. Its slack and
+check could not run, since ``runs/signoff.csv`` had no row of the level.
+That run was started by a ``make -n signoff``, which runs the recipe's
+sign-off command because the recipe also calls make, and the faults' ``make
+lp-src`` inherited the dry-run flag and rebuilt nothing, so the bench ran on
+the unfaulted copy. Run alone (``--only faults``) and in the record run of
+the second layout, both faults failed the bench as planted. Its slack and
 electrical checks passed, with setup +73.3 ps at SS, hold +8.3 ps at FF and
 59.6 mW against the 62.0 mW goal.
 
