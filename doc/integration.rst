@@ -9,6 +9,21 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
+Release 1.3, a lower-power layout of the same function, is built and has
+passed sign-off in a working-tree run, but it is not released, because the
+flow's RC correlation fails on its layout (run record RC correlation on the
+1.3 layout). When it is, it replaces 1.2.1 without a change at the chip. Its
+outline, pins, pin order, macro places, supply pins, M7 reservation, modes,
+clocks and constraints are those of 1.2, and sign-off's frozen check holds
+the pins, the pin order and the outline to the 1.2 DEF. Every one of the
+2,558 pin definitions of its abstract equals 1.2's, shapes included, while
+the obstructions under the M7 stripes follow the new cells and wires. The
+chip therefore gets new GDS, DEF, netlists, SPEF and timing models, and the
+same SDC files, pins and abstract pins. Its power on the workload falls from
+79.2 to 59.6 mW, which the chip's power and drop budgets may take up, and
+its setup slack at SS rises from +28.9 to +74.3 ps. The models of 1.3 have
+not yet been held to sign-off's timing of its final layout.
+
 This is release 1.2.1. It keeps every cell, pin and wire of release 1.2, and
 times ``scan_en`` in the shift mode with a settle bound (see Scan), so the
 shift SDC and the models of the package are new. Release 1.2 added the

@@ -274,6 +274,24 @@ marked ideal.
      - none
      - not run
      - cells 10,202 (unchanged)
+   * - ``low_power_flow`` (1.3 flow, working tree over ``497b60d``)
+     - routed, two runs; the second aims the repair after the tree at 55 ps
+     - +62.1 and +69.5 (routed, flow's extraction)
+     - 0
+     - +7.2 and +10.1
+     - none (161 gcell edges over the adjusted capacity, all with free
+       tracks)
+     - router 0
+     - cells 10,448 and 10,452
+   * - ``low_power_record`` (the second 1.3 layout, working tree over
+       ``bd95c33``)
+     - whole sign-off of the low-power level with ``--record``, SIGNOFF PASS
+     - +74.3 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,291
 
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
@@ -281,4 +299,6 @@ layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``rc_correlation``, ``handoff_views``, ``handoff_package``,
 ``views_flat_compare``, ``timing_margins``, ``views_signoff_bound``,
 ``abstract_check``, ``m7_trial_route``, ``way_disable_bench``,
-``scan_capture``, ``mutant_draws`` and ``views_scan_enable``.
+``scan_capture``, ``mutant_draws``, ``views_scan_enable``,
+``power_baseline``, ``low_power_rtl``, ``low_power_equivalence``,
+``low_power_checks`` and ``low_power_rc``.
