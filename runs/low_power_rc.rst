@@ -4,10 +4,13 @@ RC correlation on the 1.3 layout
 The flow's second measured result, global route against extraction, fails on
 the 1.3 layout. It needs 95% of the 1,000 worst endpoints within 5% and the
 two WNS figures within 15 ps. The first two runs below use the 1.3 flow's
-databases of its second run (routed DEF ``69a5d35ea7fe``), and all three use
+databases of its second run (routed DEF ``69a5d35ea7fe``), and every run uses
 ``make lp-rc-correlate``,
-which repeats the flow's global route with the 1.3 settings and gave the
-flow's own guide file back byte for byte.
+which repeats the flow's global route with the settings of the run and gave
+the flow's own guide file back byte for byte. Three different attempts, each
+from a cause read in the paths, did not bring it within the bars, so the
+miss stands in ``signoff/pending`` and release 1.3 goes on from the layout of
+the committed flow, the first row's.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +34,18 @@ flow's own guide file back byte for byte.
      - 981 (98.1%)
      - +71.3 ps, +47.4 ps, 23.9 ps apart
      - FAIL
+   * - the committed table with clock nets priced apart at global route
+       (``LP_CLOCK_RC=1``), on the layout that the flow gave with it
+       (routed DEF ``0db264c81975``, ``build/low_power/pnr`` of that run,
+       kept as ``build/low_power/pnr_clock_rc``)
+     - 950 (95.0%)
+     - +64.3 ps, +33.4 ps, 30.9 ps apart
+     - FAIL
+   * - the same estimate on the first row's layout (not a result of the
+       flow, which estimated that layout with the committed table)
+     - 961 (96.1%)
+     - +69.6 ps, +56.0 ps, 13.6 ps apart
+     - (PASS)
 
 The refit moves every layer by less than 8% (M2 capacitance 0.1615 to
 0.1745 fF/µm, M6 resistance 13.0 to 14.6 Ω/µm, clock wires 0.1534 to
@@ -56,6 +71,62 @@ the same enables, so the spacing is not what the estimate misses there. That
 run's margins were +108.7, +51.6, +47.0 and +68.1 ps. It was a trial, and
 the committed flow keeps the rule.
 
-The next attempt prices clock nets apart from signal nets in the global
-route estimate of the 1.3 flow, from the fit's clock rows, and measures the
-correlation and the stage margins again on the layout it gives.
+Clock nets priced apart
+-----------------------
+
+The third attempt prices clock nets apart from signal nets in the
+global-route estimate, as the placement estimate already does with
+``set_wire_rc -clock``. The fit extracted the first row's layout, repeated
+its global route and priced each net with the committed table from the
+lengths that the estimate counts (``eco/low_power/fit_clock_rc.py``). It
+ran as ``make rc-extract rc-estimate`` with the 1.3 variables and the
+script by hand; ``make lp-rc-clock-fit`` now holds those steps:
+
+.. code-block:: text
+
+   nets     count    wire_um  R ext/est  C ext/est  R median err  C median err
+   clock     2699    82907.9     0.9363     0.8565         +3.9%        +21.0%
+   signal   72698  1025000.8     1.0137     1.0013         -2.3%         -0.6%
+
+The table prices signal nets right and clock nets 17% high in capacitance
+and 6% in resistance. ``eco/low_power/clock_rc.tcl`` multiplies every clock
+net's resistance and capacitance by those two ratios
+(``eco/low_power/clock_rc_scale.tcl``) after each global-route estimate: it
+writes the estimate of each corner as SPEF, scales the clock nets' part and
+reads that part back. With ``LP_CLOCK_RC=1`` the 1.3 flow uses it as its
+``LAYER_PARASITICS_FILE`` and the correlation uses it as the estimate; the
+flow logged ``FLW-1342`` for 2,700 clock nets at each of the three
+estimates of its global-route stage.
+
+On the first row's layout the new estimate moves the worst endpoints as
+foreseen: the fill-buffer gate enables come within 14.8 ps of extraction
+and the WNS figures within 13.6 ps (last row). The flow run with it
+(``make lp-pnr-views LP_CLOCK_RC=1``, clock tree onwards, into the same
+folder, which was then set aside) gave another layout, whose stage margins
+were +108.7, +51.6, +33.4 and +57.9 ps, all met. Its correlation failed
+further off. The estimate's worst endpoints there are
+``u_xlat_table.down_pointer_q[4]`` to ``u_pipe_ctrl.p3_codeword[47,48,52]``,
+data paths that the estimate puts 68 ps (8%) slower than extraction does:
+seven nets along the path carry 9 to 32% more capacitance in the estimate
+(16.9 against 14.3 fF on the first, 17.3 against 13.3 on a buffer's output).
+On the first row's layout the same endpoints were reached from
+``u_pipe_ctrl.p2_kind[2]`` within 3.6%. Why the global route of this run
+prices those nets so high was not found; the signal nets as a whole agree
+within 0.2% on the first row's layout. The layout of this run was not
+signed off.
+
+Outcome
+-------
+
+The three attempts left the WNS figures 25.7, 23.9 and 30.9 ps apart, so
+the miss is listed in ``signoff/pending`` under ``lp-rc-correlate`` with the
+first row's figures, the best of the committed flow. ``make signoff`` still
+runs the check and prints its verdict; ``lp-own-checks`` reports it as open
+and fails on any other miss. That reading of the pending list was run on
+bad inputs once each (``make lp-run-checks``): a listed check that passed
+(``lp-stage-margins``, exit 2, "passed, but ... lists it: remove its row"),
+a listed check that failed without writing ``result FAIL`` (the stage
+margins against a 100 ps final margin, exit 2, "does not cover it"), and
+the correlation with its row taken out (exit 2); with the row it printed
+"OPEN, every failure is pending" and exit 0. The committed flow keeps the
+1.0 table and the non-default rule, and ``LP_CLOCK_RC`` stays off.

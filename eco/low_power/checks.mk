@@ -15,8 +15,8 @@ LP_LAYOUT ?= lp-pnr-views
 LP_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DIR=$(LP_CHECK_DIR)
 
 .PHONY: lp-models lp-reset-x-check lp-scan-check lp-scan-check-capture-damaged lp-scan-enable-check lp-slvt-check lp-stage-margins
-.PHONY: lp-rc-correlate lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
-.PHONY: lp-handoff lp-handoff-check lp-handoff-record
+.PHONY: lp-rc-correlate lp-rc-clock-fit lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
+.PHONY: lp-run-checks lp-handoff lp-handoff-check lp-handoff-record
 
 # Timing models of both modes on sign-off's parasitics
 # 7_eco is the database that the final folder is written from.
@@ -58,13 +58,30 @@ lp-stage-margins:
 
 # Global route against extraction on the 1.3 databases
 # The global route is repeated with the 1.3 settings, and must give the
-# flow's own guides.
+# flow's own guides. The estimate is the one that the flow ran with
+# (LP_RC_TABLE in eco/low_power/pnr.mk).
 LP_RC_DIR ?= $(LP_CHECK_DIR)/rc
+LP_RC_ARGS = RC_DEF=$(LP_RESULTS)/6_final.def \
+  RC_CTS_ODB=$(LP_RESULTS)/4_cts.odb RC_CTS_SDC=$(LP_RESULTS)/4_cts.sdc RC_FLOW_GUIDE=$(LP_RESULTS)/route.guide \
+  'RC_FLOW_MAKE=$$(LP_PNR_MAKE)'
 
 lp-rc-correlate:
-	$(LP_CHECK_MAKE) rc-correlate RC_DIR=$(LP_RC_DIR) RC_DEF=$(LP_RESULTS)/6_final.def \
-	  RC_CTS_ODB=$(LP_RESULTS)/4_cts.odb RC_CTS_SDC=$(LP_RESULTS)/4_cts.sdc RC_FLOW_GUIDE=$(LP_RESULTS)/route.guide \
-	  RC_CONFIG='$(LP_CONFIG) flow/config.mk' 'RC_FLOW_MAKE=$$(LP_PNR_MAKE)'
+	$(LP_CHECK_MAKE) rc-correlate RC_DIR=$(LP_RC_DIR) $(LP_RC_ARGS) \
+	  RC_CONFIG='$(LP_CONFIG) flow/config.mk $(LP_RC_FILES)' RC_TABLE=$(LP_RC_TABLE)
+
+# Clock scale factors of the third correlation attempt
+# (eco/low_power/clock_rc_scale.tcl), from extraction of the 1.3 layout as it
+# stands and the lengths that its global route gives. Not part of make: the
+# committed file names the layout it came from, which was the 1.3 flow's with
+# the 1.0 table.
+LP_RC_FIT_DIR ?= $(LP_DIR)/rc_clock_fit
+
+lp-rc-clock-fit:
+	$(LP_CHECK_MAKE) rc-extract rc-estimate RC_DIR=$(LP_RC_FIT_DIR) $(LP_RC_ARGS) \
+	  RC_CONFIG='$(LP_CONFIG) flow/config.mk'
+	python3 $(LP_SCRIPTS)/fit_clock_rc.py $(LP_RC_FIT_DIR)/work/nets.tsv $(LP_RC_FIT_DIR)/work/nets_estimate.tsv \
+	  --table flow/rc/fitted_rc.tcl --source $(LP_RESULTS)/6_final.def \
+	  --out $(LP_SCRIPTS)/clock_rc_scale.tcl --report $(LP_RC_FIT_DIR)/clock_fit.rpt
 
 lp-abstract-check:
 	$(LP_CHECK_MAKE) abstract-check ABSTRACT_LEF=$(LP_FINAL)/guadiana_ioc.lef \
@@ -87,9 +104,36 @@ LP_OWN_CHECKS += lp-reset-x-check lp-scan-check lp-scan-enable-check lp-slvt-che
 lp-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory lp-models || { echo "lp-own-checks: lp-models failed"; status=1; }; \
+	$(MAKE) --no-print-directory lp-run-checks || status=1; \
+	exit $$status
+
+# A check with a row in signoff/pending, keyed by its target's name, runs and
+# prints all the same. Its failure leaves the result open, as sign-off does
+# with its own rows, only where the check wrote its verdict file
+# (LP_VERDICTS, TARGET:FILE) and that file holds the line "result FAIL"; a
+# check that stops without that verdict fails. A listed check that passes
+# fails too, since its row must then go.
+PENDING_FILE ?= signoff/pending
+LP_VERDICTS = lp-rc-correlate:$(LP_RC_DIR)/work/correlation.txt
+
+lp-run-checks:
+	@status=0; open=""; \
 	for check in $(LP_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "lp-own-checks: $$check failed"; status=1; }; \
+	  listed=$$(awk -v key=$$check '$$1 == key { $$1 = ""; sub(/^ +/, ""); print }' $(PENDING_FILE) 2>/dev/null); \
+	  verdict=$$(printf '%s\n' $(LP_VERDICTS) | awk -F: -v key=$$check '$$1 == key { print $$2 }'); \
+	  if [ -n "$$verdict" ]; then rm -f "$$verdict"; fi; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ -n "$$listed" ]; then echo "lp-own-checks: $$check passed, but $(PENDING_FILE) lists it: remove its row"; status=1; fi; \
+	  elif [ -n "$$listed" ] && [ -n "$$verdict" ] && grep -q -x -F "result FAIL" "$$verdict" 2>/dev/null; then \
+	    echo "lp-own-checks: $$check failed, pending: $$listed"; open="$$open $$check"; \
+	  elif [ -n "$$listed" ]; then \
+	    echo "lp-own-checks: $$check failed without the verdict \"result FAIL\" in $${verdict:-a verdict file}, so its row in $(PENDING_FILE) does not cover it"; status=1; \
+	  else \
+	    echo "lp-own-checks: $$check failed"; status=1; \
+	  fi; \
 	done; \
+	if [ $$status -eq 0 ] && [ -n "$$open" ]; then echo "lp-own-checks: OPEN, every failure is pending:$$open"; fi; \
+	if [ $$status -eq 0 ] && [ -z "$$open" ]; then echo "lp-own-checks: PASS"; fi; \
 	exit $$status
 
 # Hand-off package of 1.3, and its check

@@ -10,6 +10,16 @@ LP_PNR_THREADS ?= $(PNR_THREADS)
 LP_CONFIG       = eco/low_power/config.mk
 LP_SCRIPTS      = eco/low_power
 
+# Wire parasitics of the estimates
+# The flow takes the 1.0 table (flow/rc/fitted_rc.tcl). LP_CLOCK_RC=1 runs
+# the third attempt at the RC correlation instead, in which the global-route
+# estimate prices clock nets apart (eco/low_power/clock_rc.tcl): it left the
+# correlation further off on the layout it gave, so it is not the flow's
+# setting (runs/low_power_rc.rst). Give such a run an LP_PNR_DIR of its own.
+LP_CLOCK_RC ?= 0
+LP_RC_TABLE = $(if $(filter 1,$(LP_CLOCK_RC)),$(LP_SCRIPTS)/clock_rc.tcl,flow/rc/fitted_rc.tcl)
+LP_RC_FILES = $(if $(filter 1,$(LP_CLOCK_RC)),flow/rc/fitted_rc.tcl $(LP_SCRIPTS)/clock_rc.tcl $(LP_SCRIPTS)/clock_rc_scale.tcl)
+
 LP_RESULTS = $(LP_PNR_DIR)/results/asap7/guadiana_ioc/base
 LP_REPORTS = $(LP_PNR_DIR)/reports/asap7/guadiana_ioc/base
 LP_FINAL   = $(LP_PNR_DIR)/final
@@ -22,7 +32,8 @@ LP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)
   WORK_HOME=$(abspath $(LP_PNR_DIR)) TECH_DIR=$(abspath $(TECH_DIR)) \
   PNR_NETLIST=$(abspath $(LP_PNR_NETLIST)) PNR_SDC=$(abspath $(LP_PNR_SDC)) \
   RELEASED_PIN_PLACEMENT=$(abspath $(LP_PIN_PLACEMENT)) \
-  NUM_CORES=$(LP_PNR_THREADS) OPENROAD_EXE=$(PNR_EXE)
+  NUM_CORES=$(LP_PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  $(if $(filter 1,$(LP_CLOCK_RC)),LAYER_PARASITICS_FILE=$(abspath $(LP_SCRIPTS)/clock_rc.tcl))
 
 .PHONY: lp-pnr-synth lp-pnr-floorplan lp-pnr-global-place lp-pnr-place lp-pnr-cts lp-pnr-grt lp-pnr-route
 .PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
@@ -74,7 +85,7 @@ lp-pnr-grt: lp-pnr-cts
 	$(PNR_STAGE) $(LP_RESULTS)/5_1_grt.sum \
 	  $(LP_RESULTS)/4_cts.odb $(LP_RESULTS)/4_cts.sdc $(LP_CONFIG) flow/config.mk@Finishing tools/pnr.mk \
 	  tools/pnr_repair.tcl $(PNR_SCRIPTS)/global_route_setup.tcl $(PNR_SCRIPTS)/global_route_report.tcl \
-	  $(PNR_SCRIPTS)/clock_report.tcl $(PNR_SCRIPTS)/stage_report.tcl -- \
+	  $(PNR_SCRIPTS)/clock_report.tcl $(PNR_SCRIPTS)/stage_report.tcl $(LP_RC_FILES) -- \
 	  $(LP_PNR_MAKE) do-5_1_grt
 
 # Detailed route, antennas and filler cells
