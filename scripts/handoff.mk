@@ -10,6 +10,11 @@ HANDOFF_MODELS  ?= $(LP_MODELS_DIR)
 HANDOFF_MODELS_TARGET ?= lp-models
 HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
+# Files of the repository that the package takes in place of the 1.0 flow's
+# (REPOSITORY_FILES in scripts/handoff_manifest.py), as PACKAGE_NAME:KIND:FILE:
+# the 1.3 flow's own stage margins and RC correlation records
+HANDOFF_REPOSITORY_FILES ?= flow/runs/stage_margins.rst:stage_margins:runs/low_power_stage_margins.rst \
+  flow/runs/rc_correlation.rst:rc_correlation:runs/low_power_rc.rst
 
 .PHONY: handoff handoff-models handoff-check handoff-compare handoff-record
 
@@ -46,7 +51,8 @@ handoff: tech-check $(HANDOFF_LAYOUT) $(HANDOFF_MODELS_TARGET)
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --models $(HANDOFF_MODELS) \
 	  --tech $(TECH_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF) --signoff-config $(HANDOFF_SIGNOFF_CONFIG) \
-	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)"
+	  --command "$(strip $(HANDOFF_COMMAND))" --threads "PNR_THREADS=$(PNR_THREADS) THREADS=$(THREADS)" \
+	  $(foreach file,$(HANDOFF_REPOSITORY_FILES),--repository-file $(subst :, ,$(file)))
 
 # Package against its manifest, its SDC read in OpenROAD, then the views check
 # on the package's own copies

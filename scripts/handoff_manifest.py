@@ -118,6 +118,10 @@ def main():
     parser.add_argument("--repository", default=".")
     parser.add_argument("--command", required=True, help="the make command that built the package")
     parser.add_argument("--threads", required=True, help="thread settings of the flow")
+    parser.add_argument("--repository-file", nargs=3, action="append", default=[],
+                        metavar=("NAME", "KIND", "SOURCE"),
+                        help="a file of the repository for the package, in place of the entry of the same "
+                             "package name, or added; repeatable")
     args = parser.parse_args()
 
     spef = {corner: os.path.join(args.signoff, "parasitics", f"{corner}.spef") for corner in SPEF_CORNERS}
@@ -134,7 +138,12 @@ def main():
     entries += [(name, kind, os.path.join(args.models, source)) for name, kind, source in MODEL_FILES]
     entries += [(f"{TOP}_{mode}.sdc", f"sdc_{mode}", os.path.join(args.package, f"{TOP}_{mode}.sdc")) for mode in MODES]
     entries += [(name, kind, os.path.join(args.tech, source)) for name, kind, source in TECH_FILES]
-    entries += [(name, kind, os.path.join(args.repository, source)) for name, kind, source in REPOSITORY_FILES]
+    repository_files = list(REPOSITORY_FILES)
+    for name, kind, source in args.repository_file:
+        if kind not in {entry_kind for _, entry_kind, _ in REPOSITORY_FILES}:
+            sys.exit(f"handoff_manifest: --repository-file {name}: kind {kind} is not a repository file's kind")
+        repository_files = [entry for entry in repository_files if entry[0] != name] + [(name, kind, source)]
+    entries += [(name, kind, os.path.join(args.repository, source)) for name, kind, source in repository_files]
     missing = [source for _, _, source in entries if not os.path.isfile(source) or not os.path.getsize(source)]
     if missing:
         sys.exit("handoff_manifest: missing or empty: " + ", ".join(missing))

@@ -161,6 +161,8 @@ lp-pnr-pictures:
 	  PICTURE_FILE=$(abspath $(LP_REPORTS)/congestion.png) PICTURE_WIDTH=$(PICTURE_WIDTH)
 
 # Setup margin at each checkpoint of this run, against the specification's
-# Timing budget, into the reports
+# Timing budget, into the run record that the 1.3 package carries, and
+# sign-off's slack where MARGIN_SIGNOFF names the report of a run
 lp-pnr-margins:
-	tclsh scripts/stage_margins.tcl $(LP_REPORTS) $(LP_REPORTS)/stage_margins.rst $(STAGE_MARGINS)
+	tclsh scripts/stage_margins.tcl $(LP_REPORTS) runs/low_power_stage_margins.rst $(STAGE_MARGINS) \
+	  $(if $(MARGIN_SIGNOFF),signoff:$(MARGIN_SIGNOFF))
