@@ -292,6 +292,17 @@ marked ideal.
      - none
      - 0 beyond a stock block's, router 0
      - cells 10,291
+   * - ``low_power_rc`` (third correlation attempt, ``LP_CLOCK_RC=1`` on the
+       flow of ``ed06234``, rejected)
+     - routed from the clock tree on, with clock nets priced apart at global
+       route; RC correlation 95.0%, WNS 30.9 ps apart
+     - +57.9 (routed, flow's extraction); +33.4 at global route
+     - 0
+     - +10.5
+     - none (166 entries in the congestion report, as in the committed
+       layout's)
+     - router 0
+     - cells 10,374
 
 The records without a row judge a check, a view or a package rather than a
 layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
@@ -301,4 +312,4 @@ layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``abstract_check``, ``m7_trial_route``, ``way_disable_bench``,
 ``scan_capture``, ``mutant_draws``, ``views_scan_enable``,
 ``power_baseline``, ``low_power_rtl``, ``low_power_equivalence``,
-``low_power_checks`` and ``low_power_rc``.
+``low_power_checks`` and ``low_power_stage_margins``.
