@@ -167,7 +167,8 @@ and the abstract. The other eleven differ for these reasons:
      - the new figures, the shift checks and the sums of the changed bench
        and constraints
 
-The manifest is committed as ``runs/handoff_manifest.tsv``, and the 1.2
+The manifest was committed as ``runs/handoff_manifest.tsv`` (kept as
+``runs/handoff_manifest_1.2.1.tsv`` since release 1.3), and the 1.2
 manifest stays as ``runs/handoff_manifest_1.2.tsv``.
 
 Not run
