@@ -292,6 +292,16 @@ marked ideal.
      - none
      - 0 beyond a stock block's, router 0
      - cells 10,291
+   * - ``release_1_3`` (``d0f4efb``, the 1.3 layout of the committed flow)
+     - whole sign-off of the low-power level with ``make signoff`` beside
+       the lock, SIGNOFF PASS with the record check, own checks open on the
+       RC correlation alone, then the hand-off package and its check
+     - +74.3 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - none
+     - 0 beyond a stock block's, router 0
+     - cells 10,291
    * - ``low_power_rc`` (third correlation attempt, ``LP_CLOCK_RC=1`` on the
        flow of ``ed06234``, rejected)
      - routed from the clock tree on, with clock nets priced apart at global
