@@ -1,19 +1,21 @@
 # Low power: the RTL of release 1.3 as patches on the patched RTL of release
-# 1.2; include after eco/way_disable.mk
+# 1.2, the clock gating first and the repairs of 1.3.1 after it; include after
+# eco/way_disable.mk
 #
 # The patches apply to a copy of the way-disable copy, and only to files
 # whose sums are in base.sha256, so a changed 1.2 source stops the build.
 
 LP_DIR      ?= build/low_power
 LP_SRC       = $(LP_DIR)/src
-LP_PATCHES   = eco/low_power/macro_gates.patch eco/low_power/cell_gates.patch
+LP_REPAIRS   = eco/low_power/repairs.patch
+LP_PATCHES   = eco/low_power/macro_gates.patch eco/low_power/cell_gates.patch $(LP_REPAIRS)
 LP_BASE      = eco/low_power/base.sha256
 LP_DESIGN    = $(LP_DIR)/design.json
 LP_FILES     = $(addprefix $(LP_SRC)/,$(shell python3 -c 'import json; files = json.load(open("design.json"))["files"]; \
   files.insert(files.index("rtl/clock_gate.sv") + 1, "rtl/macro_clock_gate.sv"); print(" ".join(files))'))
 LP_SYNTH_DIR = $(LP_DIR)/synth
 
-.PHONY: lp-src lp-synth lp-bench
+.PHONY: lp-src lp-ref-src lp-synth lp-bench
 
 $(LP_SRC)/inputs.sha256: $(WAY_DESIGN) FORCE
 	@mkdir -p $(@D)
@@ -32,6 +34,23 @@ $(LP_DESIGN): $(LP_SRC)/inputs.sha256
 	mv $@.new $@
 
 lp-src: $(LP_DESIGN)
+
+# The 1.2 RTL with the repairs alone, the reference of the gating proof
+LP_REF_SRC   = $(LP_DIR)/ref_src
+LP_REF_FILES = $(addprefix $(LP_REF_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+$(LP_REF_SRC)/inputs.sha256: $(WAY_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(LP_BASE) $(LP_REPAIRS) $(WAY_SRC)/rtl/*.sv; } | sed 's#$(WAY_SRC)/##' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_REF_SRC)/rtl/guadiana_ioc.sv: $(LP_REF_SRC)/inputs.sha256
+	cd $(WAY_SRC) && sha256sum --check --strict --quiet $(CURDIR)/$(LP_BASE)
+	rm -rf $(LP_REF_SRC)/rtl
+	cp -r $(WAY_SRC)/rtl $(LP_REF_SRC)/
+	patch --directory=$(LP_REF_SRC) --strip=1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $(LP_REPAIRS)
+
+lp-ref-src: $(LP_REF_SRC)/rtl/guadiana_ioc.sv
 
 # Netlist of the 1.3 RTL through the frozen synthesis script, the start of
 # the 1.3 layout
