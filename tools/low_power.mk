@@ -1,7 +1,7 @@
 # Equivalence of release 1.3; include after eco/low_power.mk
 
 LP_EQ_MACROS = $(foreach macro,$(SRAM_MACROS),$(macro)/clk/ce_in)
-LP_EQ_GOLDEN_FILES := $(WAY_FILES)
+LP_EQ_GOLDEN_FILES := $(LP_REF_FILES)
 
 .PHONY: lp-eq lp-eq-rtl lp-eq-rtl-damaged lp-eq-final
 
@@ -23,7 +23,7 @@ lp-eq: lp-synth
 lp-eq-final: lp-pnr-eco
 	$(MAKE) --no-print-directory lp-eq EQ_NETLIST=$(LP_FINAL)/$(TOP).v
 
-# 1.3 netlist against the 1.2 RTL
+# 1.3 netlist against the 1.2 RTL with the 1.3.1 repairs
 # The checker refuses the 1.3 RTL as a candidate (a reference holds word
 # cells with parameters), so the 1.3 netlist stands in for it, and lp-eq
 # closes the chain. It reads a library clock gate as the enable of the flops
@@ -38,7 +38,7 @@ LP_RTL_EQ_NETLIST ?= $(LP_SYNTH_DIR)/$(TOP).v
 LP_RTL_EQ_STAGES  ?= $(LP_SYNTH_DIR)/stages
 LP_EQ_RENAMES      = tools/low_power.renames
 
-$(LP_RTL_EQ_DIR)/inputs.sha256: FORCE
+$(LP_RTL_EQ_DIR)/inputs.sha256: $(LP_REF_SRC)/rtl/guadiana_ioc.sv FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum tools/low_power.mk tools/guadiana_ioc.eq.yaml tools/remove_outputs.py tools/fold_macro_gates.py \
 	     tools/rename_registers.py $(LP_EQ_RENAMES) \
