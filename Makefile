@@ -33,7 +33,7 @@ include tools/way_disable.mk
 help:
 	@echo "make ci          what CI runs: sign-off of lock, design and bench on the frozen RTL, and of design,"
 	@echo "                 bench, coverage and mutants on the RTL of 1.3; the 1.3 flow through placement with"
-	@echo "                 its floorplan check, equivalence and early sign-off"
+	@echo "                 its placed-block gate, floorplan check, equivalence and early sign-off"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make pnr-views   the LEF abstract and the flow's first Liberty models in build/pnr/final"
@@ -84,7 +84,8 @@ ci-way: way-src
 	signoff run $(WAY_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(CI_DIR)/way_signoff
 
 # Release 1.3: the function checks on its RTL, and its flow through placement
-# with the floorplan check, the placed netlist's proof and early sign-off
+# with the placed-block gate, the floorplan check, the placed netlist's proof
+# and early sign-off
 LP_SIGNOFF_CONFIG = signoff/guadiana_ioc_low_power.toml
 LP_SIGNOFF_DIR    = build/signoff/guadiana_ioc_low_power
 LP_PLACED_NETLIST := $(CI_DIR)/lp_3_place.v
@@ -93,6 +94,7 @@ ci-lp: lp-src
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(CI_DIR)/lp_signoff
 
 lp-pnr-ci: lp-pnr-place
+	$(MAKE) --no-print-directory lp-pnr-gate
 	$(MAKE) --no-print-directory lp-pnr-check LP_CHECK_DEFS=$(LP_RESULTS)/3_place.def
 
 $(LP_PLACED_NETLIST): lp-pnr-place scripts/def_netlist.tcl

@@ -36,7 +36,7 @@ LP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)
   $(if $(filter 1,$(LP_CLOCK_RC)),LAYER_PARASITICS_FILE=$(abspath $(LP_SCRIPTS)/clock_rc.tcl))
 
 .PHONY: lp-pnr-synth lp-pnr-floorplan lp-pnr-global-place lp-pnr-place lp-pnr-cts lp-pnr-grt lp-pnr-route
-.PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
+.PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-gate lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
 
 # Netlist and constraints into the first database
 lp-pnr-synth: lp-synth $(TECH_DIR)/tech.mk
@@ -118,6 +118,14 @@ lp-pnr-views: lp-pnr-eco
 	  constraints/func.sdc $(LP_CONFIG) flow/config.mk flow/orfs.mk $(PNR_SCRIPTS)/views.tcl \
 	  $(PNR_SCRIPTS)/liberty_derate.py -- \
 	  $(LP_PNR_MAKE) guadiana-views VIEWS_SDC=$(abspath constraints/func.sdc)
+
+# Placed-block gate of 1.0 (flow/scripts/placed_gate.tcl) on the 1.3 placed
+# DEF, or on LP_GATE_DEF with LP_GATE_SDC. The constraints are the placement
+# ones of 1.3, whose SRAM clock latencies name the macro pins by pattern.
+LP_GATE_DEF ?= $(LP_RESULTS)/3_place.def
+LP_GATE_SDC ?= $(LP_PNR_SDC)
+lp-pnr-gate:
+	$(LP_PNR_MAKE) guadiana-gate GATE_DEF=$(abspath $(LP_GATE_DEF)) GATE_SDC=$(abspath $(LP_GATE_SDC))
 
 # Layout check with the macro clock drivers, on the tree's DEF and the routed one
 LP_CHECK_DEFS ?= $(LP_RESULTS)/4_cts.def $(LP_FINAL)/guadiana_ioc.def
