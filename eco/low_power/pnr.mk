@@ -36,7 +36,7 @@ LP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)
   $(if $(filter 1,$(LP_CLOCK_RC)),LAYER_PARASITICS_FILE=$(abspath $(LP_SCRIPTS)/clock_rc.tcl))
 
 .PHONY: lp-pnr-synth lp-pnr-floorplan lp-pnr-global-place lp-pnr-place lp-pnr-cts lp-pnr-grt lp-pnr-route
-.PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-gate lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
+.PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-gate lp-pnr-gate-damaged lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
 
 # Netlist and constraints into the first database
 lp-pnr-synth: lp-synth $(TECH_DIR)/tech.mk
@@ -126,6 +126,44 @@ LP_GATE_DEF ?= $(LP_RESULTS)/3_place.def
 LP_GATE_SDC ?= $(LP_PNR_SDC)
 lp-pnr-gate:
 	$(LP_PNR_MAKE) guadiana-gate GATE_DEF=$(abspath $(LP_GATE_DEF)) GATE_SDC=$(abspath $(LP_GATE_SDC))
+
+# The gate on two bad copies of its inputs. One is the placement constraints
+# with one more SRAM clock latency, whose pattern is written with the
+# hierarchy separators that the flat placed netlist no longer has. The other
+# is the placed DEF with the VSS pin of the reg_clk port buffer, a cell that
+# the 1.3 placement adds, left off its net. It passes only when each run
+# fails on its own fault, with exactly one problem, and gives all four
+# verdicts.
+LP_GATE_DAMAGED_DIR     = $(LP_DIR)/gate_damaged
+LP_GATE_DAMAGED_PATTERN = g_slice*/u_data_slice/g_group*/u_bank/u_sram/clk
+LP_GATE_DAMAGED_PIN     = port_buffer_reg_clk/VSS
+
+# Bad run: name, DEF, SDC, the item that must fail, its problem line
+define lp-gate-damaged-run
+@log=$(LP_GATE_DAMAGED_DIR)/$(1).log; \
+	  $(LP_PNR_MAKE) guadiana-gate GATE_DEF=$(abspath $(2)) GATE_SDC=$(abspath $(3)) > $$log 2>&1; \
+	  status=$$?; echo "== $(1)"; grep -E '^(PASS|FAIL) ' $$log; \
+	  failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $$log | xargs); \
+	  verdicts=$$(grep -c -E '^(PASS|FAIL) ' $$log); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "$(4)" ] && [ $$verdicts -eq 4 ] \
+	    && grep -q -x -F 'FAIL $(4): 1 problem(s)' $$log && grep -q -x -F '  $(5)' $$log; then \
+	    echo "lp-pnr-gate-damaged: $(1) failed $(4) alone, on \"$(5)\""; \
+	  else \
+	    echo "lp-pnr-gate-damaged: FAIL (run $(1), exit $$status, $$verdicts verdicts, items failed: $${failed:-none})"; exit 1; \
+	  fi
+endef
+
+lp-pnr-gate-damaged:
+	@mkdir -p $(LP_GATE_DAMAGED_DIR)
+	@{ cat $(LP_PNR_SDC); echo 'set_clock_latency 29 [get_pins {$(LP_GATE_DAMAGED_PATTERN)}]'; } \
+	  > $(LP_GATE_DAMAGED_DIR)/hierarchical_latency.sdc
+	@ASAP7_PLATFORM=$(ASAP7_PLATFORM) DAMAGE_DEF=$(LP_GATE_DEF) DAMAGE_PIN=$(LP_GATE_DAMAGED_PIN) \
+	  DAMAGE_OUT=$(LP_GATE_DAMAGED_DIR)/loose_supply.def \
+	  openroad -no_init -no_splash -exit -threads 1 $(LP_SCRIPTS)/supply_damage.tcl > $(LP_GATE_DAMAGED_DIR)/damage.log 2>&1 \
+	  || { tail -5 $(LP_GATE_DAMAGED_DIR)/damage.log; echo "lp-pnr-gate-damaged: FAIL (the DEF copy could not be written)"; exit 1; }
+	$(call lp-gate-damaged-run,hierarchical_latency,$(LP_GATE_DEF),$(LP_GATE_DAMAGED_DIR)/hierarchical_latency.sdc,constraint_names,get_pins $(LP_GATE_DAMAGED_PATTERN))
+	$(call lp-gate-damaged-run,loose_supply,$(LP_GATE_DAMAGED_DIR)/loose_supply.def,$(LP_GATE_SDC),supply,$(LP_GATE_DAMAGED_PIN) is unconnected)
+	@echo "lp-pnr-gate-damaged: PASS (both planted faults caught, each alone)"
 
 # Layout check with the macro clock drivers, on the tree's DEF and the routed one
 LP_CHECK_DEFS ?= $(LP_RESULTS)/4_cts.def $(LP_FINAL)/guadiana_ioc.def
