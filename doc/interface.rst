@@ -263,8 +263,9 @@ contention issues at its acceptance edge, so a load hit is loaded at edge 4
 and sampled at edge 5. That is the 5-cycle load-hit limit, with nothing to
 spare. An OP_ERROR request goes through the pipeline like a load hit and
 changes no line, translation entry or counter. A RETRANSLATE answer does the
-same. The request was not performed, and the fabric must translate its page
-again before it presents the request anew.
+same, apart from a hand-over that the store made before the shootdown (see
+Shootdowns). The request was not performed, and the fabric must translate its
+page again before it presents the request anew.
 
 Responses leave in acceptance order, except that a load that misses is
 answered when its fill passes the pipeline. Younger requests can be answered before it.
@@ -398,9 +399,22 @@ on the host request channel and the snoop response channel together, transfer
 in the order in which the block decided them. Messages for different lines
 transfer in any order.
 
-``host_rsp_ready`` is high, outside a core reset, unless both fill buffers hold
-fills that have not yet been written. A fill leaves its buffer within a few
-cycles, because only a tag correction goes ahead of a fill in the pipeline.
+``host_rsp_ready`` is high, outside a core reset, unless both fill buffers are
+taken. Every FILL takes a buffer for the cycle after its transfer, even one
+that is then dropped, and a FILL that completes a miss keeps it until its fill
+is written. ``host_rsp_ready`` can therefore fall for a cycle while only one
+good fill waits.
+
+A FILL that transfers at edge 0 issues at edge 2 at the earliest and at edge 7
+at the latest, so its tag word is written at edge 5 to 10 (none after
+``host_rsp_error``) and the load it answers has its response register loaded at
+edge 6 to 11. Fills issue lowest tag first, behind a tag correction and behind
+device requests to their set in the first three stages. In the worst case a
+device request to the set of both fills issues at edge 1, and the other
+buffer's fill, with a lower tag and a merge, goes first and leaves the slot
+behind it empty. A correction cannot make it later, because a request that
+finds a tag error is cancelled and no longer holds the fills.
+
 FILL and WRITE_ACK may come in any order. A response is handled as follows:
 
 - a FILL whose tag is outstanding under a READ_LINE completes that miss,
@@ -490,12 +504,15 @@ shootdown up to and including the edge at which ``sd_ack_valid`` is sampled is
 answered RETRANSLATE after the acknowledge, with no access to the cache and no
 host message. One inside the range that was accepted before the acceptance
 edge is either served before the walk or answered RETRANSLATE in the same way.
-A request accepted after the acknowledge edge is served normally, and takes a
-new translation entry if it needs one. A request with ``dev_req_op`` 2 or 3 is
-answered OP_ERROR whether or not it lies in the range. For example, a store to
-page V of PASID 5 that waits in the queue when a shootdown of {5, V} is
-accepted gets RETRANSLATE five edges or more after the acknowledge, and the
-line it would have written is left as the walk left it.
+A store among them that has already handed its line over (see Translation
+entries) may still be answered RETRANSLATE, and the hand-over stands, with the
+line written back and invalidated. A request accepted after the acknowledge
+edge is served normally, and takes a new translation entry if it needs one. A
+request with ``dev_req_op`` 2 or 3 is answered OP_ERROR whether or not it lies
+in the range. For example, a store to page V of PASID 5 that waits in the
+queue when a shootdown of {5, V} is accepted gets RETRANSLATE five edges or
+more after the acknowledge, and the line it would have written is left as the
+walk left it.
 
 Flush
 ~~~~~
@@ -508,9 +525,10 @@ with shootdowns and reallocations (see "Where requests meet"). It reads the
 128 sets in order, invalidates every valid line and sends one WRITE_LINE for
 each dirty one. The flush ends once the walk has ended and every write-back
 that the block held at any time from the write to the end of the walk has
-its WRITE_ACK (or its SNOOP_WRITE has transferred). FLUSH then reads 0 and
-the queue issues again. Snoops, fills and WRITE_ACKs are served
-normally during a flush.
+its WRITE_ACK (or its SNOOP_WRITE has transferred). The flush then frees
+every translation entry and clears its key, FLUSH reads 0 and the queue
+issues again. Snoops, fills and WRITE_ACKs are served normally during a
+flush.
 
 A walk reads the sets in order from set 0 to set 127, one set per cycle unless
 a fill, snoop or correction takes the slot, and it never skips a set. A set with
@@ -535,23 +553,42 @@ another translation to a pending line waits until the fill is written, and is
 then served by the same rule. A store that hands a line over needs a
 translation entry like any store through another translation, so with the
 table full it waits for a reallocation before the write-back, and it takes the
-entry when it misses afterwards. The table holds ``XLAT_ENTRIES`` entries (30
-by default, 16 to 32). An entry is live while at least one line points to it.
+lowest-numbered free entry when it misses afterwards, which may be the line's
+old entry rather than the reallocated one. The table holds ``XLAT_ENTRIES``
+entries (30 by default, 16 to 32). An entry is live while at least one line
+points to it.
 
 A request needs an entry only when it writes a pointer, that is a miss that
 allocates a line, or a store hit through another translation than the one its
 line points to. A load hit takes no entry, whatever its translation, and a
 request takes nothing at an issue that is cancelled. If its {PASID, page} is
-in the table it uses that entry. Otherwise it takes a free entry, one that is
-not live and not reserved. The entries inside a shootdown's range are reserved
-from its acceptance until its acknowledge. Two requests to the same new
-page, even back to back, share one entry. When no entry is free, a
-reallocation drain removes the lines of one live entry chosen by the block
-(the entries are chosen in turn). The drain waits until no outstanding
-miss belongs to that entry, then walks like a shootdown with that one entry
-matching, sending one WRITE_LINE for each dirty line and invalidating the
-rest. It doesn't wait for WRITE_ACK. The waiting request then takes the entry.
-A load hit never causes a drain.
+in the table it uses that entry. Otherwise it takes the lowest-numbered free
+entry, one that is not live and not reserved. The entries inside a shootdown's
+range are reserved from its acceptance until its acknowledge. The search sees
+the table as it stood before the request's decision, so an entry that the
+request's own eviction or pointer move empties is free only for later
+requests, and with the table full such a request asks for a reallocation. An
+entry whose lines have all left by eviction, snoop, pointer move, hand-over or
+fill error keeps its key, and its page finds it again until another page
+takes it. Two requests to the same new page, even back to back, share one
+entry.
+
+A request that needs an entry and finds none free asks for a reallocation drain
+at that decision, even while it also waits for its line's fill or write-back.
+The drain removes the lines of one live entry chosen by the block. The entries
+are chosen in turn, from entry 1 after a core reset, and a reallocation takes
+its turn when it is chosen. One that a shootdown or flush then replaces before
+its walk has used its turn, and the next reallocation takes the entry after it.
+For a shootdown or FLUSH that arrives close to the request's decision, the edge
+of its arrival decides whether the reallocation was chosen first, and the
+testbench must allow either. The drain waits until no outstanding miss belongs
+to that entry, then walks like a shootdown with that one entry matching,
+sending one WRITE_LINE for each dirty line and invalidating the rest. It
+doesn't wait for WRITE_ACK. The waiting request then issues again and takes the
+lowest-numbered free entry. A reallocation is dropped once any device request
+takes an entry. If it is then still waiting for its own walk, it ends without
+walking and gives its turn back. A walk that has started runs to its end. A
+load hit never causes a drain.
 
 Tag errors
 ~~~~~~~~~~
@@ -584,7 +621,9 @@ because the tag banks power up with any content.
 
 Every request completes after at most one correction, even with a stuck bit,
 because the last corrected word is kept and used while it matches that set
-and way, and every later tag write to that set and way replaces it. An
+and way, and every later tag write to that set and way replaces it. An error
+injected into such a write stays hidden while the kept word stands in for the
+way, and shows once another correction replaces the kept word. An
 uncorrectable error leaves the entry of the lost line counted live until a
 shootdown of it or a flush ends. The testbench makes errors with the
 injection fields of CONTROL, which flip one or two bits of the next tag
@@ -652,8 +691,9 @@ order is free, within the rules below.
    * - shootdown and a device request inside its range
      - a request accepted before the shootdown's acceptance edge is either
        served before the walk or answered RETRANSLATE after the acknowledge
-       (which one is free). One accepted from that edge up to and including
-       the acknowledge edge is answered RETRANSLATE after ``sd_ack_valid``
+       (which one is free), even a store that has already handed its line
+       over. One accepted from that edge up to and including the
+       acknowledge edge is answered RETRANSLATE after ``sd_ack_valid``
    * - shootdown and an outstanding miss inside its range
      - the walk starts after the fill is written, and then removes the line
    * - shootdown and write-backs
@@ -846,7 +886,10 @@ once, however often it is cancelled and issued again.
    * - SHOOTDOWN_COUNT
      - ``sd_ack_valid`` is asserted
    * - CORRECTED_COUNT
-     - a correction or rebuild of a tag word is written
+     - one edge after a correctable tag error is logged (a single-bit error
+       taken for correction, or a double-bit error on a pending way), whether
+       or not the correction writes the word, which a fill or device tag
+       write to that set and way may replace first
    * - UNCORRECTABLE_COUNT
      - a double-bit error invalidates a line
    * - DROPPED_RESPONSE_COUNT
@@ -860,11 +903,13 @@ RETRANSLATE answers count in neither. A store that hands a dirty line over
 (see Translation entries) counts once, by its decision when it issues again.
 
 TAG_ERROR_LOG records the first tag error or lost store after it was last
-cleared, with the set and way of the line. A fill error with lost store bytes
-records [12] = 1, [10] = 1 and [11] = 0. Any write to the register clears it.
-An error logged in the same core cycle as the clearing write is kept, so no
-error is lost between reading the log and clearing it. For the counters the
-clear wins over an event in the same cycle.
+cleared, with the set and way of the line. For a tag error, [10] is the dirty
+state as read, the word's dirty bit ORed with the dirty flag kept outside the
+tag banks, so an error in the dirty bit can change it. A fill error with lost
+store bytes records [12] = 1, [10] = 1 and [11] = 0. Any write to the register
+clears it. An error logged in the same core cycle as the clearing write is
+kept, so no error is lost between reading the log and clearing it. For the
+counters the clear wins over an event in the same cycle.
 
 WAY_DISABLE takes ways out of allocation, so that no miss chooses them as its
 victim (see Hits and misses). Nothing else treats a disabled way differently.

@@ -370,10 +370,11 @@ writes a line pointer takes an entry: a miss that allocates, or a store hit
 through another translation than the one its line points to. A load hit
 through another translation leaves the pointer as it is and takes nothing, and
 so does an op that is cancelled. An op that needs an entry and finds none
-takes a free one (invalid, or valid with a live-line count of zero, and not
-reserved by a shootdown) at its P2 decision. The entry is written and counted
-live at once, and the P2 decision also compares against the key of the entry
-taken by the op just ahead, whose write the P1 lookup behind it could not see.
+takes the lowest-numbered free one (invalid, or valid with a live-line count
+of zero, and not reserved by a shootdown) at its P2 decision. The entry is
+written and counted live at once, and the P2 decision also compares against
+the key of the entry taken by the op just ahead, whose write the P1 lookup
+behind it could not see.
 The counter (10 bits, 0 to 512) counts the lines whose pointer names the
 entry. It goes up on allocation and on a pointer move to the entry, and down
 on invalidation, eviction and a pointer move away.
@@ -393,11 +394,12 @@ store whose page is not in the table always counts as going through another
 translation. That is exact because no valid line points to a free entry. A
 line's entry is counted live from its allocation or pointer move until its
 invalidation, and an uncorrectable error leaves the count too high, never
-too low. An assertion in the pipeline control checks the invariant at every
-P2 decision of a device op that hits a line without a tag error, so every
-testbench run fails where it breaks. A hand-over that finds no free tracker entry or buffer
-waits in the queue, and so does a store through another translation to a
-pending line, until the fill is written.
+too low. An assertion in the pipeline control checks the invariant at the P2
+decision of every device op that read its tag words (not an OP_ERROR request),
+that no P3 tag write to its set cancels, and that hits a line without a tag
+error, so every testbench run fails where it breaks. A hand-over that finds no
+free tracker entry or buffer waits in the queue, and so does a store through
+another translation to a pending line, until the fill is written.
 
 The depth is the parameter ``XLAT_ENTRIES``, from 16 to 32. It moves the
 area more than anything else (each entry has 66 bits of key, a counter and a
@@ -413,7 +415,11 @@ waits until no outstanding miss points to the victim, then walks all 128 sets
 with only the victim matching. It ends with its walk, without waiting for the
 WRITE_ACKs of its write-backs, because a miss to one of those lines waits for
 its WRITE_ACK anyway. The victim is then freed, and the request issues again
-and takes it.
+and takes a free entry. A pending reallocation is dropped once a device op
+takes an entry, since evictions, snoops and other drains free entries too, and
+a request that still finds none asks again. One still in its quiesce then goes
+back to idle without walking and gives its victim's turn back, while a walk
+that has started runs to its end.
 
 Shootdowns
 ~~~~~~~~~~
@@ -548,15 +554,16 @@ store from allocating a line under an entry that the flush is about to clear.
 The walk starts when no miss is outstanding and the pipeline holds no device
 op. The flush ends when the walk is done and every write-back in the tracker
 at the write, or allocated from then until the walk has ended, is done in the
-same sense as for a shootdown. The flush then clears every live-line counter,
-which also clears the count left behind by an uncorrectable tag error.
+same sense as for a shootdown. The flush then frees every translation entry
+and clears its live-line counter, which also clears the count left behind by
+an uncorrectable tag error.
 
 Only one drain runs at a time, from its choice to its end. The drain
 sequencer chooses a pending shootdown first, then a pending flush, then a
 reallocation. Until the chosen drain's walk starts, a shootdown that arrives
 takes its place, and so does a flush that arrives while a reallocation
-waits. A reallocation that loses its place is asked for again by its request
-when the drain that replaced it ends.
+waits. A reallocation that loses its place has used its victim's turn, and is
+asked for again by its request when the drain that replaced it ends.
 
 Tag ECC
 -------
