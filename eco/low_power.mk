@@ -1,6 +1,6 @@
 # Low power: the RTL of release 1.3 as patches on the patched RTL of release
-# 1.2, the clock gating first and the repairs of 1.3.1 after it; include after
-# eco/way_disable.mk
+# 1.2, the clock gating first and the repairs of 1.3.1 after it, then the
+# bench cases of the repairs; include after eco/way_disable.mk
 #
 # The patches apply to a copy of the way-disable copy, and only to files
 # whose sums are in base.sha256, so a changed 1.2 source stops the build.
@@ -9,6 +9,7 @@ LP_DIR      ?= build/low_power
 LP_SRC       = $(LP_DIR)/src
 LP_REPAIRS   = eco/low_power/repairs.patch
 LP_PATCHES   = eco/low_power/macro_gates.patch eco/low_power/cell_gates.patch $(LP_REPAIRS)
+LP_TB_PATCHES = eco/low_power/tb.patch
 LP_BASE      = eco/low_power/base.sha256
 LP_DESIGN    = $(LP_DIR)/design.json
 LP_FILES     = $(addprefix $(LP_SRC)/,$(shell python3 -c 'import json; files = json.load(open("design.json"))["files"]; \
@@ -19,7 +20,7 @@ LP_SYNTH_DIR = $(LP_DIR)/synth
 
 $(LP_SRC)/inputs.sha256: $(WAY_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(LP_BASE) $(LP_PATCHES) $(WAY_SRC)/design.json $(WAY_SRC)/rtl/*.sv $(WAY_SRC)/tb/*.sv \
+	@{ sha256sum $(LP_BASE) $(LP_PATCHES) $(LP_TB_PATCHES) $(WAY_SRC)/design.json $(WAY_SRC)/rtl/*.sv $(WAY_SRC)/tb/*.sv \
 	     $(WAY_SRC)/tb/models/*.v; } | sed 's#$(WAY_SRC)/##' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -27,7 +28,7 @@ $(LP_DESIGN): $(LP_SRC)/inputs.sha256
 	cd $(WAY_SRC) && sha256sum --check --strict --quiet $(CURDIR)/$(LP_BASE)
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/design.json $@
 	cp -r $(WAY_SRC)/rtl $(WAY_SRC)/tb $(WAY_SRC)/design.json $(LP_SRC)/
-	for patch in $(LP_PATCHES); do \
+	for patch in $(LP_PATCHES) $(LP_TB_PATCHES); do \
 	  patch --directory=$(LP_SRC) --strip=1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	python3 eco/way_disable/paths.py $(LP_SRC)/design.json $(LP_SRC) > $@.new

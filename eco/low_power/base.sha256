@@ -8,3 +8,4 @@ ad61b20f23e5c5f1b4056a0ef6d56c30e1a954d7cd71f2ab5a8b1f9fcd0a8f96  rtl/pipe_ctrl.
 3045115339bfeed3fae01c23dffb9105a674c4d04a415a5434d851b430f76d5f  rtl/tag_bank.sv
 80518b18f816d1d549f3190f266507559922d687435ee58c2ff40707a4a62594  rtl/tag_path.sv
 e59264eb23532b83f11e7b5ec0d65c731dc3f8b71f95249aa583f2467389fd63  rtl/xlat_table.sv
+2e212fb6b3aebbd443a7b7a3d7930d96652852f8664ad2c0fc8825742ab211ec  tb/guadiana_ioc_tb.sv
