@@ -322,5 +322,5 @@ layout: ``pnr_check_bad_input``, ``pnr_placed_gate``, ``synth_checks``,
 ``abstract_check``, ``m7_trial_route``, ``way_disable_bench``,
 ``scan_capture``, ``mutant_draws``, ``views_scan_enable``,
 ``power_baseline``, ``low_power_rtl``, ``low_power_equivalence``,
-``low_power_checks``, ``low_power_stage_margins`` and
-``low_power_placed_gate``.
+``low_power_checks``, ``low_power_stage_margins``,
+``low_power_placed_gate`` and ``low_power_repair_cases``.
