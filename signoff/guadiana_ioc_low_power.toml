@@ -124,3 +124,24 @@ name = "walk_tag_gate_closed"
 patch = "eco/low_power/faults/walk_tag_gate_closed.patch"
 build = "make lp-src"
 fails = "bench"
+
+# Faults in the 1.3.1 repairs
+# Each undoes one repair by a one-line change to its patch, and the bench's
+# repairs cases must fail on it.
+[[fault]]
+name = "assertion_unguarded"
+patch = "eco/low_power/faults/assertion_unguarded.patch"
+build = "make lp-src"
+fails = "bench"
+
+[[fault]]
+name = "corrected_at_write"
+patch = "eco/low_power/faults/corrected_at_write.patch"
+build = "make lp-src"
+fails = "bench"
+
+[[fault]]
+name = "realloc_kept"
+patch = "eco/low_power/faults/realloc_kept.patch"
+build = "make lp-src"
+fails = "bench"
