@@ -1427,6 +1427,32 @@ record Power baseline of release 1.2.1), and the function is unchanged
      - 2,152 flops clocked every cycle but loaded fewer than 4 times in
        1,000, which took 2.2 mW of the 11.31 mW of standard cells
 
+Release 1.3.1 adds a third patch, ``repairs.patch``, applied after the
+gating. It mends three faults that legal traffic reached, each with a bench
+case in the repairs run that fails without it (run record Release 1.3.1
+repairs). The same patch applied to the 1.2 copy is the reference of the
+gating proof, so that proof still covers the gating alone. ID still reads
+0x494F4302.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the translation-invariant assertion in ``pipe_ctrl`` is evaluated
+       only for a device op that read its tag words and that no P3 tag
+       write to its set cancels
+     - it fired on a cancelled load and on an OP_ERROR request, both of
+       which compare stale words
+   * - CORRECTED_COUNT counts one cycle after a correctable error is
+       logged, not when the correction writes
+     - a fill or device tag write to the same word drops the correction,
+       and the logged error went uncounted
+   * - a pending reallocation is dropped once a device op takes an entry,
+       and one still in its quiesce returns to idle with its victim's turn
+     - a drain that no request needed wrote back and invalidated a live
+       page's lines and held device issue for a whole walk
+
 Changes from release 1.1
 ------------------------
 
