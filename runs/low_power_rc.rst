@@ -1,16 +1,32 @@
-RC correlation on the 1.3 layout
-================================
+RC correlation on the 1.3 and 1.3.1 layouts
+===========================================
 
-The flow's second measured result, global route against extraction, fails on
-the 1.3 layout. It needs 95% of the 1,000 worst endpoints within 5% and the
-two WNS figures within 15 ps. The first two runs below use the 1.3 flow's
-databases of its second run (routed DEF ``69a5d35ea7fe``), and every run uses
-``make lp-rc-correlate``,
-which repeats the flow's global route with the settings of the run and gave
-the flow's own guide file back byte for byte. Three different attempts, each
-from a cause read in the paths, did not bring it within the bars, so the
-miss stands in ``signoff/pending`` and release 1.3 goes on from the layout of
-the committed flow, the first row's.
+The flow's second measured result, global route against extraction, needs
+95% of the 1,000 worst endpoints within 5% and the two WNS figures within
+15 ps. Every run below uses ``make lp-rc-correlate``, which repeats the
+flow's global route with the settings of the run and gave the flow's own
+guide file back byte for byte.
+
+On the 1.3.1 layout (routed DEF ``5c53716e7087``), which the committed flow
+built from the repaired RTL with the 1.0 table, it passes:
+
+.. code-block:: text
+
+   table flow/rc/fitted_rc.tcl
+   endpoints 1000
+   within 5% 993 (99.3%, at least 95% needed)
+   wns extracted 66.0 ps, estimated 60.5 ps, difference -5.5 ps (at most 15 ps)
+   group core_clk worst slack extracted 66.0 ps, estimated 60.5 ps, difference -5.5 ps
+   result PASS
+
+It failed on the 1.3 layout, and the rest of this record is about that
+layout. The first two runs below use the 1.3 flow's databases of its second
+run (routed DEF ``69a5d35ea7fe``). Three different attempts, each from a
+cause read in the paths, did not bring it within the bars, so the miss stood
+in ``signoff/pending`` for release 1.3, which went on from the layout of the
+committed flow, the first row's. The 1.3.1 layout passes with no change to
+the flow's estimate, so whether the check passes depends on the layout's
+worst paths as well as on the table.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +135,11 @@ Outcome
 -------
 
 The three attempts left the WNS figures 25.7, 23.9 and 30.9 ps apart, so
-the miss is listed in ``signoff/pending`` under ``lp-rc-correlate`` with the
-first row's figures, the best of the committed flow. ``make signoff`` still
-runs the check and prints its verdict; ``lp-own-checks`` reports it as open
-and fails on any other miss. That reading of the pending list was run on
+for release 1.3 the miss was listed in ``signoff/pending`` under
+``lp-rc-correlate`` with the first row's figures, the best of the committed
+flow, and ``lp-own-checks`` reported it as open. On the 1.3.1 layout the
+check passes, so the row is gone, and ``lp-own-checks`` would fail on it
+again if it missed. That reading of the pending list was run on
 bad inputs once each (``make lp-run-checks``): a listed check that passed
 (``lp-stage-margins``, exit 2, "passed, but ... lists it: remove its row"),
 a listed check that failed without writing ``result FAIL`` (the stage

@@ -20,35 +20,35 @@ the paths under set_max_delay. This file is written by
      - result
    * - after placement
      - 80
-     - +108.7
-     - bounded +201.8, core_clk +108.7, reg_clk +5455.6
+     - +100.9
+     - bounded +304.6, core_clk +101.0, reg_clk +5393.8
      - 0.0
-     - -14.4
-     - 9544
+     - -14.1
+     - 9418
      - met
    * - after clock tree
      - 50
-     - +51.6
-     - bounded +245.0, core_clk +51.6, reg_clk +5444.2
+     - +52.4
+     - bounded +239.9, core_clk +52.4, reg_clk +5377.0
      - 0.0
-     - 10.0
-     - 10234
+     - 9.9
+     - 10250
      - met
    * - after global route
      - 25
-     - +45.7
-     - bounded +246.3, core_clk +45.7, reg_clk +5489.7
+     - +61.7
+     - bounded +242.4, core_clk +61.8, reg_clk +5378.7
      - 0.0
-     - 10.1
-     - 10452
+     - 10.5
+     - 10577
      - met
    * - after detailed route
      - 0
-     - +69.5
-     - bounded +235.2, core_clk +69.5, reg_clk +5490.9
+     - +43.3
+     - bounded +205.9, core_clk +43.3, reg_clk +5327.1
      - 0.0
-     - 10.1
-     - 10452
+     - 5.3
+     - 10577
      - met
 
 Every checkpoint meets its margin.
