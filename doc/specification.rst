@@ -1429,8 +1429,8 @@ record Power baseline of release 1.2.1), and the function is unchanged
 
 Release 1.3.1 adds a third patch, ``repairs.patch``, applied after the
 gating. It mends three faults that legal traffic reached, each with a bench
-case in the repairs run that fails without it (run record Release 1.3.1
-repairs). The same patch applied to the 1.2 copy is the reference of the
+case in the repairs run that fails without it (run record Release 1.3.1).
+The same patch applied to the 1.2 copy is the reference of the
 gating proof, so that proof still covers the gating alone. ID still reads
 0x494F4302.
 
