@@ -302,6 +302,18 @@ marked ideal.
      - none
      - 0 beyond a stock block's, router 0
      - cells 10,291
+   * - ``release_1_3_1`` (``224ae60``, the 1.3.1 RTL on the 1.3 flow)
+     - whole sign-off of the low-power level with ``make signoff
+       SIGNOFF_ARGS=--record`` beside the lock, SIGNOFF PASS, every own
+       check passing, RC correlation 99.3% and 5.5 ps apart, then the
+       hand-off package and its check
+     - +64.7 (sign-off, func SS); +43.3 at the flow's last checkpoint
+     - 0
+     - +7.9 (sign-off, FF)
+     - none (20 gcell edges over the adjusted capacity, all with free
+       tracks)
+     - 0 beyond a stock block's, router 0
+     - cells 10,416
    * - ``low_power_rc`` (third correlation attempt, ``LP_CLOCK_RC=1`` on the
        flow of ``ed06234``, rejected)
      - routed from the clock tree on, with clock nets priced apart at global
