@@ -32,7 +32,7 @@ still covers the gating alone. Each repair has a bench case in run
 the 1.3 RTL and passes on 1.3.1, at 30 and at 16 entries (run record
 Release 1.3.1 testbench), and a planted fault in sign-off's faults check
 that undoes it. CI runs the placed-block gate on the 1.3 placed DEF again
-(run record Placed-block gate on the 1.3 layout).
+(run record Placed-block gate on the release 1.3 layout).
 
 The commit was cloned into a folder beside the lock, with ``build`` linked
 to an empty folder, and run there with
@@ -221,10 +221,26 @@ Against 1.3 the package differs in the GDS, DEF, both netlists, the
 abstract, the SPEF, the six models, the two flow records and sign-off's
 report and summary. Both SDC files and the cell lists are unchanged.
 
+Record check
+------------
+
+The record check compared no figure in the release run, since
+``--record`` wrote them. After the figures were committed (``b8ed4f6``), a
+second whole sign-off ran in another checkout of this session, advanced to
+``e12b68d``. Its build had been made there from earlier commits with the
+same RTL, bench and flow, and its routed DEF, GDS, netlists and patched
+sources were compared by SHA-256 with the release run's and found equal.
+It took 2,646 s:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 107 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS guadiana_ioc_low_power: 31 passed; not applicable: antenna, rebuilt, levels
+
 What was not run
 ----------------
 
-The record check compared no figure in this run, since ``--record`` wrote
-them. No second clean checkout built the package again. The 1.0, 1.1 and
+No second clean checkout built the package again. The 1.0, 1.1 and
 1.2 levels keep the three faults, since their RTL is frozen and they are
 rebuilt against their manifests.
