@@ -1,13 +1,13 @@
 # Low power: the RTL of release 1.3 as patches on the patched RTL of release
-# 1.2, the clock gating first and the repairs of 1.3.1 after it, then the
-# bench cases of the repairs; include after eco/way_disable.mk
+# 1.2, the clock gating first and the repairs of 1.3.1 and 1.3.2 after it,
+# then the bench cases of the repairs; include after eco/way_disable.mk
 #
 # The patches apply to a copy of the way-disable copy, and only to files
 # whose sums are in base.sha256, so a changed 1.2 source stops the build.
 
 LP_DIR      ?= build/low_power
 LP_SRC       = $(LP_DIR)/src
-LP_REPAIRS   = eco/low_power/repairs.patch
+LP_REPAIRS   = eco/low_power/repairs.patch eco/low_power/free_entry.patch
 LP_PATCHES   = eco/low_power/macro_gates.patch eco/low_power/cell_gates.patch $(LP_REPAIRS)
 LP_TB_PATCHES = eco/low_power/tb.patch
 LP_BASE      = eco/low_power/base.sha256
@@ -49,7 +49,9 @@ $(LP_REF_SRC)/rtl/guadiana_ioc.sv: $(LP_REF_SRC)/inputs.sha256
 	cd $(WAY_SRC) && sha256sum --check --strict --quiet $(CURDIR)/$(LP_BASE)
 	rm -rf $(LP_REF_SRC)/rtl
 	cp -r $(WAY_SRC)/rtl $(LP_REF_SRC)/
-	patch --directory=$(LP_REF_SRC) --strip=1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $(LP_REPAIRS)
+	for patch in $(LP_REPAIRS); do \
+	  patch --directory=$(LP_REF_SRC) --strip=1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 
 lp-ref-src: $(LP_REF_SRC)/rtl/guadiana_ioc.sv
 
