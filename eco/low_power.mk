@@ -9,7 +9,7 @@ LP_DIR      ?= build/low_power
 LP_SRC       = $(LP_DIR)/src
 LP_REPAIRS   = eco/low_power/repairs.patch eco/low_power/free_entry.patch
 LP_PATCHES   = eco/low_power/macro_gates.patch eco/low_power/cell_gates.patch $(LP_REPAIRS)
-LP_TB_PATCHES = eco/low_power/tb.patch
+LP_TB_PATCHES = eco/low_power/tb.patch eco/low_power/tb_free_entry.patch
 LP_BASE      = eco/low_power/base.sha256
 LP_DESIGN    = $(LP_DIR)/design.json
 LP_FILES     = $(addprefix $(LP_SRC)/,$(shell python3 -c 'import json; files = json.load(open("design.json"))["files"]; \
