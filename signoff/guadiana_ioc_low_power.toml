@@ -125,9 +125,11 @@ patch = "eco/low_power/faults/walk_tag_gate_closed.patch"
 build = "make lp-src"
 fails = "bench"
 
-# Faults in the 1.3.1 repairs
+# Faults in the repairs of 1.3.1 and 1.3.2
 # Each undoes one repair by a one-line change to its patch, and the bench's
-# repairs cases must fail on it.
+# repairs cases must fail on it. Since 1.3.2 a reallocation is dropped in
+# one place, so realloc_kept keeps every reallocation rather than ignoring
+# a take alone, which the free-entry drop now also covers.
 [[fault]]
 name = "assertion_unguarded"
 patch = "eco/low_power/faults/assertion_unguarded.patch"
@@ -143,5 +145,11 @@ fails = "bench"
 [[fault]]
 name = "realloc_kept"
 patch = "eco/low_power/faults/realloc_kept.patch"
+build = "make lp-src"
+fails = "bench"
+
+[[fault]]
+name = "free_entry_ignored"
+patch = "eco/low_power/faults/free_entry_ignored.patch"
 build = "make lp-src"
 fails = "bench"
