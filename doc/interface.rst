@@ -585,10 +585,10 @@ testbench must allow either. The drain waits until no outstanding miss belongs
 to that entry, then walks like a shootdown with that one entry matching,
 sending one WRITE_LINE for each dirty line and invalidating the rest. It
 doesn't wait for WRITE_ACK. The waiting request then issues again and takes the
-lowest-numbered free entry. A reallocation is dropped once any device request
-takes an entry. If it is then still waiting for its own walk, it ends without
-walking and gives its turn back. A walk that has started runs to its end. A
-load hit never causes a drain.
+lowest-numbered free entry. A reallocation whose walk has not started is
+dropped once an entry is free or a device request takes one. It then gives its
+turn back, and the waiting request issues again. A walk that has started runs
+to its end. A load hit never causes a drain.
 
 Tag errors
 ~~~~~~~~~~

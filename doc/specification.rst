@@ -415,11 +415,14 @@ waits until no outstanding miss points to the victim, then walks all 128 sets
 with only the victim matching. It ends with its walk, without waiting for the
 WRITE_ACKs of its write-backs, because a miss to one of those lines waits for
 its WRITE_ACK anyway. The victim is then freed, and the request issues again
-and takes a free entry. A pending reallocation is dropped once a device op
-takes an entry, since evictions, snoops and other drains free entries too, and
-a request that still finds none asks again. One still in its quiesce then goes
-back to idle without walking and gives its victim's turn back, while a walk
-that has started runs to its end.
+and takes a free entry. Evictions, snoops and other drains free entries too,
+so a reallocation whose walk has not started is dropped once an entry is free
+or a device op takes one. The quiesce checks the table's free flag in every
+cycle, also the one that would start the walk, and a drop sends the drain back
+to idle with its victim's turn given back. The drop wakes the held device
+requests as a drain's end does, because the waiting request can take the free
+entry only by issuing again, and a request that still finds none asks again.
+A walk that has started runs to its end.
 
 Shootdowns
 ~~~~~~~~~~
@@ -1452,6 +1455,21 @@ gating proof, so that proof still covers the gating alone. ID still reads
        and one still in its quiesce returns to idle with its victim's turn
      - a drain that no request needed wrote back and invalidated a live
        page's lines and held device issue for a whole walk
+
+Release 1.3.2 adds a fourth patch, ``free_entry.patch``, after the repairs,
+and the gating proof's reference takes it too (run record Release 1.3.2).
+ID still reads 0x494F4302.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - a reallocation whose walk has not started is also dropped once the
+       table has a free entry, and the drop wakes held device requests
+     - a request held for a reallocation waits for a tracker release or a
+       drain's end, so an entry freed by a snoop or an eviction went unused
+       and the walk drained a live page
 
 Changes from release 1.1
 ------------------------
