@@ -25,6 +25,7 @@ proc figure { text key } {
 
 set rows {}
 set misses {}
+set unread 0
 foreach checkpoint $checkpoints {
   lassign [split $checkpoint :] stage margin
 
@@ -35,6 +36,7 @@ foreach checkpoint $checkpoints {
     if { ![file readable $margin] } {
       lappend rows [list $title 0 "not run" "" "" "" "" "miss"]
       lappend misses "$title: no report ($margin)"
+      incr unread
       continue
     }
     set handle [open $margin]
@@ -43,6 +45,7 @@ foreach checkpoint $checkpoints {
     if { ![dict exists $figures setup_slack_ns] } {
       lappend rows [list $title 0 "unreadable" "" "" "" "" "miss"]
       lappend misses "$title: no setup slack in $margin"
+      incr unread
       continue
     }
     set wns [expr { 1000.0 * [dict get $figures setup_slack_ns] }]
@@ -59,6 +62,7 @@ foreach checkpoint $checkpoints {
   if { ![file readable $file] } {
     lappend rows [list $title $margin "not run" "" "" "" "" "miss"]
     lappend misses "$title: no report ($file)"
+    incr unread
     continue
   }
   set handle [open $file]
@@ -71,6 +75,7 @@ foreach checkpoint $checkpoints {
   if { $wns eq "" } {
     lappend rows [list $title $margin "unreadable" "" "" "" "" "miss"]
     lappend misses "$title: no setup WNS in $file"
+    incr unread
     continue
   }
   # Worst slack of each path group, from the first row of its endpoint table
@@ -120,6 +125,15 @@ close $out
 
 foreach miss $misses {
   puts "MISS $miss"
+}
+
+# Verdict for a pending row
+# Written only when every checkpoint was read, so a missing or unreadable
+# report, or a run that stops earlier, leaves none.
+if { [info exists ::env(STAGE_MARGINS_VERDICT)] && $::env(STAGE_MARGINS_VERDICT) ne "" && $unread == 0 } {
+  set verdict [open $::env(STAGE_MARGINS_VERDICT) w]
+  puts $verdict [expr { [llength $misses] ? "result FAIL" : "result PASS" }]
+  close $verdict
 }
 if { [llength $misses] } {
   puts "stage margins: [llength $misses] of [llength $checkpoints] checkpoint(s) missed"

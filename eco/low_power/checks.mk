@@ -54,7 +54,8 @@ lp-slvt-check:
 # with a file of its own.
 lp-stage-margins:
 	@mkdir -p $(LP_CHECK_DIR)
-	tclsh scripts/stage_margins.tcl $(LP_REPORTS) $(LP_CHECK_DIR)/stage_margins.rst $(STAGE_MARGINS)
+	STAGE_MARGINS_VERDICT=$(LP_CHECK_DIR)/stage_margins.verdict \
+	  tclsh scripts/stage_margins.tcl $(LP_REPORTS) $(LP_CHECK_DIR)/stage_margins.rst $(STAGE_MARGINS)
 
 # Global route against extraction on the 1.3 databases
 # The global route is repeated with the 1.3 settings, and must give the
@@ -114,7 +115,7 @@ lp-own-checks:
 # check that stops without that verdict fails. A listed check that passes
 # fails too, since its row must then go.
 PENDING_FILE ?= signoff/pending
-LP_VERDICTS = lp-rc-correlate:$(LP_RC_DIR)/work/correlation.txt
+LP_VERDICTS = lp-rc-correlate:$(LP_RC_DIR)/work/correlation.txt lp-stage-margins:$(LP_CHECK_DIR)/stage_margins.verdict
 
 lp-run-checks:
 	@status=0; open=""; \
