@@ -1,5 +1,5 @@
-RC correlation on the 1.3 and 1.3.1 layouts
-===========================================
+RC correlation on the 1.3, 1.3.1 and 1.3.2 layouts
+==================================================
 
 The flow's second measured result, global route against extraction, needs
 95% of the 1,000 worst endpoints within 5% and the two WNS figures within
@@ -7,8 +7,20 @@ The flow's second measured result, global route against extraction, needs
 flow's global route with the settings of the run and gave the flow's own
 guide file back byte for byte.
 
-On the 1.3.1 layout (routed DEF ``5c53716e7087``), which the committed flow
-built from the repaired RTL with the 1.0 table, it passes:
+On the 1.3.2 layout (routed DEF ``eff40c5a7a13``), which the committed
+flow built from the 1.3.2 RTL with the 1.0 table, it passes, closer to the
+WNS bar than on 1.3.1:
+
+.. code-block:: text
+
+   table flow/rc/fitted_rc.tcl
+   endpoints 1000
+   within 5% 989 (98.9%, at least 95% needed)
+   wns extracted 58.4 ps, estimated 46.8 ps, difference -11.6 ps (at most 15 ps)
+   group core_clk worst slack extracted 58.4 ps, estimated 46.8 ps, difference -11.6 ps
+   result PASS
+
+On the 1.3.1 layout (routed DEF ``5c53716e7087``) it passed as well:
 
 .. code-block:: text
 
@@ -24,9 +36,9 @@ layout. The first two runs below use the 1.3 flow's databases of its second
 run (routed DEF ``69a5d35ea7fe``). Three different attempts, each from a
 cause read in the paths, did not bring it within the bars, so the miss stood
 in ``signoff/pending`` for release 1.3, which went on from the layout of the
-committed flow, the first row's. The 1.3.1 layout passes with no change to
-the flow's estimate, so whether the check passes depends on the layout's
-worst paths as well as on the table.
+committed flow, the first row's. The 1.3.1 and 1.3.2 layouts pass with no
+change to the flow's estimate, so whether the check passes depends on the
+layout's worst paths as well as on the table.
 
 .. list-table::
    :header-rows: 1

@@ -20,35 +20,37 @@ the paths under set_max_delay. This file is written by
      - result
    * - after placement
      - 80
-     - +100.9
-     - bounded +304.6, core_clk +101.0, reg_clk +5393.8
+     - +120.7
+     - bounded +293.3, core_clk +120.7, reg_clk +5459.9
      - 0.0
-     - -14.1
-     - 9418
+     - -19.3
+     - 9483
      - met
    * - after clock tree
      - 50
-     - +52.4
-     - bounded +239.9, core_clk +52.4, reg_clk +5377.0
+     - +36.7
+     - bounded +268.1, core_clk +36.8, reg_clk +5451.1
      - 0.0
-     - 9.9
-     - 10250
-     - met
+     - 7.2
+     - 10593
+     - miss
    * - after global route
      - 25
-     - +61.7
-     - bounded +242.4, core_clk +61.8, reg_clk +5378.7
+     - +48.0
+     - bounded +232.4, core_clk +48.0, reg_clk +5487.4
      - 0.0
-     - 10.5
-     - 10577
+     - 10.4
+     - 10819
      - met
    * - after detailed route
      - 0
-     - +43.3
-     - bounded +205.9, core_clk +43.3, reg_clk +5327.1
+     - +48.4
+     - bounded +222.5, core_clk +48.4, reg_clk +5486.2
      - 0.0
-     - 5.3
-     - 10577
+     - 6.3
+     - 10819
      - met
 
-Every checkpoint meets its margin.
+Misses:
+
+- after clock tree: WNS +36.7 ps against a margin of 50 ps (worst by group: bounded +268.1, core_clk +36.8, reg_clk +5451.1)
