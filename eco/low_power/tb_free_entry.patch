@@ -1,6 +1,6 @@
 --- a/tb/guadiana_ioc_tb.sv
 +++ b/tb/guadiana_ioc_tb.sv
-@@ -5964,6 +5964,166 @@
+@@ -5964,6 +5964,202 @@
        repair_end("unneeded_drain");
      endtask
  
@@ -12,9 +12,17 @@
 +    // must be dropped before its walk, so that the load takes the freed
 +    // entry. A third request is accepted one edge behind the load and must
 +    // not wait for a walk.
++    //
++    // The snoop's tracker entry is freed a few edges later, when its
++    // SNOOP_WRITE transfers, and that also wakes a held load. The held
++    // trials therefore keep host_req_ready low for FREED_HOLD edges from
++    // the snoop's acceptance. Neither the SNOOP_WRITE nor a READ_LINE can
++    // transfer then, so no tracker entry is freed, and only the dropped
++    // reallocation can let the load and the request behind it issue.
 +    localparam longint FREED_TAG = 'hCA0;
 +    localparam longint FREED_VPN = 'h300;
 +    localparam int FREED_LATENCY_LIMIT = 16;
++    localparam int FREED_HOLD = 40;
 +
 +    function xlat_t freed_page(int number);
 +      return xl(5, FREED_VPN + number);
@@ -33,7 +41,7 @@
 +        last++;
 +    endfunction
 +
-+    task freed_entry_trial(int depth, int lead, int behind, output bit walked);
++    task freed_entry_trial(int depth, int lead, int behind, int hold, output bit walked);
 +      string behind_names [3] = '{"partial store through page 7", "load miss through page 3",
 +                                  "load hit through page 3"};
 +      line_addr_t l = line_at(5, FREED_TAG);
@@ -54,9 +62,12 @@
 +      longint behind_read_line;
 +      longint read_line;
 +      longint latency;
++      longint hold_end = -1;
 +
 +      name = $sformatf("freed_entry: snoop at edge 0, load at edge %0d, %s at edge %0d", lead, behind_names[behind],
 +                       lead + 1);
++      if (hold > 0)
++        name = $sformatf("%s, host_req_ready low for %0d edges", name, hold);
 +
 +      // full table, two lines on page 7
 +      flush_cache();
@@ -79,8 +90,10 @@
 +      tag_reads_restart();
 +      tag_read_logging = 1;
 +      for (int step = -lead; step <= 1; step++) begin
-+        if (step == -lead)
++        if (step == -lead) begin
 +          snoop(l);
++          hold_host_req = hold > 0;
++        end
 +        if (step == 0)
 +          load_id = load(x, freed_page(50));
 +        if (step == 1)
@@ -91,6 +104,14 @@
 +          endcase
 +        @(edge_done);
 +      end
++
++      // host channel released
++      if (hold > 0) begin
++        while (cycle < last_snoop_accept_edge + hold)
++          @(edge_done);
++        hold_host_req = 0;
++        hold_end = cycle;
++      end
 +      wait_quiet();
 +      tag_read_logging = 0;
 +
@@ -100,6 +121,12 @@
 +      if (last_snoop_accept_edge != load_edge - lead || behind_edge != load_edge + 1)
 +        bench_fail($sformatf("%s: bench fault, accepted at edges 0, %0d and %0d", name,
 +                             load_edge - last_snoop_accept_edge, behind_edge - last_snoop_accept_edge));
++
++      // The hold must have kept the SNOOP_WRITE of L back, or the trial says
++      // nothing about the drop.
++      if (hold > 0 && (last_snoop_write_edge <= hold_end || last_snoop_answer_edge > mark))
++        bench_fail($sformatf("%s: bench fault, L not answered by a SNOOP_WRITE after edge %0d, the last at edge %0d",
++                             name, hold_end - last_snoop_accept_edge, last_snoop_write_edge - last_snoop_accept_edge));
 +
 +      find_walk(walk_first, walk_last);
 +      walked = walk_first >= 0;
@@ -114,6 +141,8 @@
 +
 +      outcome = walked ? $sformatf("walk up to edge %0d", tag_read_log[walk_last] - last_snoop_accept_edge) : "no walk";
 +      outcome = $sformatf("%s, READ_LINE of X at edge %0d", outcome, read_line + lead);
++      if (hold > 0)
++        outcome = $sformatf("%s, SNOOP_WRITE of L at edge %0d", outcome, last_snoop_write_edge - last_snoop_accept_edge);
 +      if (behind == 1)
 +        outcome = $sformatf("%s, READ_LINE of the load behind %0d edges after its acceptance", outcome, behind_read_line);
 +      $display("%s: %s, request behind answered %0d edges after its acceptance", name, outcome, latency);
@@ -154,10 +183,17 @@
 +      model.drain_inference = 1;
 +      for (int lead = 1; lead <= 3; lead++)
 +        for (int behind = 0; behind < 3; behind++) begin
-+          freed_entry_trial(table_depth, lead, behind, walked);
++          freed_entry_trial(table_depth, lead, behind, 0, walked);
 +          trials++;
 +          walks += walked;
 +        end
++
++      // host channel held
++      for (int behind = 0; behind < 3; behind += 2) begin
++        freed_entry_trial(table_depth, 1, behind, FREED_HOLD, walked);
++        trials++;
++        walks += walked;
++      end
 +      $display("freed_entry: %0d of %0d trials walked", walks, trials);
 +      flush_cache();
 +      model.drain_inference = 0;
@@ -167,7 +203,7 @@
      task run_repairs();
        void'($value$plusargs("case=%s", only_case));
        model.exact = 1;
-@@ -5982,6 +6142,8 @@
+@@ -5982,6 +6178,8 @@
          repair_rebuild_count();
        if (chosen("unneeded_drain"))
          repair_unneeded_drain();
