@@ -38,9 +38,19 @@ line through page 7, a load miss through page 3 or a load hit through page
 3. No trial may walk, drain a page or send a WRITE_LINE of a table line,
 the load must be answered OKAY, and the request behind must be answered (the
 load miss: send its READ_LINE) within 16 edges of its acceptance. The
-acceptance edges and the set-up are checked as bench faults. Only the three
+acceptance edges and the set-up are checked as bench faults. Only the
 trials with the load at edge 1 reach the fault, since with the load later
 the entry is already free when it decides.
+
+Two more trials hold ``host_req_ready`` low for 40 edges from the snoop's
+acceptance, with the load at edge 1 and the partial store or the load hit
+behind it. Neither the SNOOP_WRITE of L nor a READ_LINE can be sent in that
+window, so no tracker entry is freed and only the drop can wake the held
+load. Without them the drop's wake went unseen, because the snoop's own
+tracker release a few edges later woke the load as well (sign-off's mutant
+draw on the first version of the case left ``realloc_dropped`` stuck at 0
+in ``drain_done`` surviving). A bench fault checks that L was answered by a
+SNOOP_WRITE after the window.
 
 The 1.3.1 copy is ``make lp-bench LP_DIR=build/lp131
 LP_REPAIRS=eco/low_power/repairs.patch``, and ``make lp-bench-16`` with the
@@ -55,9 +65,9 @@ same arguments gives its 16-entry table.
      - 1.3.1, 16 entries
      - 1.3.2, 16 entries
    * - ``freed_entry``
-     - fails, 12 errors, 3 of 9 trials walk
+     - fails, 20 errors, 5 of 11 trials walk
      - passes, no trial walks
-     - fails, 12 errors, 3 of 9 trials walk
+     - fails, 20 errors
      - passes, no trial walks
    * - other cases of ``repairs``, other 14 runs
      - pass
@@ -75,6 +85,12 @@ On 1.3.2::
 
   freed_entry: snoop at edge 0, load at edge 1, partial store through page 7 at edge 2: no walk, READ_LINE of X at edge 10, request behind answered 10 edges after its acceptance
   freed_entry: snoop at edge 0, load at edge 2, partial store through page 7 at edge 3: no walk, READ_LINE of X at edge 7, request behind answered 6 edges after its acceptance
+  freed_entry: snoop at edge 0, load at edge 1, load hit through page 3 at edge 2, host_req_ready low for 40 edges: no walk, READ_LINE of X at edge 44, SNOOP_WRITE of L at edge 42, request behind answered 10 edges after its acceptance
+
+With the drop's wake taken out (``drain_done`` driven by ``finish`` alone)
+only the held trials fail, at 30 and at 16 entries::
+
+  ERROR cycle 36578: freed_entry: snoop at edge 0, load at edge 1, load hit through page 3 at edge 2, host_req_ready low for 40 edges: request behind answered 48 edges after acceptance, limit 16
 
 The load miss behind waits for its fill, so its answer came 16 to 25 edges
 after acceptance with no walk, and the case times its READ_LINE (5 to 10
@@ -115,7 +131,7 @@ Planted faults
 
 Sign-off's faults check gains ``free_entry_ignored``, which leaves the free
 flag out of the drop. The repairs run fails on it in ``freed_entry``, with
-the same three trials walking (pages 0x30c to 0x30e drained, 12 errors).
+five of the eleven trials walking (20 errors).
 
 The 1.3.1 fault ``realloc_kept`` kept a request that a take should clear.
 On 1.3.2 that change alone leaves every bench result as it was: a device op
@@ -124,19 +140,21 @@ reallocation's quiesce drops it in the same cycle, and in any other drain
 state the drain's end clears the request. We changed the fault to keep every
 reallocation whose walk has not started (the drop term tied low). The
 repairs run fails on it in ``unneeded_drain``, where two trials walk after
-the load took R's entry. The take term is therefore no longer held by any
+the load took R's entry, and in ``freed_entry`` (20 errors). The take term is therefore no longer held by any
 bench case, and the reasoning above is not backed by a proof.
 
 Run times
 ---------
 
-``make lp-bench``, all 15 runs on 1.3.2, took 3.34 s (``repairs`` 0.71 s),
-and ``make lp-bench-16`` 0.46 s. The case adds about 5 us of simulated time.
+``make lp-bench``, all 15 runs on 1.3.2, took 2.76 s (``repairs`` 0.49 s),
+and ``make lp-bench-16`` 0.37 s.
 
 What was not checked
 --------------------
 
-The fault build of ``free_entry_ignored`` was run at 30 entries only. No
+The fault builds were run at 30 entries only. On 1.3.1 and on both faults
+the held trials fail because a walk runs, so they add nothing there to the
+failures of the other trials. No
 case makes a request take an entry while another waits for its
 reallocation, and the 16-entry table is still checked by the repairs run
 alone. Nothing in the bench observes which entry the load took. The case
