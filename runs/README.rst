@@ -314,6 +314,19 @@ marked ideal.
        tracks)
      - 0 beyond a stock block's, router 0
      - cells 10,416
+   * - ``release_1_3_2`` (``8c2b45a``, the 1.3.2 RTL on the 1.3 flow)
+     - whole sign-off of the low-power level with ``make signoff
+       SIGNOFF_ARGS=--record`` beside the lock, SIGNOFF PASS, own checks
+       open on the clock-tree stage margin alone (+36.7 of 50 ps, pending),
+       RC correlation 98.9% and 11.6 ps apart, then the hand-off package and
+       its check
+     - +53.8 (sign-off, func SS); +48.4 at the flow's last checkpoint
+     - 0
+     - +9.3 (sign-off, FF)
+     - none (85 gcell edges over the adjusted capacity, all with free
+       tracks)
+     - 0 beyond a stock block's, router 0
+     - cells 10,659
    * - ``low_power_rc`` (third correlation attempt, ``LP_CLOCK_RC=1`` on the
        flow of ``ed06234``, rejected)
      - routed from the clock tree on, with clock nets priced apart at global
