@@ -234,6 +234,22 @@ package differs in the GDS, DEF, both netlists, the abstract, the SPEF, the
 six models, the two flow records and sign-off's report and summary. Both
 SDC files, the cell lists and the technology set-up are unchanged.
 
+Record check
+------------
+
+The record check compared no figure in the release run, since
+``--record`` wrote them. After the figures were committed (``3567ea4``), a
+second whole ``make signoff`` ran in the working checkout at that commit.
+Its build had been made there from earlier commits with the same RTL and
+flow, and its routed DEF, GDS, netlists and patched sources were compared
+by SHA-256 with the release run's and found equal:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 112 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS guadiana_ioc_low_power: 31 passed; not applicable: antenna, rebuilt, levels
+
 What was not run
 ----------------
 
