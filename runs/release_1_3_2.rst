@@ -249,6 +249,10 @@ by SHA-256 with the release run's and found equal:
    PASS  faults       6 of 6 items passed, 112 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS guadiana_ioc_low_power: 31 passed; not applicable: antenna, rebuilt, levels
+   lp-own-checks: OPEN, every failure is pending: lp-stage-margins
+
+The whole ``make signoff`` took 3,637 s and ended with exit 0. CI passed
+on ``52f0865``, which holds the records, in 581 s beside it.
 
 What was not run
 ----------------
