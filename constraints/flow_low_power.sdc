@@ -17,3 +17,27 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set_clock_latency 10 [get_pins {u_tag_path.g_way*.u_bank.u_sram/clk}]
     set_clock_latency 29 [get_pins {g_slice*.u_data_slice.g_group*.u_bank.u_sram/clk}]
 }
+
+# Clock gates enabled from input ports
+# A register clock gate sits at a leaf of the register tree and drives a
+# subtree of its own, so the tree clocks it earlier than the registers by
+# that subtree's delay. Placement times ideal clocks, and an enable that an
+# input port drives is launched at the register mean (the port budgets count
+# from it), so until the tree is built such a gate's clock pin gets the
+# latency that the tree will give it against the register mean. In the tree
+# of release 1.3.2 at SS (register mean 361.4 ps late, as in its clock
+# report), the fill-buffer gates' clock pins arrive at 129.5 and 132.0 ps
+# early, and the device-port entry gates' at 93.9 to 94.5 ps, so these get
+# -231 and -267 ps. Gates whose enables start at registers or SRAMs stay
+# ideal. Given their trees' latencies alike in a trial on the 1.3.2
+# placement, setup repair stopped short of the placement margin on the
+# SRAM-launched ones (worst +38.9 ps), while the repair after the tree, which
+# sees their clocks, left them at +66 ps and more.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_clock_latency -231 [get_pins {u_host_tracker.g_fill_buffer*.u_fill_gate.u_icg/CLK}]
+    set_clock_latency -267 [get_pins {u_dev_port.g_entry*.u_entry_gate.u_icg/CLK}]
+    # A pin's ideal latency carries on through the gate, and the tree brings
+    # the gated registers back to the mean.
+    set_clock_latency 0 [get_pins {u_host_tracker.g_fill_buffer*.u_fill_gate.u_icg/GCLK}]
+    set_clock_latency 0 [get_pins {u_dev_port.g_entry*.u_entry_gate.u_icg/GCLK}]
+}

@@ -42,6 +42,21 @@ foreach sram [concat [dict values [data_banks]] [dict values [tag_banks]]] {
 }
 utl::info FLW 1323 "Took [llength $::macro_clock_gates] macro clock gates off core_clk."
 
+# Register clock gates
+# The placement constraints give the clock pins of the gates that input
+# ports enable the latency that the tree will give them, and their outputs
+# none (constraints/flow_low_power.sdc). Both go, as the SRAM pins' did,
+# since the tree now gives the real arrivals.
+set register_gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(CLOCK_GATE_CELLS) && [$inst findITerm GCLK] != "NULL" } {
+    set name [plain_name $inst]
+    unset_clock_latency [get_pins [list $name/CLK $name/GCLK]]
+    incr register_gates
+  }
+}
+utl::info FLW 1331 "Placement latencies taken off the pins of $register_gates clock gates."
+
 # Trees, as in 1.0
 set root_cell $::env(CLOCK_ROOT_CELL)
 if { $root_cell ni $::env(CLOCK_BUFFER_CELLS) } {
