@@ -1,4 +1,4 @@
-# Placement repair of 1.0 with the port rule and the gate places around it
+# Placement repair of 1.0 with the port rule around it
 
 # Legalisation can take a port's first cell off a macro and away from the
 # pin, so the rule runs once more on the legal placement, with the flow's
@@ -6,7 +6,6 @@
 source $::env(LAYER_PARASITICS_FILE)
 set ::port_rule_report 3_5_port_rule.rpt
 source $::env(PROJECT_DIR)/eco/low_power/port_buffers.tcl
-source $::env(PROJECT_DIR)/eco/low_power/gate_places.tcl
 detailed_placement
 
 source $::env(PROJECT_DIR)/flow/scripts/place_repair.tcl

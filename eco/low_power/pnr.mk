@@ -67,8 +67,7 @@ lp-pnr-global-place: lp-pnr-floorplan pnr-global-place
 lp-pnr-place: lp-pnr-global-place
 	$(PNR_STAGE) $(LP_RESULTS)/3_place.sum \
 	  $(LP_RESULTS)/3_3_place_gp.odb $(LP_RESULTS)/2_floorplan.sdc $(LP_CONFIG)@Reports flow/config.mk@Reports \
-	  eco/eco.mk $(LP_SCRIPTS)/port_buffers.tcl $(LP_SCRIPTS)/gate_places.tcl $(LP_SCRIPTS)/place_repair.tcl \
-	  $(PNR_SCRIPTS)/place_repair.tcl -- \
+	  eco/eco.mk $(LP_SCRIPTS)/port_buffers.tcl $(LP_SCRIPTS)/place_repair.tcl $(PNR_SCRIPTS)/place_repair.tcl -- \
 	  $(LP_PNR_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock trees, the macro gates on leaves' parent nets, repair at both corners
