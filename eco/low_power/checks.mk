@@ -15,7 +15,7 @@ LP_LAYOUT ?= lp-pnr-views
 LP_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DIR=$(LP_CHECK_DIR)
 
 .PHONY: lp-models lp-reset-x-check lp-scan-check lp-scan-check-capture-damaged lp-scan-enable-check lp-slvt-check lp-stage-margins
-.PHONY: lp-rc-correlate lp-rc-clock-fit lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
+.PHONY: lp-rc-correlate lp-rc-fit lp-rc-clock-fit lp-abstract-check lp-views-check lp-mode-hold lp-own-checks
 .PHONY: lp-run-checks lp-handoff lp-handoff-check lp-handoff-record
 
 # Timing models of both modes on sign-off's parasitics
@@ -83,6 +83,18 @@ lp-rc-clock-fit:
 	python3 $(LP_SCRIPTS)/fit_clock_rc.py $(LP_RC_FIT_DIR)/work/nets.tsv $(LP_RC_FIT_DIR)/work/nets_estimate.tsv \
 	  --table flow/rc/fitted_rc.tcl --source $(LP_RESULTS)/6_final.def \
 	  --out $(LP_SCRIPTS)/clock_rc_scale.tcl --report $(LP_RC_FIT_DIR)/clock_fit.rpt
+
+# Layer values of the 1.3 flow (eco/low_power/fitted_rc.tcl), fitted on the
+# extraction of the 1.3 layout as it stands, by least squares of each net's
+# error over the square root of its extracted value. Not part of make: the
+# committed table names the layout it came from, and a layout made with it
+# would give another table.
+lp-rc-fit:
+	$(LP_CHECK_MAKE) rc-extract rc-estimate RC_DIR=$(LP_RC_FIT_DIR) $(LP_RC_ARGS) \
+	  RC_CONFIG='$(LP_CONFIG) flow/config.mk'
+	python3 flow/rc/fit_rc.py $(LP_RC_FIT_DIR)/work/nets.tsv $(LP_RC_FIT_DIR)/work/nets_estimate.tsv \
+	  --platform-rc $(ASAP7_PLATFORM)/setRC.tcl --source $(LP_RESULTS)/6_final.def --error root \
+	  --command "make lp-rc-fit" --table $(LP_SCRIPTS)/fitted_rc.tcl --report $(LP_RC_FIT_DIR)/fit.rpt
 
 lp-abstract-check:
 	$(LP_CHECK_MAKE) abstract-check ABSTRACT_LEF=$(LP_FINAL)/guadiana_ioc.lef \

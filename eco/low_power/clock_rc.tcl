@@ -2,7 +2,7 @@
 # the fitted RC table of 1.0, with clock nets priced apart in the global-route
 # estimate. The 1.3 flow runs with it only under LP_CLOCK_RC=1
 # (eco/low_power/pnr.mk); its layout left the correlation further off, so
-# the flow keeps the 1.0 table (runs/low_power_rc.rst).
+# the flow does not use it (runs/low_power_rc.rst).
 #
 # The table (flow/rc/fitted_rc.tcl) gives one value per layer, fitted over
 # all routed nets, of which clock nets are about one in thirty. The placement

@@ -11,14 +11,18 @@ LP_CONFIG       = eco/low_power/config.mk
 LP_SCRIPTS      = eco/low_power
 
 # Wire parasitics of the estimates
-# The flow takes the 1.0 table (flow/rc/fitted_rc.tcl). LP_CLOCK_RC=1 runs
-# the third attempt at the RC correlation instead, in which the global-route
-# estimate prices clock nets apart (eco/low_power/clock_rc.tcl): it left the
-# correlation further off on the layout it gave, so it is not the flow's
-# setting (runs/low_power_rc.rst). Give such a run an LP_PNR_DIR of its own.
+# The flow takes a table fitted on its own layout, by least squares of each
+# net's error over the square root of its extracted value
+# (eco/low_power/fitted_rc.tcl, written by make lp-rc-fit), in every stage
+# that estimates. LP_CLOCK_RC=1 runs the third
+# attempt at the RC correlation of release 1.3 instead, the 1.0 table with
+# clock nets priced apart in the global-route estimate
+# (eco/low_power/clock_rc.tcl): it left the correlation further off on the
+# layout it gave, so it is not the flow's setting (runs/low_power_rc.rst).
+# Give such a run an LP_PNR_DIR of its own.
 LP_CLOCK_RC ?= 0
-LP_RC_TABLE = $(if $(filter 1,$(LP_CLOCK_RC)),$(LP_SCRIPTS)/clock_rc.tcl,flow/rc/fitted_rc.tcl)
-LP_RC_FILES = $(if $(filter 1,$(LP_CLOCK_RC)),flow/rc/fitted_rc.tcl $(LP_SCRIPTS)/clock_rc.tcl $(LP_SCRIPTS)/clock_rc_scale.tcl)
+LP_RC_TABLE = $(if $(filter 1,$(LP_CLOCK_RC)),$(LP_SCRIPTS)/clock_rc.tcl,$(LP_SCRIPTS)/fitted_rc.tcl)
+LP_RC_FILES = $(if $(filter 1,$(LP_CLOCK_RC)),flow/rc/fitted_rc.tcl $(LP_SCRIPTS)/clock_rc.tcl $(LP_SCRIPTS)/clock_rc_scale.tcl,$(LP_SCRIPTS)/fitted_rc.tcl)
 
 LP_RESULTS = $(LP_PNR_DIR)/results/asap7/guadiana_ioc/base
 LP_REPORTS = $(LP_PNR_DIR)/reports/asap7/guadiana_ioc/base
@@ -32,8 +36,7 @@ LP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)
   WORK_HOME=$(abspath $(LP_PNR_DIR)) TECH_DIR=$(abspath $(TECH_DIR)) \
   PNR_NETLIST=$(abspath $(LP_PNR_NETLIST)) PNR_SDC=$(abspath $(LP_PNR_SDC)) \
   RELEASED_PIN_PLACEMENT=$(abspath $(LP_PIN_PLACEMENT)) \
-  NUM_CORES=$(LP_PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  $(if $(filter 1,$(LP_CLOCK_RC)),LAYER_PARASITICS_FILE=$(abspath $(LP_SCRIPTS)/clock_rc.tcl))
+  NUM_CORES=$(LP_PNR_THREADS) OPENROAD_EXE=$(PNR_EXE) LAYER_PARASITICS_FILE=$(abspath $(LP_RC_TABLE))
 
 .PHONY: lp-pnr-synth lp-pnr-floorplan lp-pnr-global-place lp-pnr-place lp-pnr-cts lp-pnr-grt lp-pnr-route
 .PHONY: lp-pnr-final lp-pnr-eco lp-pnr-views lp-pnr-gate lp-pnr-gate-damaged lp-pnr-check lp-pnr-check-damaged lp-pnr-pictures lp-pnr-margins
@@ -60,14 +63,15 @@ lp-pnr-global-place: lp-pnr-floorplan pnr-global-place
 	  $(LP_RESULTS)/2_floorplan.odb $(LP_RESULTS)/2_floorplan.sdc $(LP_CONFIG)@Repair flow/config.mk@Repair \
 	  $(LP_PIN_PLACEMENT) $(LP_SCRIPTS)/pins.tcl $(LP_SCRIPTS)/pin_status.tcl \
 	  $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/banks.tcl $(PNR_SCRIPTS)/pins.tcl \
-	  $(PNR_SCRIPTS)/global_place_def.tcl -- \
+	  $(PNR_SCRIPTS)/global_place_def.tcl $(LP_RC_FILES) -- \
 	  $(LP_PNR_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Port buffers, design repair, legal placement and setup repair
 lp-pnr-place: lp-pnr-global-place
 	$(PNR_STAGE) $(LP_RESULTS)/3_place.sum \
 	  $(LP_RESULTS)/3_3_place_gp.odb $(LP_RESULTS)/2_floorplan.sdc $(LP_CONFIG)@Reports flow/config.mk@Reports \
-	  eco/eco.mk $(LP_SCRIPTS)/port_buffers.tcl $(LP_SCRIPTS)/place_repair.tcl $(PNR_SCRIPTS)/place_repair.tcl -- \
+	  eco/eco.mk $(LP_SCRIPTS)/port_buffers.tcl $(LP_SCRIPTS)/place_repair.tcl $(PNR_SCRIPTS)/place_repair.tcl \
+	  $(LP_RC_FILES) -- \
 	  $(LP_PNR_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock trees, the macro gates on leaves' parent nets, repair at both corners
@@ -77,7 +81,7 @@ lp-pnr-cts: lp-pnr-place
 	  $(LP_CONFIG) flow/config.mk@Routing eco/eco.mk tools/pnr.mk tools/pnr_repair.tcl \
 	  $(LP_SCRIPTS)/clock_setup.tcl $(LP_SCRIPTS)/clock_repair.tcl \
 	  $(PNR_SCRIPTS)/banks.tcl $(PNR_SCRIPTS)/clock_repair.tcl \
-	  $(PNR_SCRIPTS)/clock_report.tcl $(PNR_SCRIPTS)/stage_report.tcl $(PNR_SCRIPTS)/scan_reorder.tcl -- \
+	  $(PNR_SCRIPTS)/clock_report.tcl $(PNR_SCRIPTS)/stage_report.tcl $(PNR_SCRIPTS)/scan_reorder.tcl $(LP_RC_FILES) -- \
 	  $(LP_PNR_MAKE) do-4_1_cts do-4_cts
 
 # Global route and repair on its parasitics
@@ -108,7 +112,7 @@ lp-pnr-eco: lp-pnr-final
 	$(PNR_STAGE) $(LP_FINAL)/guadiana_ioc.sum \
 	  $(LP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.sdc $(LP_CONFIG) flow/config.mk flow/orfs.mk \
 	  $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/gds_write.py tools/pnr.mk tools/pnr_repair.tcl \
-	  $(PNR_SCRIPTS)/stage_report.tcl $(PNR_SCRIPTS)/clock_report.tcl -- \
+	  $(PNR_SCRIPTS)/stage_report.tcl $(PNR_SCRIPTS)/clock_report.tcl $(LP_RC_FILES) -- \
 	  $(LP_PNR_MAKE) guadiana-eco guadiana-eco-gds
 
 # LEF abstract and a Liberty model per corner of the ECO result
