@@ -12,8 +12,9 @@ HANDOFF_MODES    = func shift
 HANDOFF_COMMAND  = make $(MAKECMDGOALS) $(MAKEOVERRIDES)
 # Files of the repository that the package takes in place of the 1.0 flow's
 # (REPOSITORY_FILES in scripts/handoff_manifest.py), as PACKAGE_NAME:KIND:FILE:
-# the 1.3 flow's own stage margins and RC correlation records
-HANDOFF_REPOSITORY_FILES ?= flow/runs/stage_margins.rst:stage_margins:runs/low_power_stage_margins.rst \
+# the 1.3 flow's own RC table, stage margins and RC correlation records
+HANDOFF_REPOSITORY_FILES ?= flow/rc/fitted_rc.tcl:rc_table:eco/low_power/fitted_rc.tcl \
+  flow/runs/stage_margins.rst:stage_margins:runs/low_power_stage_margins.rst \
   flow/runs/rc_correlation.rst:rc_correlation:runs/low_power_rc.rst
 
 .PHONY: handoff handoff-models handoff-check handoff-compare handoff-record
