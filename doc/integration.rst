@@ -9,14 +9,15 @@ on M1 to M7 only, leaves a third of the M7 tracks to the chip, and takes its
 supplies on M9. What the ports do is specified in Guadiana-IOC interface, and
 how the block works in Guadiana-IOC specification.
 
-This is release 1.3.2 (commit ``8c2b45a``, tag ``v1.3.2``, run record
-Release 1.3.2), release 1.3 with four RTL repairs and a new layout of them.
-Release 1.3 was a new layout of the 1.2 function with less power. 1.3.2
-replaces 1.2.1, 1.3 or 1.3.1 without a change at the chip. Its outline, pins, pin
-order, macro places, supply pins, M7 reservation, modes, clocks and
-constraints are those of 1.2, and sign-off's frozen check holds the pins,
-the pin order and the outline to the 1.2 DEF. Every one of the 2,558 pin
-definitions of its abstract equals 1.2's, shapes included.
+This is release 1.3.3 (commit ``d65dcc3``, tag ``v1.3.3``, run record
+Release 1.3.3), release 1.3 with four RTL repairs and a new layout of them.
+Release 1.3 was a new layout of the 1.2 function with less power. 1.3.3 has
+the RTL of 1.3.2 and replaces 1.2.1, 1.3, 1.3.1 or 1.3.2 without a change at
+the chip. Its outline, pins, pin order, macro places, supply pins, M7
+reservation, modes, clocks and constraints are those of 1.2, and sign-off's
+frozen check holds the pins, the pin order and the outline to the 1.2 DEF.
+Every one of the 2,558 pin definitions of its abstract equals 1.2's, shapes
+included.
 
 Software sees the repairs in two places. CORRECTED_COUNT counts every
 correctable tag error that TAG_ERROR_LOG can show, one cycle after it is
@@ -27,19 +28,21 @@ Translation entries). ID reads 0x494F4302 as in 1.2 and 1.3. Another
 repair keeps an RTL assertion from firing on legal traffic in a simulation
 of the block's RTL.
 
-Views that changed for the chip against 1.3.1: the GDS, the DEF, both
+Views that changed for the chip against 1.3.2: the GDS, the DEF, both
 netlists, the SPEF, the Liberty models of both modes at SS, TT and FF, and
 the abstract's obstructions, which follow the new cells and wires under the
 M7 stripes. Views that did not: the abstract's pins, outline and supply
 pins, both SDC files, the cell lists and technology set-up of the package,
 and the port names, directions and bus widths of the netlist. The package
-carries the 1.3.2 flow's own stage margins and RC correlation records. Its
-power on the workload is 59.9 mW (1.2.1: 79.2 mW), which the chip's power
-and drop budgets may take up, its setup slack at SS +53.8 ps (1.2.1:
-+28.9 ps) and hold at FF +9.3 ps.
+carries the stage margins and RC correlation records of the 1.3.3 layout, and
+in place of the 1.0 flow's RC table the one that the 1.3 flow estimates
+with, fitted on its own layout (``eco/low_power/fitted_rc.tcl``, packed as
+``flow/rc/fitted_rc.tcl``). Its power on the workload is 60.0 mW (1.2.1:
+79.2 mW), which the chip's power and drop budgets may take up, its setup
+slack at SS +63.6 ps (1.2.1: +28.9 ps) and hold at FF +4.4 ps.
 
 The rest of these notes describe release 1.2.1, and where a figure or table
-differs in 1.3.2 the release record of 1.3.2 gives the 1.3.2 figure. Release 1.2.1
+differs in 1.3.3 the release record of 1.3.3 gives the 1.3.3 figure. Release 1.2.1
 kept every cell, pin and wire of release 1.2, and
 timed ``scan_en`` in the shift mode with a settle bound (see Scan), so the
 shift SDC and the models of its package were new. Release 1.2 added the
@@ -2243,7 +2246,8 @@ OpenROAD and runs the views check on the package's own copies, with the models
 of both modes, and ``make handoff-compare HANDOFF_OTHER=<folder>`` compares
 two packages file by file. ``make handoff-record`` copies a checked package's
 manifest to ``runs/handoff_manifest.tsv``, which holds that of release
-1.3.2. The 1.3.1 manifest is kept as ``runs/handoff_manifest_1.3.1.tsv``,
+1.3.3. The 1.3.2 manifest is kept as ``runs/handoff_manifest_1.3.2.tsv``,
+the 1.3.1 manifest as ``runs/handoff_manifest_1.3.1.tsv``,
 the 1.3 manifest as ``runs/handoff_manifest_1.3.tsv`` and the
 1.2.1 manifest as ``runs/handoff_manifest_1.2.1.tsv``. The 1.2 manifest is
 kept as ``runs/handoff_manifest_1.2.tsv``, because

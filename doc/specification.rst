@@ -1319,6 +1319,22 @@ macros, by no more than the 46 ps of the slowest 1.2 leaf. The placement
 constraints of 1.3 give the macro clock pins this latency, because placement
 times ideal clocks and would otherwise see none of the difference.
 
+Clock gates enabled from input ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six register clock gates take their enables from input ports: the two
+fill-buffer gates from ``host_rsp_valid`` and ``host_rsp_op``, and the four
+device-port entry gates from ``dev_req_valid``. Each drives a subtree of its
+own (512 and 699 flops), so the tree clocks it earlier than the registers by
+that subtree's delay, about 231 ps for the fill-buffer gates and 267 ps for
+the entry gates at SS. The input budgets count from the register mean, so
+this time comes off the enable path. The placement constraints give these
+gates' clock pins that latency, and their outputs none, so that placement
+and its repair shorten the enables as the tree will need. The tree step
+takes the latency off again, as it does for the macro clock pins. Gates
+whose enables start at registers or SRAMs stay ideal until the tree, and the
+repair after the tree holds them.
+
 Protocol models
 ---------------
 

@@ -327,6 +327,53 @@ marked ideal.
        tracks)
      - 0 beyond a stock block's, router 0
      - cells 10,659
+   * - ``release_1_3_3`` (``d65dcc3``, the 1.3.2 RTL on the 1.3 flow with
+       the gate latencies and its own RC table)
+     - whole sign-off of the low-power level with ``make signoff
+       SIGNOFF_ARGS=--record`` beside the lock, SIGNOFF PASS, every own
+       check passing, stage margins +106.7, +55.9, +57.3, +58.2 ps, RC
+       correlation 99.1% and 8.8 ps apart, then the hand-off package and its
+       check
+     - +63.6 (sign-off, func SS); +58.2 at the flow's last checkpoint
+     - 0
+     - +4.4 (sign-off, FF)
+     - none (112 gcell edges over the adjusted capacity, all with free
+       tracks)
+     - 0 beyond a stock block's, router 0
+     - cells 10,547
+   * - ``low_power_gate_latency`` (attempt 1, ``206d6e2``, input-enabled
+       clock gates given the tree's latency at placement, ``build/lp_a1``;
+       kept)
+     - routed; stage margins +114.3, +54.7, +48.9, +73.7 met; its release
+       run (``1eaab97``) SIGNOFF PASS, own checks failed on the RC
+       correlation (27.5 ps apart)
+     - +73.7 (routed); +80.2 (sign-off, func SS)
+     - 0
+     - +7.9; +5.9 (sign-off, FF)
+     - none (81 gcell edges over the adjusted capacity, all with free
+       tracks)
+     - router 0
+     - cells 10,851
+   * - ``low_power_gate_latency`` (attempt 2, ``043eb79``, the same gates
+       moved to their registers before placement repair, ``build/lp_a2``;
+       rejected)
+     - routed; placement checkpoint missed (+43.0 of 80 ps)
+     - +31.6 (routed)
+     - 0
+     - +4.1
+     - none (82 gcell edges, all with free tracks)
+     - router 0
+     - cells 10,786
+   * - ``low_power_rc`` (1.3 table fitted by relative error, on the flow of
+       ``1eaab97``, ``build/lp_a3``; rejected)
+     - routed and correlated; stage margins +106.7, +58.8, +47.9, +39.9
+       met; 94.8% within 5% (failed), WNS 11.2 ps apart
+     - +39.9 (routed)
+     - 0
+     - +4.6
+     - none (119 gcell edges, all with free tracks)
+     - router 0
+     - cells 10,785
    * - ``low_power_rc`` (third correlation attempt, ``LP_CLOCK_RC=1`` on the
        flow of ``ed06234``, rejected)
      - routed from the clock tree on, with clock nets priced apart at global

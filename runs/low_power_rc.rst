@@ -1,11 +1,134 @@
-RC correlation on the 1.3, 1.3.1 and 1.3.2 layouts
-==================================================
+RC correlation of the 1.3 flow
+==============================
 
 The flow's second measured result, global route against extraction, needs
 95% of the 1,000 worst endpoints within 5% and the two WNS figures within
 15 ps. Every run below uses ``make lp-rc-correlate``, which repeats the
 flow's global route with the settings of the run and gave the flow's own
-guide file back byte for byte.
+guide file back byte for byte, unless it says that only the estimate was
+read again.
+
+Release 1.3.3: a table of the 1.3 flow's own
+--------------------------------------------
+
+Up to release 1.3.2 the 1.3 flow estimated with the table fitted on the 1.0
+layout (``flow/rc/fitted_rc.tcl``). The layout that the placement latency
+of the input-enabled clock gates gave (run record Release 1.3.3: placement
+latency of the clock gates that input ports enable, attempt 1, routed DEF
+``96880e7746f0``) failed the WNS test with it, on the release run of
+``1eaab97``:
+
+.. code-block:: text
+
+   table flow/rc/fitted_rc.tcl
+   within 5% 970 (97.0%, at least 95% needed)
+   wns extracted 75.1 ps, estimated 47.6 ps, difference -27.5 ps (at most 15 ps)
+   result FAIL
+
+Both figures are the fill-buffer 1 enable. The estimate puts the register
+that the input's budget counts from 26.7 ps late and the gate, three
+buffers below the root, 11.9 ps late, and the data path 11.4 ps (6.5%)
+long. Over the 1,000 endpoints the estimated data paths were 2.2% longer
+than extracted on average, and its slacks 17 to 19 ps lower (14 ps on
+1.3.2), so the WNS test passes only when the extracted worst path happens
+to be one that the estimate prices well, as ``host_snp_rsp_ready`` into an
+event counter was on 1.3.1 and 1.3.2.
+
+The 1.0 table is the least squares fit of each net's capacitance and
+resistance in fF and ohms, which the few long nets decide. Against the
+extraction of that layout it prices the wire of nets under 5 µm, two thirds
+of the signal nets and most of a logic path, 11.5% high, nets of 5 to 10 µm
+5.6% high, and nets over 50 µm about 3% low (signal nets, estimated over
+extracted wire capacitance by Steiner length). Clock nets come out 17% high
+in capacitance and 5% in resistance (``make lp-rc-clock-fit`` on that
+layout: 0.8532 and 0.9471).
+
+``flow/rc/fit_rc.py`` now takes ``--error root`` or ``relative``, which
+divide each net's error by the square root of its extracted value or by the
+value itself, with floors of 0.2 fF and 20 ohm. ``make lp-rc-fit`` fits the
+1.3 flow's table, ``eco/low_power/fitted_rc.tcl``, on the extraction of the
+1.3 layout as it stands, with ``--error root``. The committed table comes
+from the layout above. The 1.3 flow takes it in every stage that
+estimates, and the 1.0 flow keeps its own, so the rebuilds of 1.0 to 1.2
+are unchanged. Its fit explains 92.2% of the spread of net resistance and
+97.5% of capacitance.
+
+Tables read on the layout above, the estimate alone repeated (a scratch
+copy of ``flow/rc/correlate.tcl`` on that run's databases and extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - within 5%
+     - WNS extracted, estimated
+   * - 1.0 table (the flow's up to 1.3.2)
+     - 97.0%
+     - +75.1, +47.6 ps, 27.5 apart
+   * - absolute fit on this layout
+     - 96.9%
+     - +75.1, +46.9 ps, 28.1 apart
+   * - 1.0 table with clock nets priced apart (``eco/low_power/clock_rc.tcl``)
+     - 97.0%
+     - +75.1, +55.9 ps, 19.1 apart
+   * - relative fit on this layout
+     - 97.5%
+     - +75.1, +63.4 ps, 11.6 apart
+   * - root fit on this layout
+     - 97.0%
+     - +75.1, +53.8 ps, 21.3 apart
+
+A table read on a layout that another table made does not give what the
+check measures: the flow repairs to its own estimate, so another table sees
+paths that the flow never looked at. Read on the layout that the relative
+fit made, the 1.0 table gave +8.6 ps against +59.0 ps. So each fit was
+then run through the flow from an empty folder (``make lp-pnr-final`` and
+``make lp-rc-correlate`` into folders of their own, 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - table in the flow
+     - stage margins (80, 50, 25, 0 ps)
+     - within 5%
+     - WNS extracted, estimated
+     - result
+   * - relative fit (``build/lp_a3``, working tree of ``1eaab97`` with the
+       table)
+     - +106.7, +58.8, +47.9, +39.9 ps
+     - 94.8%
+     - +59.0, +47.8 ps, 11.2 apart
+     - FAIL on the share
+   * - root fit (``build/lp_a4``, the flow of ``ba49a40``)
+     - +106.7, +55.9, +57.3, +58.2 ps
+     - 99.1%
+     - +63.3, +54.5 ps, 8.8 apart
+     - PASS
+
+With the relative fit the estimate was 1.4% short on average, and the 52
+endpoints outside 5% were all short, most of them long nets from a data
+slice's overlay register to its SRAMs' write data. The root fit lies
+between the two, and the flow keeps it. The release run of ``d65dcc3``
+rebuilt that layout byte for byte (routed DEF ``2c6d0bd96e5f``), and its
+``make signoff`` gave the same figures:
+
+.. code-block:: text
+
+   table /work/rel15/eco/low_power/fitted_rc.tcl
+   endpoints 1000
+   within 5% 991 (99.1%, at least 95% needed)
+   wns extracted 63.3 ps, estimated 54.5 ps, difference -8.8 ps (at most 15 ps)
+   group core_clk worst slack extracted 63.3 ps, estimated 54.5 ps, difference -8.8 ps
+   result PASS
+
+The table was fitted on the layout of ``1eaab97`` and is judged on the one
+it gave, which differs; it was not fitted again on the latter.
+
+Earlier layouts
+---------------
+
+In this section the committed flow and table are those of releases 1.3 to
+1.3.2, which estimated with the 1.0 table.
 
 On the 1.3.2 layout (routed DEF ``eff40c5a7a13``), which the committed
 flow built from the 1.3.2 RTL with the 1.0 table, it passes, closer to the
@@ -157,5 +280,7 @@ bad inputs once each (``make lp-run-checks``): a listed check that passed
 a listed check that failed without writing ``result FAIL`` (the stage
 margins against a 100 ps final margin, exit 2, "does not cover it"), and
 the correlation with its row taken out (exit 2); with the row it printed
-"OPEN, every failure is pending" and exit 0. The committed flow keeps the
-1.0 table and the non-default rule, and ``LP_CLOCK_RC`` stays off.
+"OPEN, every failure is pending" and exit 0. Up to release 1.3.2 the
+flow kept the 1.0 table and the non-default rule, with ``LP_CLOCK_RC`` off;
+since 1.3.3 it takes its own table, and ``LP_CLOCK_RC=1`` still selects the
+third attempt's estimate on the 1.0 table.

@@ -20,37 +20,35 @@ the paths under set_max_delay. This file is written by
      - result
    * - after placement
      - 80
-     - +120.7
-     - bounded +293.3, core_clk +120.7, reg_clk +5459.9
+     - +106.7
+     - bounded +298.4, core_clk +106.8, reg_clk +5379.9
      - 0.0
-     - -19.3
-     - 9483
+     - -13.8
+     - 9434
      - met
    * - after clock tree
      - 50
-     - +36.7
-     - bounded +268.1, core_clk +36.8, reg_clk +5451.1
+     - +55.9
+     - bounded +276.8, core_clk +55.9, reg_clk +5366.5
      - 0.0
-     - 7.2
-     - 10593
-     - miss
+     - 10.0
+     - 10536
+     - met
    * - after global route
      - 25
-     - +48.0
-     - bounded +232.4, core_clk +48.0, reg_clk +5487.4
+     - +57.3
+     - bounded +282.2, core_clk +57.3, reg_clk +5405.7
      - 0.0
-     - 10.4
-     - 10819
+     - 11.0
+     - 10708
      - met
    * - after detailed route
      - 0
-     - +48.4
-     - bounded +222.5, core_clk +48.4, reg_clk +5486.2
+     - +58.2
+     - bounded +256.1, core_clk +58.2, reg_clk +5393.4
      - 0.0
-     - 6.3
-     - 10819
+     - 6.9
+     - 10708
      - met
 
-Misses:
-
-- after clock tree: WNS +36.7 ps against a margin of 50 ps (worst by group: bounded +268.1, core_clk +36.8, reg_clk +5451.1)
+Every checkpoint meets its margin.

@@ -34,20 +34,20 @@ guadiana_ioc_eco,wire_length_um,967329
 guadiana_ioc_low_power,bench_drain_walk_cycles,128
 guadiana_ioc_low_power,bench_hit_lines_per_kcycle,1000
 guadiana_ioc_low_power,bench_load_hit_cycles,5
-guadiana_ioc_low_power,cell_area_um2,10658.7
-guadiana_ioc_low_power,cell_power_mw,9.20031
+guadiana_ioc_low_power,cell_area_um2,10547.1
+guadiana_ioc_low_power,cell_power_mw,9.32938
 guadiana_ioc_low_power,core_area_um2,41537.8
 guadiana_ioc_low_power,die_area_um2,43350
 guadiana_ioc_low_power,excepted_endpoints,26984
 guadiana_ioc_low_power,exceptions,15
-guadiana_ioc_low_power,hold_slack_ns,0.009283
+guadiana_ioc_low_power,hold_slack_ns,0.004365
 guadiana_ioc_low_power,max_delays_ns,1
 guadiana_ioc_low_power,period_ns,1.14286
-guadiana_ioc_low_power,power_mw,59.8803
-guadiana_ioc_low_power,setup_slack_ns,0.053762
+guadiana_ioc_low_power,power_mw,60.0086
+guadiana_ioc_low_power,setup_slack_ns,0.063636
 guadiana_ioc_low_power,synth_cells,50060
 guadiana_ioc_low_power,timed_endpoints,68242
-guadiana_ioc_low_power,wire_length_um,962514
+guadiana_ioc_low_power,wire_length_um,963406
 guadiana_ioc_way_disable,bench_drain_walk_cycles,128
 guadiana_ioc_way_disable,bench_hit_lines_per_kcycle,1000
 guadiana_ioc_way_disable,bench_load_hit_cycles,5
