@@ -206,7 +206,29 @@ latency of the clock gates that input ports enable describes.
 Hand-off
 --------
 
-See below; the package was built from the commit that holds these records.
+The package takes the stage margin and RC correlation records from the
+repository, and at ``d65dcc3`` those still held the 1.3.2 figures. So the
+sign-off figures, these records and the stage margins file of the run were
+committed first (``93a749e``, records and documents only), the release
+checkout was brought to it, and ``make handoff`` (14 s) and ``make
+handoff-check`` (666 s) ran there on the same build:
+
+.. code-block:: text
+
+   handoff_manifest: 27 files, 455,324,728 bytes in build/handoff; commit 93a749e (clean); sign-off included: SIGNOFF PASS, report read this package's DEF and GDS
+   PASS files: 27 of 27 listed files match their size and sha256; 0 missing, 0 empty, 0 differ
+   PASS unlisted: 0 package files not in the manifest
+   PASS kinds: 21 of 21 required kinds listed
+   PASS signoff: SIGNOFF PASS; the report read this DEF and GDS
+   handoff-check: PASS (8 passed, 0 failed)
+
+The manifest is runs/handoff_manifest.tsv, and the 1.3.2 manifest is kept
+as runs/handoff_manifest_1.3.2.tsv. Against 1.3.2 the package differs in 17
+of its 27 files: the GDS, DEF, both netlists, the abstract, the SPEF, the
+six models, the RC table (now the 1.3 flow's own), the two flow records and
+sign-off's report and summary. Both SDC files, the cell lists, the
+technology set-up and the trial chip's script are unchanged. CI passed on
+``93a749e`` in 618 s beside the hand-off check.
 
 What was not run
 ----------------
