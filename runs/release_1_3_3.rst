@@ -230,11 +230,30 @@ sign-off's report and summary. Both SDC files, the cell lists, the
 technology set-up and the trial chip's script are unchanged. CI passed on
 ``93a749e`` in 618 s beside the hand-off check.
 
+Record check
+------------
+
+The record check compared no figure in the release run, since
+``--record`` wrote them. After the figures and the manifest were committed
+(``0c86681``), the release checkout was brought to that commit and a second
+whole ``make signoff`` ran there on the same build, which no input of it
+had changed:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 150 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS guadiana_ioc_low_power: 31 passed; not applicable: antenna, rebuilt, levels
+   stage margins: all 4 checkpoints met
+   within 5% 991 (99.1%, at least 95% needed)
+   result PASS
+   lp-own-checks: PASS
+
+It took 3,995 s and ended with exit 0.
+
 What was not run
 ----------------
 
-No second whole sign-off compared the record figures; the record check
-compared none in this run, since ``--record`` wrote them. No second clean
-checkout built the package again. The 1.0, 1.1 and 1.2 levels keep the
+No second clean checkout built the package again. The 1.0, 1.1 and 1.2 levels keep the
 faults of 1.3, since their RTL is frozen and they are rebuilt against their
 manifests.
